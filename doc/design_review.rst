@@ -1,0 +1,92 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and had only the requirements and the plan. Each finding below was worked as
+a concrete case. The fix is in the specification, and the last column names
+the test or run that covers it and what it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 26 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run, outcome
+   * - 1
+     - At 3 or 4 samples a cycle a window row took two cycles, so a dependent link was 17 cycles and a pixel 57, over the 50 allowed.
+     - serious
+     - Samples are packed across rows and the previous read's words are held, so a candidate takes 7 cycles at 4 and 9 at 3, and a pixel 42 and 48.
+     - Schedule simulation at 3, 4 and 5 samples (``make schedule``); workload figures at the chosen value. Outcome in the run records.
+   * - 2
+     - ``lite_clk`` was divided inside the block with no clock or phase at the boundary, so a master one ``clk`` cycle out of phase left 78 ps of a 1,222 ps budget.
+     - serious
+     - The port ``lite_clk_en`` sets the gate's enable through one flop without reset, so ``lite_clk`` keeps the master's phase.
+     - Bench runs ``regmap``, ``reg_reset`` and ``min_resets`` drive ``lite_clk_en`` from the bench; sign-off times ``s_axil_*`` against ``lite_clk``.
+   * - 3
+     - A 0.5% lane and 1.5% top IR split left the top at about 1.7% with one source point a bump.
+     - serious
+     - The split is 0.3% in the lane and 1.7% at the top, with each bump as source points along the M9 straps under its pad.
+     - Sign-off ``ir`` at both levels, the sum in the README. Not run yet.
+   * - 4
+     - "53% utilization" had two readings, so the outline would move after freeze.
+     - serious
+     - Utilization is standard cells with taps over core less macros, measured by the project's floorplan script.
+     - Floorplan script in CI, seen failing on a wrong outline.
+   * - 5
+     - The banned-cell rule passed O2A1O1Ixp5 and A2O1A1O1Ixp25, which have three transistors in series.
+     - serious
+     - The rule takes the longest series path of the Liberty function, and the specification lists the dropped cells.
+     - The cell list script drops both; ``banned_cells`` on the final netlists. Not run yet.
+   * - 6
+     - A core reset while a lane's root gate was closed never reached the lane, so a stale winner left as the next frame's first.
+     - serious
+     - Every root lane gate is open while the core reset is asserted, and the minimum reset length covers the gate and the lane's reset pipeline.
+     - Bench runs ``core_reset`` and ``min_resets``; ``x_after_reset``; gate-level runs from random and all-ones starts. Later ones not run yet.
+   * - 7
+     - Registered valid and ready across the lane boundary took a beat twice or lost one, and a gate closing with a beat pending lost it.
+     - serious
+     - Credit flow control on lane ports, gates held open while beats or credits are outstanding, and the top sends only into an open lane.
+     - Bench run ``backpressure`` with random ``m_plane_tready`` and input starvation, in which lanes finish passes at different times and their gates close and reopen.
+   * - 8
+     - At a width of 3 pixels lane 1 waited for lane 0 to be four pixels ahead, which never happened, and the pass hung.
+     - serious
+     - Lanes wait only for the data they need, and sizes below 32 x 8 or off the 16 and 4 pixel steps are refused with a flag.
+     - Bench run ``smallest`` at 32 x 8 and at 16 x 8 and 32 x 4.
+   * - 9
+     - A 4-fraction-bit disparity with 9-fraction-bit slopes rounded every move, so slanted surfaces became steps.
+     - serious
+     - Disparity has 8 fraction bits and slopes 7, so moves and sample disparities are exact.
+     - Model and bench case ``slant``, compared bit for bit.
+   * - 10
+     - The plane input carries five destinations on one stream, and a full plane-row buffer at its head could hold back lane 0's up row.
+     - serious
+     - The specification fixes the order of the plane input and shows that no full buffer blocks lane 0's up row.
+     - Bench run ``backpressure`` with the fabric at its largest latency and backpressure on every stream.
+   * - 11
+     - At a row end the next pixel's window lies elsewhere, and at widths of about 513 to 790 its columns shared ring positions with the live span.
+     - minor
+     - A third reference window, and ring word numbers that run on across rows.
+     - Schedule simulation at a width of 608; workload figure across row starts.
+   * - 12
+     - Four 100 um lanes and three 12 um channels left no room west of lane 0 in a 440 um top.
+     - minor
+     - The top is about 460 x 230 um with a 20 um west strip.
+     - Floorplan script and the layout picture.
+   * - 13
+     - About five hold buffers on each SRAM input added about 2,100 and 5,300 instances after the outline was fixed.
+     - minor
+     - SRAM clock pins about 40 ps early on the register tree, and the remaining hold buffers counted in the outline.
+     - Clock tree and hold reports. Not run yet.
+   * - 14
+     - Top port registers balanced to the lanes left about 110 ps of the plane ports' internal budget.
+     - minor
+     - Port registers on a low-latency branch before the lane gates, one stage to the balanced logic, outputs registered at the pins.
+     - Sign-off timing of the port budgets at the top. Not run yet.
+   * - 15
+     - A registered ``scan_en`` inside the lane would itself be a scan flop.
+     - minor
+     - ``clk``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` are exempt from the registered-port rule.
+     - ``scan_shift`` through every chain. Not run yet.

@@ -1,0 +1,572 @@
+Fulmar-STE specification
+========================
+
+Fulmar-STE computes dense depth for a rectified 8-bit camera pair of up to
+1024 x 768 pixels with PatchMatch on slanted planes. Four identical lanes
+(``ste_lane``, hardened once and placed as ``u_lane0`` to ``u_lane3``) each
+cost one pixel at a time. The top (``ste_top``) holds the image line buffers,
+feeds the lanes, moves planes between them and the memory fabric, and runs the
+passes. This page is the specification that the reference model, the RTL and
+the testbench follow. Ports and registers are in the interface description.
+
+Planes and passes
+-----------------
+
+Each pixel holds a 32-bit plane in image coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 15:0
+     - ``d``, disparity at the pixel
+     - unsigned, 8 fraction bits (1/256 pixel)
+   * - 23:16
+     - ``a``, horizontal slope
+     - signed, 7 fraction bits (1/128 pixel per pixel)
+   * - 31:24
+     - ``b``, vertical slope
+     - signed, 7 fraction bits
+
+A frame takes three iterations of two passes each. The reference view of a
+pass is the image whose planes it writes. The other view is the opposite
+image, and its plane map is the one written most recently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - reference view
+     - order
+     - other view's map
+   * - 0
+     - left
+     - forward
+     - right, as initialised by software
+   * - 1
+     - right
+     - forward
+     - left, from pass 0
+   * - 2
+     - left
+     - reverse
+     - right, from pass 1
+   * - 3
+     - right
+     - reverse
+     - left, from pass 2
+   * - 4
+     - left
+     - forward
+     - right, from pass 3
+   * - 5
+     - right
+     - forward
+     - left, from pass 4
+
+Every rule below is written in pass coordinates. Pass column ``c`` and pass
+row ``r`` count from 0 in processing order, so a forward pass has ``x = c``
+and ``y = r``, and a reverse pass has ``x = W-1-c`` and ``y = H-1-r``. The
+sign ``s`` is +1 in a forward pass and -1 in a reverse pass, and the slopes in
+pass coordinates are ``ap = s*a`` and ``bp = s*b``. "Up" is pass row ``r-1``
+and "left" is pass column ``c-1``.
+
+The match of a reference pixel lies at ``x - d`` in the right image for the
+left view and at ``x + d`` in the left image for the right view. In pass
+coordinates it lies at ``c - m*d``, where ``m`` is +1 for the left view in a
+forward pass and the right view in a reverse pass, and -1 otherwise.
+
+Candidates
+----------
+
+For each pixel a lane costs five candidates in a fixed order. Every candidate
+is clamped before it is costed: ``d`` to 0 .. 256*DMAX, ``a`` and ``b`` to
+-112 .. +112. Arithmetic before the clamp is exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - candidate
+     - plane
+   * - 0
+     - up
+     - the winner at (r-1, c) with ``d + 2*bp``; the plane (0, 0, 0) at r = 0
+   * - 1
+     - view
+     - the other view's plane at pass column ``co = clamp(c - m*round(d_up), 0, W-1)`` of row r, unchanged
+   * - 2
+     - left
+     - the winner at (r, c-1) with ``d + 2*ap``; the up candidate at c = 0
+   * - 3
+     - perturbation 1
+     - the best of candidates 0 to 2, changed by the first random step
+   * - 4
+     - perturbation 2
+     - the best of candidates 0 to 3, changed by the second random step
+
+``d_up`` is the clamped disparity of the up candidate, and
+``round(d) = (d + 128) >> 8``. The winner is the candidate with the lowest
+cost, and on a tie the earlier one in the order wins.
+
+Each lane has a 32-bit Galois LFSR. A step is
+``state = (state >> 1) ^ (state[0] ? 32'h80200003 : 0)``. At frame start lane
+``k`` loads ``SEED ^ rotl(32'h9E3779B9, 8*k)``, or 1 if that is zero. The
+state advances one step before each perturbation, and the value after the
+step gives the change. The state carries across rows and passes, and lane
+``k`` handles pass rows ``k, k+4, ...`` in order, so the sequence is fixed by
+the frame. The changes apply to the plane in image coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - perturbation
+     - delta d
+     - delta a
+     - delta b
+   * - 1
+     - ``sext(state[9:0])``, within 2 pixels
+     - ``sext(state[14:10])``
+     - ``sext(state[19:15])``
+   * - 2
+     - ``sext(state[7:0])``, within half a pixel
+     - ``sext(state[11:8])``
+     - ``sext(state[15:12])``
+
+Cost
+----
+
+A candidate's cost is an adaptive-weight sum over a 9 x 9 window at stride 2.
+Sample ``s = 5*j + i`` (i, j in 0 .. 4) lies at pass offset
+``u = 2*i - 4`` columns and ``v = 2*j - 4`` rows. All widths below are
+exact, so the model and the RTL agree bit for bit.
+
+#. The sample disparity is ``ds = d + 2*ap*u + 2*bp*v``, in 1/256 pixel.
+#. The sample position is ``q = 256*(c + u) - m*ds`` (signed, 21 bits).
+#. The position is truncated to 4 fraction bits, ``q4 = q >>> 4``. The column
+   is ``col = q4 >>> 4`` and the fraction ``f = q4 & 15``.
+#. The row is ``rs = clamp(r + v, 0, H-1)``. The two other-image pixels are
+   ``p0 = O[rs][clamp(col, 0, W-1)]`` and ``p1 = O[rs][clamp(col+1, 0, W-1)]``.
+#. The interpolated value is ``I = 16*p0 + f*(p1 - p0)`` (0 .. 4080).
+#. The reference sample is ``R = F[rs][clamp(c + u, 0, W-1)]`` and the centre
+   is ``Rc = F[r][c]``. The truncated difference is
+   ``t = min(|I - 16*R|, TAU)`` (10 bits).
+#. The weight is ``w = WEIGHT[|R - Rc| >> 4]`` (5 bits, 16 entries).
+#. The cost is the sum of ``w*t`` over the 25 samples. Its largest value is
+   25 x 1023 x 31 = 792,825, so 20 bits never overflow.
+
+``F`` is the reference image and ``O`` the other image, both indexed in pass
+coordinates. Rows and columns outside the image take the nearest edge pixel,
+and a view position outside the image takes the nearest edge column.
+
+Because ``|a|`` is at most 112, the ten pixels that one window row reads span
+at most 16 columns. With ``w = clamp(col of sample u = -4) >> 4``, every one
+of them lies in pixels ``16w`` to ``16w+31`` of that row, which is exactly one
+read of the even and odd SRAM. This is why the slopes are clamped to 112.
+
+Lanes and rows
+--------------
+
+Lane ``k`` processes pass rows ``k, k+4, k+8, ...``. Its pixels form one
+sequence per pass, row by row and column by column, and its winners leave in
+that order. The winners of lane ``k`` feed the up candidates of lane ``k+1``
+through a FIFO at the top. The up candidates of lane 0 come from the rows that
+lane 3 finished in the previous group, which the memory fabric returns on the
+plane input. Lane 3's own winners go only to the plane output.
+
+Pixel schedule
+--------------
+
+``SAMPLES`` (S) is the number of samples costed per cycle, a parameter of
+``ste_lane`` with a range of 3 to 5. A candidate issues ``ceil(25/S)`` reads.
+Issue cycle ``g`` of a candidate costs samples ``g*S`` to ``g*S+S-1`` (up to
+24). It reads the row of its last sample, and samples of the row before use
+the words of the previous read, which are held.
+
+The lane runs in periods of ``P`` cycles. In period ``n`` it costs the left,
+perturbation 1 and perturbation 2 candidates of pixel ``n`` (the chain) and
+the up and view candidates of pixel ``n+1`` (the prefetch). Slots count the
+cycles of a period from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - S
+     - P
+     - left
+     - up (n+1)
+     - pert. 1
+     - view (n+1)
+     - pert. 2
+     - free
+   * - 5
+     - 36
+     - 0-4
+     - 5-9
+     - 12-16
+     - 17-21
+     - 24-28
+     - 10, 11, 22, 23, 29-35
+   * - 4
+     - 42
+     - 0-6
+     - 7-13
+     - 14-20
+     - 21-27
+     - 28-34
+     - 35-41
+   * - 3
+     - 48
+     - 0-8
+     - 9-15, 25-26
+     - 16-24
+     - 27-31, 41-44
+     - 32-40
+     - 45-47
+
+At S = 3 the up and view candidates are split around perturbation 1 and
+perturbation 2. They accumulate in the prefetch partial sum while the chain
+uses its own, and each split falls where the resumed cycle needs no held
+words.
+
+The dependent loop is nine cycles from a candidate's last read to the first
+read of the candidate that depends on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 1
+     - address register to the even and odd SRAM
+   * - 2
+     - SRAM read (typical clock-to-output 218 ps), band select
+   * - 3
+     - interpolation multiply, absolute difference, truncation
+   * - 4
+     - weight multiply partial products and first compression
+   * - 5
+     - row sum and running total in carry-save form, 20-bit carry-propagate add
+   * - 6
+     - cost compare and plane select
+   * - 7
+     - candidate generator
+   * - 8
+     - sample addressing
+   * - 9
+     - first read of the dependent candidate
+
+A pixel therefore takes ``P`` cycles, ``3*(ceil(25/S) + 7)``, with no
+dependent link longer than nine cycles. The compare-select keeps a running
+best for the chain pixel and one for the prefetch pixel.
+
+Periods start on a fixed grid. After the pass start, lane ``k`` begins its
+first period ``k*floor(P/4)`` cycles later, and every later period starts
+``P`` cycles after the one before. At slot 0 the lane checks that everything
+the period needs is present, and otherwise skips the whole period. The
+winners of the four lanes therefore never reach the plane output in the same
+cycle, and a lane that does not stall delivers one winner every ``P``
+cycles, across row starts too.
+
+A period runs only when all of these hold:
+
+* the reference window of the prefetch pixel has been built;
+* the up plane of the prefetch pixel has arrived (except on pass row 0);
+* the plane row holds pass column ``min(W-1, c'+256)`` of the prefetch pixel's row;
+* the other-image ring holds every word up to pass column ``min(W-1, c'+A)``
+  of the prefetch pixel's row, where ``A`` is 12 for ``m = +1`` and 267 for ``m = -1``;
+* a credit is free on the winner output and on the east link.
+
+``c'`` is the prefetch pixel's column. The first period of a pass has only a
+prefetch (pixel 0), and the last has only a chain. The last pixel of a row
+prefetches the first pixel of the lane's next row, so row starts cost no
+cycles.
+
+Lane memories
+-------------
+
+The two ``fakeram_256x128`` macros hold the other image as a ring. Window
+row ``j`` of pass row ``r`` lives in slot ``clamp(r + 2*j - 4, 0, H-1) mod 16``.
+Columns follow a virtual word number that runs on across the lane's rows,
+``V = l*(W/16) + floor(c/16)`` for the lane's ``l``-th row. Word ``V`` of a
+slot is at ring position ``p = V mod 32``, in the even SRAM if ``p`` is even
+and in the odd SRAM if odd, at address ``{slot, p[4:1]}``. A read of word
+``w`` therefore returns pixels ``16w`` to ``16w+31`` from one word of each
+SRAM. Because the next row's words follow the current row's, they never share
+a ring position with the live span, whatever the width.
+
+Fill beats are written in free slots and skipped periods. A word may be
+written only while ``V`` is at most ``Vlow + 31``, where ``Vlow`` is the word
+of column ``max(0, c - B)`` of the chain pixel and ``B`` is 266 for ``m = +1``
+and 11 for ``m = -1``. At most 20 words are ever live, so the ring never
+blocks the words that the next period needs.
+
+The two ``fakeram_256x64`` macros hold the other view's plane rows as a ring
+of 1024 planes, two a word. Plane ``PV = l*W + c`` is in word
+``(PV >> 1) mod 512``, in the SRAM given by bit 0 of that word, at address
+bits 8:1. A beat may be written while its second plane is at most
+``PVlow + 1023``, with ``PVlow = l'*W + max(0, c' - 256)`` for the prefetch
+pixel. The view candidate reads one plane a period.
+
+The reference window is a 9-column by 5-row register window, filled one
+column at a time. Once it holds columns ``c-4`` to ``c+4`` of a pixel, the
+lane builds that pixel's context (25 reference samples and 25 weights) into
+one of two context registers. The context of pixel ``n`` is free again at the
+end of period ``n``. The window, loaded ahead for the next pixel, is the third
+reference window, so the next row's first pixel is ready before the current
+row ends.
+
+Top level
+---------
+
+Line buffers
+~~~~~~~~~~~~
+
+Each image has a line buffer of two ``fakeram7_256x256`` macros (even and odd
+32-pixel words) that holds 16 pass rows. Pass row ``q`` is in slot
+``q mod 16``, and image word ``k`` (pixels ``32k`` to ``32k+31``) is at
+address ``{slot, k[4:1]}`` of the SRAM given by ``k[0]``. The image streams
+carry every pass's rows in pass order, pixels in image order within a row.
+Row ``q`` is accepted once ``q < 16`` or row ``q-16`` has been released.
+Row ``q`` is released when the fill and reference generators of every lane
+have sent all beats of lane rows up to ``q + 4``, the last rows whose windows
+read it. The 16 rows are exactly the four lanes' windows plus the next rows'
+prefetch, so the image streams are paced by row release.
+
+Fill and reference generators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each lane row ``l`` (pass row ``r = 4l + k``) the fill generator sends
+``W/16`` word columns in pass order, and each word column is five beats, one
+for each window row ``j = 0 .. 4``. A beat is 16 pixels of the other image in
+pass order (byte 0 first). In a reverse pass the top reverses the byte order
+of the word.
+
+The reference generator sends ``W + 8`` beats for each lane row, for pass
+columns ``-4`` to ``W+3`` clamped to the image. A beat is one column of the
+reference image, rows ``clamp(r + 2*j - 4, 0, H-1)`` for ``j = 0 .. 4``,
+byte ``j`` at bits ``8j+7:8j``.
+
+Plane input order
+~~~~~~~~~~~~~~~~~
+
+The plane input carries beats of two planes (the lower pass column in bits
+31:0) for five destinations, given on ``TDEST``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TDEST
+     - stream
+     - rows
+   * - 0 .. 3
+     - plane row ``P_k`` for lane ``k``
+     - the other view's pass rows ``k, k+4, ...``
+   * - 4
+     - up row ``U`` for lane 0
+     - this pass's winners of rows ``3, 7, ..., H-5``, returned by the fabric
+   * - 5 .. 7
+     - none
+     - accepted and dropped
+
+Beats of each stream are numbered across its rows, ``W/2`` a row. The fabric
+sends, before up beat ``u``, every plane-row beat whose number is below
+``u + W/2 + 192``, for the four lanes in turn at each number. After the last
+up beat it sends the remaining plane-row beats. The fabric may pause at any
+point but never reorders.
+
+This order cannot deadlock. While lane 0 waits for up beat ``u``, it has
+reached pass position ``W + 2u`` and lane ``k`` at most ``2k + 2`` pixels
+less. Each lane then needs plane-row beats up to about ``u + W/2 + 129``,
+which come before up beat ``u``, and its ring accepts beats up to about
+``u + W/2 + 383``, which covers every plane-row beat ahead of up beat ``u``.
+Lane 3 produces up beat ``u`` at its position ``2u + 1``, which it can reach
+with the same beats. So no full plane-row buffer holds lane 0's up row behind
+it.
+
+Lane links and plane output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every link between the top and a lane uses credits. Valid and data are
+registered on both sides, the receiver returns a one-cycle credit when it
+frees an entry, and the sender counts them. Each receiving buffer holds four
+entries. The lane-to-lane FIFOs in the channels carry lane ``k``'s winners to
+lane ``k+1``. The top returns the credits of lane 3's east link at once and
+drops its beats.
+
+The plane output carries one winner a beat, with its image coordinates, so
+the fabric can write it without knowing the lanes' timing. ``TDEST`` is the
+lane, ``TLAST`` marks the last winner of a lane row, and ``TUSER`` marks the
+first winner of a pass.
+
+Sequencer
+~~~~~~~~~
+
+A start latches the registers into shadow copies and runs the six passes.
+Each pass starts all four lanes in the same cycle, feeds them, and ends when
+every lane has sent its last winner and the plane output is empty. After the
+sixth pass the frame is done. A core reset aborts the frame at once.
+
+Image sizes and fabric latency
+------------------------------
+
+The width ``W`` is a multiple of 16 from 32 to 1024, and the height ``H`` is a
+multiple of 4 from 8 to 768. A start with any other size is refused and sets
+the size error flag. At 8 rows every pass returns an up row through the
+fabric, the path that larger frames depend on.
+
+Lane 3 finishes pixel ``c`` of its row about ``W - 10`` periods before lane 0
+needs it, so the fabric's return is in time when its latency from the plane
+output to the plane input is at most ``(W - 10) * P`` cycles, 792 cycles at
+the smallest width and S = 5. A longer latency stalls lane 0 and never loses
+data.
+
+Clocks, resets and gating
+-------------------------
+
+``clk`` runs at 1.111 ns (900 MHz) and is the clock of the core, the lanes and
+all streams. ``lite_clk`` is ``clk`` through a clock gate whose enable is the
+port ``lite_clk_en`` registered once in a flop that no reset touches. The
+chip's clock controller drives ``lite_clk_en`` high in every other ``clk``
+cycle, so ``lite_clk`` runs at 450 MHz (2.222 ns, edges 1 2 5 of ``clk``) in
+the phase of the AXI4-Lite master. The AXI4-Lite slave, the registers and
+``irq`` are on ``lite_clk``. The two clocks are synchronous and need no
+synchronizer.
+
+``rst_n`` resets the core and ``s_axil_aresetn`` the registers. Both are
+synchronous and active low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - while asserted
+     - minimum length
+   * - ``rst_n`` alone
+     - aborts the frame, holds every stream's TREADY and TVALID low, opens every lane clock gate; register reads go on and report the core in reset
+     - 16 ``clk`` cycles
+   * - ``s_axil_aresetn`` alone
+     - returns the registers to their reset values and holds the AXI4-Lite ready and valid outputs low; a running frame finishes on its shadow copy, and its completion is not reported
+     - 16 ``clk`` cycles
+   * - both
+     - both of the above
+     - 16 ``clk`` cycles
+
+The core reset reaches a lane through the pin register, the gate enable
+register, the clock gate and the lane's own reset register, five ``clk``
+cycles in all, and the credit counters need a further four. Sixteen cycles
+cover both with margin, and eight ``lite_clk`` edges for the register reset.
+
+Each lane's clock passes through a root clock gate at the top, placed beside
+the lane's clock pin. The sequencer opens it while the lane has a pass to
+run, while any beat or credit to or from the lane is outstanding, for eight
+cycles after the last such transfer, and while the core reset is asserted.
+The top sends only into a lane whose gate is open. Synthesis also gates
+register banks that have an enable. Every clock gate is an ICG cell with
+``test_mode`` on its test enable.
+
+Between frames the lanes' clocks are stopped, and the top's clock runs only
+to its port registers, the register file and the sequencer. This idle state
+draws at most 15% of the standard-cell power of a frame.
+
+Scan and test
+-------------
+
+Scan is full and muxed, with no asynchronous reset. Each lane has four chains
+and the top four, stitched by placement. ``scan_in[3:0]`` and
+``scan_out[3:0]`` are the top's own chains, and ``scan_in[4k+7:4k+4]`` and
+``scan_out[4k+7:4k+4]`` are lane ``k``'s. The modes are ``func``
+(``test_mode`` and ``scan_en`` low) and ``shift`` (both high, ``clk`` at
+10 ns, every clock gate open).
+
+Approved cell list
+------------------
+
+Synthesis, clock tree and repair use only the approved cells, which a script
+writes at build time from the installed Liberty files. It drops every xp33
+cell, every SLVT flop, latch and clock gate, and every AND-OR or OR-AND cell,
+inverting or not, whose pull-up or pull-down network has three or more
+transistors in series. The series depth is the longest series path of the
+cell's Liberty function, found for both the function and its complement.
+
+Floorplan
+---------
+
+The lane holds its SRAMs on both sides of the loop. The two
+``fakeram_256x128`` macros face each other across the datapath column, the
+even one mirrored with its pins east at the west edge and the odd one in R0
+with its pins west, so the 256-bit read, the band select and the address
+return stay short. The two ``fakeram_256x64`` macros stand stacked at the east
+edge with pins west, facing the candidate generator and lane control. Every
+macro sits on the placement grid and flush with a core edge. The lane's
+stream ports are on the north edge, the up link enters on the west edge and
+the winner link leaves on the east edge. Signals and power route up to M6,
+with power pins on M6.
+
+The top is a 2:1 rectangle. The four lanes stand in a row on the south edge,
+all R0, with 12 um channels that hold the lane-to-lane FIFOs, and a strip of
+about 20 um west of lane 0 holds the plane distribution and its link. The
+four line-buffer SRAMs stand above lanes 1 and 2 in two facing pairs, pins
+inward, one of each pair mirrored, with their control between them. The
+streams are on the west edge, AXI4-Lite on the north edge and the test ports
+on the east edge. Signals route up to M7, and power runs on M8 and M9, down
+to the lanes' M6 pins through M7.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+Utilization is the standard-cell area with taps over the core area less the
+macro area. The lane is planned at 53% of that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - derivation
+   * - lane macros
+     - 4,213 um2
+     - 2 x 16.72 x 84 + 2 x 16.72 x 42
+   * - lane standard cells
+     - 3,360 um2
+     - 24,000 instances at 0.14 um2
+   * - lane core
+     - 10,553 um2
+     - 3,360 / 0.53 + 4,213, about 100 x 106 um
+   * - top width
+     - 460 um
+     - 20 west strip + 4 x 100 + 3 x 12 channels, plus margin
+   * - top height
+     - 230 um
+     - 2:1 outline; the 106 um lane row and 84 um line buffers fit with 40 um to spare
+   * - static IR drop
+     - 0.3% lane, 1.7% top
+     - the drops add; the chip feeds the top's M9 straps from 16 um bumps on a 50 um pitch
+
+The lane outline is fixed at RTL freeze from the synthesized, scan-inserted
+standard-cell area at 53%.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - clock
+     - 1.111 ns at SS, 0.63 V, 100 C; uncertainty 33 ps setup and 8 ps hold; 5% OCV on cells and nets; hold also at FF
+   * - image ports
+     - 444 ps outside the block, in and out
+   * - plane ports and other ports
+     - 555 ps in func, 3 ns in shift
+   * - AXI4-Lite ports and ``irq``
+     - 1,000 ps against ``lite_clk``
+   * - lane ports
+     - 60% of the period outside the lane, 40% inside
+   * - SRAMs
+     - typical view only, derated by 10%; clock pins about 40 ps early on the register tree; 50 ps input hold
+   * - SLVT
+     - at most 32% of instances at each level

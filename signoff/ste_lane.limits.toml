@@ -1,0 +1,31 @@
+# Fulmar-STE lane limits
+
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 0.3
+
+# Core clock
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+# Scan shift clock
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# SRAM power for the drop analysis
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64 = 3.0
