@@ -33,3 +33,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Line buffer SRAMs, in the top that the lane's bench runs in
+[[macro]]
+name = "fakeram7_256x256"

@@ -1,0 +1,184 @@
+// Plane input distribution
+
+module ste_plane_dist (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        port_reset_n,
+  input  logic        pass_start,
+  input  logic        pass_active,
+  input  logic [10:0] width,
+  input  logic [9:0]  height,
+
+  input  logic [63:0] s_plane_tdata,
+  input  logic [2:0]  s_plane_tdest,
+  input  logic        s_plane_tvalid,
+  output logic        s_plane_tready,
+
+  input  logic [3:0]  send_open,
+
+  output logic [3:0]  prow_valid,
+  output logic [63:0] prow_data,
+  input  logic [3:0]  prow_credit,
+  output logic [3:0]  prow_credits_full,
+
+  output logic        up_valid,
+  output logic [31:0] up_data,
+  input  logic        up_credit,
+  output logic        up_credits_full,
+
+  output logic        plane_done
+);
+
+  localparam logic [2:0] DEST_UP = 3'd4;
+
+  logic        accept;
+  logic        counted;
+  logic [8:0]  beat_in_row;
+  logic [10:0] row;
+  logic [10:0] row_total;
+  logic        count_done;
+  logic        row_end;
+
+  logic        hold_valid;
+  logic [63:0] hold_data;
+  logic [2:0]  hold_dest;
+  logic        hold_is_prow;
+  logic [1:0]  hold_lane;
+  logic        dispatch;
+
+  logic [3:0][2:0] prow_credits;
+  logic [3:0]  prow_send;
+
+  logic        hold_is_up;
+  logic        up_upper;
+  logic [2:0]  up_credits;
+  logic        up_send;
+
+  // Count plane-row and up-row beats of the pass
+  assign accept = s_plane_tvalid & s_plane_tready;
+  assign counted = accept & (s_plane_tdest <= DEST_UP);
+  assign row_end = ({1'b0, beat_in_row} + 10'd1) == width[10:1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_total <= 11'd0;
+    end else if (pass_start) begin
+      row_total <= {1'b0, height} + {3'd0, height[9:2]} - 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || pass_start) begin
+      beat_in_row <= 9'd0;
+      row <= 11'd0;
+    end else if (counted) begin
+      if (row_end) begin
+        beat_in_row <= 9'd0;
+        row <= row + 11'd1;
+      end else begin
+        beat_in_row <= beat_in_row + 9'd1;
+      end
+    end
+  end
+
+  assign count_done = row == row_total;
+
+  // Take every other cycle at most, so the hold register never overflows
+  always_ff @(posedge clk) begin
+    s_plane_tready <= port_reset_n &
+                      !reset &
+                      !pass_start &
+                      pass_active &
+                      !count_done &
+                      !accept &
+                      (!hold_valid | dispatch);
+  end
+
+  // Hold one beat at the pin
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      hold_data <= s_plane_tdata;
+      hold_dest <= s_plane_tdest;
+    end
+    if (reset) begin
+      hold_valid <= 1'b0;
+    end else if (accept) begin
+      hold_valid <= 1'b1;
+    end else if (dispatch) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  // Route by destination, dropping 5 to 7
+  assign hold_is_prow = !hold_dest[2];
+  assign hold_is_up = hold_dest == DEST_UP;
+  assign hold_lane = hold_dest[1:0];
+  assign up_send = hold_valid & hold_is_up & (up_credits != 3'd0) & send_open[0];
+
+  always_comb begin
+    if (hold_is_prow) begin
+      dispatch = hold_valid & (prow_credits[hold_lane] != 3'd0) & send_open[hold_lane];
+    end else if (hold_is_up) begin
+      dispatch = up_send & up_upper;
+    end else begin
+      dispatch = hold_valid;
+    end
+  end
+
+  // Plane-row beats leave straight from the hold register, which stays put for a cycle after each dispatch
+  assign prow_data = hold_data;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      prow_send[k] = dispatch && hold_is_prow && hold_lane == 2'(k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prow_valid <= reset ? 4'd0 : prow_send;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (reset) begin
+        prow_credits[k] <= 3'(ste_pkg::LINK_DEPTH);
+      end else begin
+        prow_credits[k] <= prow_credits[k] - {2'd0, prow_send[k]} + {2'd0, prow_credit[k]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      prow_credits_full[k] = prow_credits[k] == 3'(ste_pkg::LINK_DEPTH);
+    end
+  end
+
+  // Split up-row beats into two planes for lane 0, lower column first
+  always_ff @(posedge clk) begin
+    if (reset || accept) begin
+      up_upper <= 1'b0;
+    end else if (up_send) begin
+      up_upper <= !up_upper;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (up_send) begin
+      up_data <= up_upper ? hold_data[63:32] : hold_data[31:0];
+    end
+    up_valid <= !reset && up_send;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      up_credits <= 3'(ste_pkg::LINK_DEPTH);
+    end else begin
+      up_credits <= up_credits - {2'd0, up_send} + {2'd0, up_credit};
+    end
+  end
+
+  assign up_credits_full = up_credits == 3'(ste_pkg::LINK_DEPTH);
+  assign plane_done = count_done & !hold_valid;
+
+endmodule
