@@ -1,0 +1,116 @@
+# Fulmar-STE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := lane-place
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+export THREADS ?= 4
+export VTS ?= LVT RVT
+export CELLS_DIR := build/cells
+export LANE_DIR := build/ste_lane
+unexport SIGNOFF_MODE
+
+PLATFORM_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[STF][ST]_nldm_2*.lib*)
+LANE_RTL := rtl/ste_pkg.sv $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# Synthesis settings by level
+LANE_KEEP ?=
+TOP_KEEP ?=
+GATE_MIN_FLOPS ?= 4
+ABC_ARGS ?= -script flow/abc_delay.script
+
+# stage LEVEL,STAGE,INPUTS,COMMAND
+# Runs COMMAND unless the stamp holds the same hash of the inputs' content and
+# of the command line with its settings, so a fresh checkout with new file
+# dates rebuilds nothing.
+define stage
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@sums=$$(sha1sum $(3)) || { echo "$(1) $(2): missing input"; exit 1; }; \
+	sum=$$(printf '%s\n%s\n%s\n' "$$sums" '$(strip $(4))' "$(VTS)" | sha1sum | cut -c1-40); \
+	stamp=build/$(1)/$(2).sha1; \
+	if [ -f "$$stamp" ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
+	  echo "$(1) $(2): inputs unchanged"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(1) $(2): running, log in build/$(1)/logs/$(2).log"; \
+	  start=$$(date +%s); \
+	  $(4) 2>&1 | tee build/$(1)/logs/$(2).log; \
+	  echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$sum > $$stamp; \
+	fi
+endef
+
+OPENROAD = openroad -no_init -no_splash -exit
+
+.PHONY: cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-views \
+	top-synth top-floorplan top-pdn top-scan top-place ci ci-flow clean-lane clean-top
+
+# Approved cells
+cells:
+	$(call stage,cells,approved,scripts/approved_cells.py $(PLATFORM_LIBS),python3 scripts/approved_cells.py --out $(CELLS_DIR))
+
+# Lane
+lane-synth: cells
+	$(call stage,ste_lane,1_synth,$(LANE_RTL) flow/synth.tcl flow/sync_reset_map.v flow/abc_delay.script $(CELLS_DIR)/dont_use.txt,\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane RTL_FILES="$(LANE_RTL)" BLACKBOXES="" KEEP_MODULES="$(LANE_KEEP)" \
+	  CLOCK_PERIOD=1111 GATE_MIN_FLOPS=$(GATE_MIN_FLOPS) ABC_ARGS="$(ABC_ARGS)" yosys -c flow/synth.tcl)
+
+lane-floorplan: lane-synth
+	$(call stage,ste_lane,2_floorplan,build/ste_lane/1_synth.v flow/setup.tcl flow/floorplan.tcl,\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/floorplan.tcl)
+
+lane-pdn: lane-floorplan
+	$(call stage,ste_lane,3_pdn,build/ste_lane/2_floorplan.odb flow/setup.tcl flow/pdn.tcl,\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/pdn.tcl)
+
+lane-scan: lane-pdn
+	$(call stage,ste_lane,4_scan,build/ste_lane/3_pdn.odb flow/setup.tcl flow/scan.tcl,\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/scan.tcl)
+
+lane-place: lane-scan
+	$(call stage,ste_lane,5_place,build/ste_lane/4_scan.odb flow/setup.tcl flow/place.tcl constraints/ste_lane.sdc,\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/place.tcl)
+
+lane-views: lane-place
+	$(call stage,ste_lane,6_views,build/ste_lane/5_place.odb flow/setup.tcl flow/views.tcl constraints/ste_lane.sdc,\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane CORNER=SS $(OPENROAD) flow/views.tcl)
+
+# Top, with the lanes as hardened blocks
+top-synth: cells
+	$(call stage,ste_top,1_synth,$(TOP_RTL) flow/synth.tcl flow/sync_reset_map.v flow/abc_delay.script $(CELLS_DIR)/dont_use.txt,\
+	  DESIGN=ste_top BUILD_DIR=build/ste_top RTL_FILES="$(TOP_RTL)" BLACKBOXES="ste_lane" KEEP_MODULES="$(TOP_KEEP)" \
+	  CLOCK_PERIOD=1111 GATE_MIN_FLOPS=$(GATE_MIN_FLOPS) ABC_ARGS="$(ABC_ARGS)" yosys -c flow/synth.tcl)
+
+top-floorplan: top-synth lane-views
+	$(call stage,ste_top,2_floorplan,build/ste_top/1_synth.v build/ste_lane/ste_lane.lef build/ste_lane/ste_lane_ss.lib flow/setup.tcl flow/floorplan.tcl,\
+	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/floorplan.tcl)
+
+top-pdn: top-floorplan
+	$(call stage,ste_top,3_pdn,build/ste_top/2_floorplan.odb flow/setup.tcl flow/pdn.tcl,\
+	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/pdn.tcl)
+
+top-scan: top-pdn
+	$(call stage,ste_top,4_scan,build/ste_top/3_pdn.odb flow/setup.tcl flow/scan.tcl,\
+	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/scan.tcl)
+
+top-place: top-scan
+	$(call stage,ste_top,5_place,build/ste_top/4_scan.odb flow/setup.tcl flow/place.tcl constraints/ste_top.sdc,\
+	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/place.tcl)
+
+# Continuous integration
+ci-flow: lane-place
+
+ci: ci-flow
+	signoff run signoff/ste_lane.toml --only lock,design,bench
+	signoff run signoff/ste_top.toml --only lock,design,bench
+	signoff run signoff/ste_lane.toml --early build/ste_lane/5_place.odb
+	signoff run signoff/ste_top.toml --early build/ste_top/1_synth.v
+
+clean-lane:
+	rm -rf build/ste_lane
+
+clean-top:
+	rm -rf build/ste_top

@@ -1,0 +1,74 @@
+# Power grid
+
+source [file dirname [info script]]/setup.tcl
+read_db $out/2_floorplan.odb
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell rails and straps
+# The lane ends on M6 with its supply pins there. The top adds M7 to reach
+# the lanes and carries power on M8 and M9.
+set top_layer [dict get {ste_lane M6 ste_top M9} $design]
+define_pdn_grid -name core -voltage_domains CORE -pins $top_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Upper straps of the top
+# Vias from M6 to M7 and from M8 to M9 are spread to keep the cut spacing
+# that the deck wants; pdngen's default arrays are too dense there.
+if {$design eq "ste_top"} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
+
+# SRAM grids
+# The SRAM supply pins are M4 bars across the whole macro, so M5 straps over
+# each SRAM tie them to the M6 straps.
+set srams [dict get {ste_lane {fakeram_256x128 fakeram_256x64} ste_top {fakeram7_256x256}} $design]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -halo {1.08 0.54 1.08 0.54}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# Lane grids at the top
+if {$design eq "ste_top"} {
+  define_pdn_grid -name lane -voltage_domains CORE -macro -cells ste_lane -halo {1.0 1.0 1.0 1.0}
+  add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
+}
+
+pdngen
+
+# Give M8 and M9 a resistance
+# The platform leaves them at zero, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Check every supply pin
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $out/reports/3_pdn_$net.rpt
+}
+
+write_db $out/3_pdn.odb

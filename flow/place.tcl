@@ -1,0 +1,89 @@
+# Placement
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/chains.tcl
+read_db $out/4_scan.odb
+keep_to_approved_cells
+set block [ord::get_db_block]
+
+# Read the constraints
+# Any warning while reading them (a name that matches nothing) stops the run.
+utl::teeStringBegin
+read_sdc constraints/$design.sdc
+set messages [utl::teeStringEnd]
+if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $messages warning]} {
+  error "constraints: $warning"
+}
+
+# Set wire parasitics
+source $platform/setRC.tcl
+
+# Place globally
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+global_placement -timing_driven -density $density
+
+# Stitch the chains by location
+# Flops are split into four stripes from west to east and each stripe is
+# walked in 5.4 um bands from north to south, alternating direction.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+  }
+}
+set flops [lsort -integer -index 0 $flops]
+set stripe_size [expr {([llength $flops] + 3) / 4}]
+set ordered {}
+for {set stripe 0} {$stripe < 4} {incr stripe} {
+  set keyed {}
+  foreach flop [lrange $flops [expr {$stripe * $stripe_size}] [expr {($stripe + 1) * $stripe_size - 1}]] {
+    lassign $flop x y inst
+    set band [expr {-($y / 5400)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+  }
+  foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $flop 2]
+  }
+}
+stitch_chains $block $ordered 4
+puts "place: [llength $ordered] scan flops in four chains"
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Repair setup at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing
+set reports $out/reports
+report_worst_slack -max > $reports/5_place_wns.txt
+report_tns > $reports/5_place_tns.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $reports/5_place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_electrical.txt
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set failing [sta::endpoint_violation_count max]
+puts [format "place: worst slack %.1f ps, total negative slack %.1f ps, %d failing endpoints" $worst $total $failing]
+
+# Fail on unconstrained endpoints
+check_setup -verbose -unconstrained_endpoints > $reports/5_place_unconstrained.txt
+set file [open $reports/5_place_unconstrained.txt]
+set unconstrained [string trim [read $file]]
+close $file
+if {$unconstrained ne ""} {
+  error "unconstrained endpoints, see $reports/5_place_unconstrained.txt"
+}
+
+# Report utilization and cells
+report_utilization 5_place
+report_cell_usage -verbose -file $reports/5_place_cells.txt
+
+write_db $out/5_place.odb
