@@ -27,10 +27,10 @@ module ste_band_select
   logic [255:0] previous;
   logic         use_previous [SAMPLES];
 
-  // Even word in bytes 0 to 15, odd word in bytes 16 to 31
+  // Join the even and odd words
   assign current = {odd_data, even_data};
 
-  // Keep the last read for samples of the row before
+  // Hold the previous read
   if (SAMPLES < 5) begin : g_previous
     always_ff @(posedge clk) begin
       if (tag_in.valid) begin
@@ -49,7 +49,7 @@ module ste_band_select
     end
   end
 
-  // One-hot AND-OR select over both reads, no mux tree
+  // Select bytes by AND-OR
   function automatic logic [7:0] select_byte(
     logic [255:0] fresh,
     logic [255:0] stored,

@@ -31,7 +31,7 @@ module ste_booth_mult
   logic [19:0] level1 [LEVEL1_ROWS];
   logic [19:0] level2 [LEVEL2_ROWS];
 
-  // Partial products
+  // Form the partial products
   for (genvar sample = 0; sample < SAMPLES; sample++) begin : g_sample
     logic [11:0] magnitude0;
     logic [11:0] magnitude1;
@@ -48,7 +48,7 @@ module ste_booth_mult
     assign signed0 = magnitude0 ^ {12{negative[sample][0]}};
     assign signed1 = magnitude1 ^ {12{negative[sample][1]}};
 
-    // Place each negate bit in the free low bits of the next row
+    // Each negate bit rides in the free low bits of the next row.
     assign rows[3*sample] = {8'b0, ~signed0[11], signed0[10:0]};
     assign rows[3*sample+1] = {6'b0, ~signed1[11], signed1[10:0], 1'b0, negative[sample][0]};
     assign rows[3*sample+2] = {5'b0, magnitude2, 1'b0, negative[sample][1], 2'b00};
@@ -56,7 +56,7 @@ module ste_booth_mult
 
   assign rows[ROWS-1] = SIGN_CONSTANT;
 
-  // Two levels of 4:2 compressors
+  // Compress two levels
   ste_compress_level #(
     .WIDTH (20),
     .ROWS  (ROWS)
@@ -73,7 +73,7 @@ module ste_booth_mult
     .rows_out (level2)
   );
 
-  // Stage registers
+  // Register the stage
   always_ff @(posedge clk) begin
     if (reset) begin
       tag_out.valid <= 1'b0;
@@ -85,9 +85,11 @@ module ste_booth_mult
     tag_out.parity <= tag_in.parity;
   end
 
-  // Two levels leave four rows for every supported SAMPLES
+  // Two levels leave four rows for SAMPLES 3 to 5.
   always_ff @(posedge clk) begin
-    rows_out <= level2;
+    for (int row = 0; row < LEVEL2_ROWS; row++) begin
+      rows_out[row] <= level2[row];
+    end
   end
 
 endmodule

@@ -23,7 +23,7 @@ module ste_compare_select
   logic        lower;
   logic        replace;
 
-  // Plane of the finished candidate
+  // Pick the candidate plane
   always_comb begin
     case (tag_in.cand)
       CAND_UP: plane = up_plane;
@@ -34,7 +34,7 @@ module ste_compare_select
     endcase
   end
 
-  // Ties keep the earlier candidate
+  // Keep the earlier candidate on a tie
   assign lower = cost < best_cost[tag_in.parity];
   assign replace = tag_in.valid && ((tag_in.cand == CAND_UP) || lower);
 

@@ -13,7 +13,7 @@ module ste_compress_level
   localparam int GROUPS = ROWS / 4;
   localparam int REST = ROWS % 4;
 
-  // Groups of four rows into two
+  // Compress groups of four
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic [WIDTH-1:0] sum;
     logic [WIDTH-1:0] carry;
@@ -39,7 +39,7 @@ module ste_compress_level
     assign rows_out[2*group+1] = {carry[WIDTH-2:0], 1'b0};
   end
 
-  // Three leftover rows through full adders
+  // Add three leftover rows
   if (REST == 3) begin : g_full_adders
     logic [WIDTH-1:0] first;
     logic [WIDTH-1:0] second;

@@ -27,7 +27,7 @@ module ste_cost_acc
   logic        prefetch;
   logic        first;
 
-  // Row sum
+  // Sum the rows
   ste_compress_level #(
     .WIDTH (20),
     .ROWS  (4)
@@ -55,7 +55,7 @@ module ste_cost_acc
     end
   end
 
-  // Running total in carry-save form
+  // Add the running total
   ste_compress_level #(
     .WIDTH (20),
     .ROWS  (4)
@@ -75,7 +75,7 @@ module ste_cost_acc
     end
   end
 
-  // Carry-propagate add of the new total
+  // Propagate the carries
   always_ff @(posedge clk) begin
     cost <= total_out[0] + total_out[1];
   end

@@ -36,13 +36,14 @@ module ste_interp
     logic [2:0]  digit_one;
     logic [2:0]  digit_two;
 
-    // Expand 16*p0 + f*(p1 - p0) as p0 plus f-selected p0 or p1 rows
+    // Write 16*p0 + f*(p1 - p0) as p0 plus 2^b*(f[b] ? p1 : p0) for each
+    // fraction bit b, which needs no subtraction before the compressors.
     assign rows[0] = {6'b0, pixel_low[sample]};
     for (genvar position = 0; position < 4; position++) begin : g_fraction
       assign rows[position+1] = 14'(fraction[sample][position] ? pixel_high[sample] : pixel_low[sample]) << position;
     end
 
-    // Subtract 16*R as its complement plus one
+    // Subtract 16*R
     assign rows[5] = ~{2'b0, reference[sample], 4'b0};
     assign rows[6] = 14'd1;
 
@@ -62,13 +63,13 @@ module ste_interp
       .rows_out (level2)
     );
 
-    // Both signs and both limit checks in parallel
+    // Take both signs and limit checks
     assign positive = 11'(level2[0] + level2[1]);
     assign negated = 11'(~level2[0] + ~level2[1] + 14'd2);
     assign positive_over = level2[0] + level2[1] - {4'b0, tau};
     assign negated_over = ~level2[0] + ~level2[1] + 14'd2 - {4'b0, tau};
 
-    // Below the limit the difference fits 11 bits, so bit 10 is its sign
+    // Below the limit the difference fits 11 bits, so bit 10 is its sign.
     always_comb begin
       if (!positive_over[13] || !negated_over[13]) begin
         truncated = tau;

@@ -53,17 +53,17 @@ module ste_lane
   input  logic         nbr_out_credit
 );
 
-  // Scan chains are stitched by the flow
+  // Tie scan_out low until the flow stitches the chains
   assign scan_out = 4'b0000;
 
-  // Reset register
+  // Register the reset
   logic reset;
 
   always_ff @(posedge clk) begin
     reset <= !rst_n;
   end
 
-  // Settings port registers
+  // Register the settings ports
   logic        cfg_valid_q;
   logic [1:0]  cfg_lane_q;
   logic [10:0] cfg_width_q;
@@ -94,7 +94,7 @@ module ste_lane
     cfg_first_q <= cfg_first;
   end
 
-  // Pass settings, held for the whole pass
+  // Hold the pass settings
   logic        start;
   logic [1:0]  lane;
   logic [10:0] width;
@@ -137,7 +137,7 @@ module ste_lane
     end
   end
 
-  // Receive links
+  // Connect the receive links
   logic         fill_head_valid;
   logic [127:0] fill_head;
   logic         fill_pop;
@@ -203,7 +203,7 @@ module ste_lane
     .pop        (up_pop)
   );
 
-  // Send links
+  // Connect the send links
   logic        result_available;
   logic        east_available;
   logic        credit_take;
@@ -241,7 +241,7 @@ module ste_lane
     .send_data  (winner)
   );
 
-  // Control
+  // Control the periods
   logic        active;
   logic        window_ready;
   logic        context_capture;
@@ -249,6 +249,7 @@ module ste_lane
   logic        up_take;
   logic        up_first_row;
   logic        up_move;
+  logic        view_locate;
   logic        view_address;
   logic        view_capture;
   logic        view_clamp;
@@ -260,12 +261,18 @@ module ste_lane
   logic        make_pert2;
   logic        make_left;
   logic        left_from_up;
+  logic [2:0]  plan_cand;
   logic        read_valid;
   logic [2:0]  read_cand;
   logic [3:0]  read_issue;
+  logic [2:0]  read_row_index;
   logic        read_parity;
   logic [9:0]  read_column;
+  logic [10:0] read_column_base;
   logic [4:0]  read_ring_base;
+  logic [4:0]  read_ring_next;
+  logic [4:0]  read_ring_last;
+  logic [4:0]  read_ring_last_next;
   logic [3:0]  read_slot;
   logic        image_write;
   logic        image_write_odd;
@@ -301,6 +308,7 @@ module ste_lane
     .up_take             (up_take),
     .up_first_row        (up_first_row),
     .up_move             (up_move),
+    .view_locate         (view_locate),
     .view_address        (view_address),
     .view_capture        (view_capture),
     .view_clamp          (view_clamp),
@@ -316,12 +324,18 @@ module ste_lane
     .chain_column        (chain_column),
     .chain_row           (chain_row),
     .chain_last          (chain_last),
+    .plan_cand           (plan_cand),
     .read_valid          (read_valid),
     .read_cand           (read_cand),
     .read_issue          (read_issue),
+    .read_row_index      (read_row_index),
     .read_parity         (read_parity),
     .read_column         (read_column),
+    .read_column_base    (read_column_base),
     .read_ring_base      (read_ring_base),
+    .read_ring_next      (read_ring_next),
+    .read_ring_last      (read_ring_last),
+    .read_ring_last_next (read_ring_last_next),
     .read_slot           (read_slot),
     .fill_pop            (fill_pop),
     .image_write         (image_write),
@@ -336,7 +350,7 @@ module ste_lane
 
   assign up_pop = up_take && !up_first_row;
 
-  // Plane-row ring
+  // Build the plane-row ring
   logic        plane_even_enable;
   logic        plane_even_write;
   logic [7:0]  plane_even_address;
@@ -389,12 +403,13 @@ module ste_lane
     .read_data  (plane_odd_data)
   );
 
-  // Candidates
+  // Generate the candidates
   logic [31:0] up_plane;
   logic [31:0] view_plane;
   logic [31:0] left_plane;
   logic [31:0] pert1_plane;
   logic [31:0] pert2_plane;
+  logic [31:0] address_plane;
   logic [31:0] best_plane [2];
 
   ste_candidate_gen u_candidate_gen (
@@ -412,6 +427,7 @@ module ste_lane
     .up_first_row       (up_first_row),
     .up_data            (up_head),
     .up_move            (up_move),
+    .view_locate        (view_locate),
     .view_address       (view_address),
     .prefetch_column    (prefetch_column),
     .prefetch_row_plane (prefetch_row_plane),
@@ -428,6 +444,8 @@ module ste_lane
     .make_pert2         (make_pert2),
     .make_left          (make_left),
     .left_from_up       (left_from_up),
+    .plan_cand          (plan_cand),
+    .address_plane      (address_plane),
     .up_plane           (up_plane),
     .view_plane         (view_plane),
     .left_plane         (left_plane),
@@ -437,7 +455,7 @@ module ste_lane
 
   assign winner = best_plane[chain_parity];
 
-  // Other-image ring
+  // Build the other-image ring
   logic         image_even_enable;
   logic         image_even_write;
   logic [7:0]   image_even_address;
@@ -490,7 +508,7 @@ module ste_lane
     .read_data  (image_odd_data)
   );
 
-  // Cost pipeline
+  // Cost the samples
   issue_tag_t  select_tag;
   logic [4:0]  offset_low [SAMPLES];
   logic [4:0]  offset_high [SAMPLES];
@@ -500,30 +518,31 @@ module ste_lane
   ste_sample_addr #(
     .SAMPLES (SAMPLES)
   ) u_sample_addr (
-    .clk            (clk),
-    .reset          (reset),
-    .width          (width),
-    .view           (view),
-    .reverse        (reverse),
-    .read_valid     (read_valid),
-    .read_cand      (read_cand),
-    .read_issue     (read_issue),
-    .read_parity    (read_parity),
-    .read_column    (read_column),
-    .read_ring_base (read_ring_base),
-    .read_slot      (read_slot),
-    .up_plane       (up_plane),
-    .view_plane     (view_plane),
-    .left_plane     (left_plane),
-    .pert1_plane    (pert1_plane),
-    .pert2_plane    (pert2_plane),
-    .even_address   (read_even_address),
-    .odd_address    (read_odd_address),
-    .tag_out        (select_tag),
-    .offset_low     (offset_low),
-    .offset_high    (offset_high),
-    .held           (held),
-    .fraction       (select_fraction)
+    .clk                 (clk),
+    .reset               (reset),
+    .width               (width),
+    .view                (view),
+    .reverse             (reverse),
+    .read_valid          (read_valid),
+    .read_cand           (read_cand),
+    .read_issue          (read_issue),
+    .read_row_index      (read_row_index),
+    .read_parity         (read_parity),
+    .read_column         (read_column),
+    .read_column_base    (read_column_base),
+    .read_ring_base      (read_ring_base),
+    .read_ring_next      (read_ring_next),
+    .read_ring_last      (read_ring_last),
+    .read_ring_last_next (read_ring_last_next),
+    .read_slot           (read_slot),
+    .plane               (address_plane),
+    .even_address        (read_even_address),
+    .odd_address         (read_odd_address),
+    .tag_out             (select_tag),
+    .offset_low          (offset_low),
+    .offset_high         (offset_high),
+    .held                (held),
+    .fraction            (select_fraction)
   );
 
   issue_tag_t  interp_tag;

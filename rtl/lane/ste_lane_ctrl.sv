@@ -34,6 +34,7 @@ module ste_lane_ctrl
   output logic        up_take,
   output logic        up_first_row,
   output logic        up_move,
+  output logic        view_locate,
   output logic        view_address,
   output logic        view_capture,
   output logic        view_clamp,
@@ -51,12 +52,18 @@ module ste_lane_ctrl
   output logic        chain_last,
 
   // Read for the next cycle
+  output logic [2:0]  plan_cand,
   output logic        read_valid,
   output logic [2:0]  read_cand,
   output logic [3:0]  read_issue,
+  output logic [2:0]  read_row_index,
   output logic        read_parity,
   output logic [9:0]  read_column,
+  output logic [10:0] read_column_base,
   output logic [4:0]  read_ring_base,
+  output logic [4:0]  read_ring_next,
+  output logic [4:0]  read_ring_last,
+  output logic [4:0]  read_ring_last_next,
   output logic [3:0]  read_slot,
 
   // Ring writes for the next cycle
@@ -78,10 +85,10 @@ module ste_lane_ctrl
   localparam int PERT2_MAKE = pert2_start(SAMPLES) - 2;
   localparam int LEFT_MAKE = PERIOD - 2;
 
-  // Two cycles before the first slot 0 of lane 0 let the readiness flags settle
+  // Two cycles before the first slot 0 of lane 0 let the readiness flags settle.
   localparam int LEAD = 2;
 
-  // Settings derived once a pass
+  // Derive the pass settings
   logic [10:0] last_column;
   logic [6:0]  words_per_row;
   logic [7:0]  last_lane_row;
@@ -133,6 +140,8 @@ module ste_lane_ctrl
   logic        ready_plane;
   logic [13:0] need_word;
   logic [17:0] need_plane;
+  logic [13:0] need_word_held;
+  logic [16:0] need_plane_held;
 
   // Ring write pointers and limits
   logic [2:0]  fill_beat;
@@ -147,7 +156,7 @@ module ste_lane_ctrl
   assign period_end = slot == 6'(PERIOD - 1);
   assign prefetch_ready = ready_window && ready_up && ready_image && ready_plane;
 
-  // Decide at the period boundary whether the next period runs
+  // Decide whether the next period runs
   assign go = active && period_end
            && (target_valid || pre_valid)
            && (!target_valid || prefetch_ready)
@@ -186,7 +195,7 @@ module ste_lane_ctrl
     end
   end
 
-  // Idle from the registered start on, so the top never sees a stale idle
+  // Drop idle from the registered start on, so the top never reads a stale idle.
   always_ff @(posedge clk) begin
     if (reset) begin
       idle <= 1'b1;
@@ -195,7 +204,7 @@ module ste_lane_ctrl
     end
   end
 
-  // Target pixel walk
+  // Walk the target pixel
   always_ff @(posedge clk) begin
     if (reset) begin
       target_valid <= 1'b0;
@@ -231,7 +240,7 @@ module ste_lane_ctrl
     end
   end
 
-  // Ring slot of each window row, clamp(r + 2j - 4, 0, H-1) mod 16
+  // Map window rows to ring slots
   function automatic logic [3:0] row_slot(logic [9:0] row, int window_row, logic [9:0] row_limit);
     logic signed [11:0] image_row;
     image_row = 12'(row) + 12'(2 * window_row) - 12'sd4;
@@ -248,7 +257,7 @@ module ste_lane_ctrl
     assign target_slot[window_row] = row_slot(target_row, window_row, last_row);
   end
 
-  // Record the prefetch pixel as it enters the lane
+  // Record the entering prefetch pixel
   always_ff @(posedge clk) begin
     if (go && target_valid) begin
       pixel_column[target_parity] <= target_column;
@@ -261,20 +270,26 @@ module ste_lane_ctrl
     end
   end
 
-  // Readiness of the target pixel, one cycle old at the check
-  always_comb begin
-    logic [10:0] lead_column;
-    logic [10:0] plane_column;
-    lead_column = 11'(target_column) + 11'(lead_columns);
-    if (lead_column > last_column) begin
-      lead_column = last_column;
-    end
-    plane_column = 11'(target_column) + 11'd256;
-    if (plane_column > last_column) begin
-      plane_column = last_column;
-    end
-    need_word = target_row_word + 14'(lead_column[10:4]);
-    need_plane = target_row_plane + 18'(plane_column);
+  // Check the target pixel. The needs are three cycles old at the check,
+  // which only makes it conservative because the counters never fall.
+  logic [10:0] lead_column;
+  logic [10:0] plane_column;
+
+  always_ff @(posedge clk) begin
+    lead_column <= (11'(target_column) + 11'(lead_columns) > last_column)
+                 ? last_column
+                 : 11'(target_column) + 11'(lead_columns);
+    plane_column <= (11'(target_column) + 11'd256 > last_column)
+                  ? last_column
+                  : 11'(target_column) + 11'd256;
+  end
+
+  assign need_word = target_row_word + 14'(lead_column[10:4]);
+  assign need_plane = target_row_plane + 18'(plane_column);
+
+  always_ff @(posedge clk) begin
+    need_word_held <= need_word;
+    need_plane_held <= need_plane[17:1];
   end
 
   always_ff @(posedge clk) begin
@@ -286,12 +301,12 @@ module ste_lane_ctrl
     end else begin
       ready_window <= window_ready;
       ready_up <= (target_row == 10'd0) || up_valid;
-      ready_image <= fill_count > need_word;
-      ready_plane <= prow_count > need_plane[17:1];
+      ready_image <= fill_count > need_word_held;
+      ready_plane <= prow_count > need_plane_held;
     end
   end
 
-  // Period events
+  // Decode the period events
   logic prefetch_event;
   logic chain_event;
 
@@ -310,9 +325,10 @@ module ste_lane_ctrl
   assign up_take = prefetch_event && (slot == 6'd0);
   assign up_first_row = pixel_row[pre_parity] == 10'd0;
   assign up_move = prefetch_event && (slot == 6'd1);
-  assign view_address = prefetch_event && (slot == 6'd2);
-  assign view_capture = prefetch_event && (slot == 6'd4);
-  assign view_clamp = prefetch_event && (slot == 6'd5);
+  assign view_locate = prefetch_event && (slot == 6'd2);
+  assign view_address = prefetch_event && (slot == 6'd3);
+  assign view_capture = prefetch_event && (slot == 6'd5);
+  assign view_clamp = prefetch_event && (slot == 6'd6);
   assign lfsr_step = chain_event && ((slot == 6'(PERT1_MAKE - 1)) || (slot == 6'(PERT2_MAKE - 1)));
   assign make_pert1 = chain_event && (slot == 6'(PERT1_MAKE));
   assign make_pert2 = chain_event && (slot == 6'(PERT2_MAKE));
@@ -320,7 +336,7 @@ module ste_lane_ctrl
   assign left_from_up = prefetch_column == 10'd0;
   assign send = chain_event && (slot == 6'(LEFT_MAKE));
 
-  // Read plan two slots ahead
+  // Plan reads two slots ahead
   logic [5:0] slot_ahead;
   logic       crossing;
   logic [7:0] entry;
@@ -330,6 +346,7 @@ module ste_lane_ctrl
   logic [2:0] entry_read_row;
   logic       planned_valid;
   logic       planned_at_boundary;
+  logic [4:0] ring_ahead;
 
   assign crossing = slot >= 6'(PERIOD - 2);
   assign slot_ahead = crossing ? slot + 6'd2 - 6'(PERIOD) : slot + 6'd2;
@@ -354,6 +371,8 @@ module ste_lane_ctrl
   assign entry_prefetch = (entry[6:4] == CAND_UP) || (entry[6:4] == CAND_VIEW);
   assign entry_role_valid = crossing ? pre_valid : (entry_prefetch ? pre_valid : chain_valid);
   assign parity_ahead = (crossing || entry_prefetch) ? pre_parity : !pre_parity;
+  assign ring_ahead = pixel_row_word[parity_ahead][4:0];
+  assign plan_cand = entry[6:4];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -365,16 +384,21 @@ module ste_lane_ctrl
     end
     read_cand <= entry[6:4];
     read_issue <= entry[3:0];
+    read_row_index <= entry_read_row;
     read_parity <= parity_ahead;
     read_column <= pixel_column[parity_ahead];
-    read_ring_base <= pixel_row_word[parity_ahead][4:0];
+    read_column_base <= 11'(pixel_column[parity_ahead]) - 11'd4;
+    read_ring_base <= ring_ahead;
+    read_ring_next <= ring_ahead + 5'd1;
+    read_ring_last <= ring_ahead + 5'(words_per_row) - 5'd1;
+    read_ring_last_next <= ring_ahead + 5'(words_per_row);
     read_slot <= pixel_slot[parity_ahead][entry_read_row];
   end
 
-  // Slot 0 reads hang on this cycle's decision, later slots on the period flag
+  // A slot 0 read hangs on this cycle's decision, later reads on the period flag.
   assign read_valid = planned_valid && (planned_at_boundary ? go : run);
 
-  // Fill beats into the other-image ring
+  // Write fill beats to the image ring
   always_comb begin
     fill_slot = row_slot(fill_row, int'(fill_beat), last_row);
     image_write = active && fill_valid && !read_valid && (15'(fill_count) <= fill_limit);
@@ -405,7 +429,7 @@ module ste_lane_ctrl
     end
   end
 
-  // Plane beats into the plane-row ring
+  // Write plane beats to the plane ring
   assign plane_read = view_address;
   assign plane_write = active && prow_valid && !plane_read && (18'(prow_count) <= plane_limit);
   assign plane_write_odd = prow_count[0];
@@ -420,20 +444,39 @@ module ste_lane_ctrl
     end
   end
 
-  // Write limits from the oldest live word and plane
+  // Bound writes by the oldest live word. The lower ends are registered
+  // together with their row bases, so the limits lag the pixels by a cycle
+  // and are never ahead of them.
+  logic        chain_held_valid;
+  logic [13:0] chain_held_word;
+  logic [10:0] chain_low;
+  logic        prefetch_held_valid;
+  logic [17:0] prefetch_held_plane;
+  logic [9:0]  prefetch_low;
+
   always_ff @(posedge clk) begin
-    logic [10:0] chain_low;
-    logic [9:0]  prefetch_low;
-    logic [17:0] plane_low;
-    chain_low = (11'(chain_column) > 11'(lag_columns)) ? 11'(chain_column) - 11'(lag_columns) : 11'd0;
-    prefetch_low = (prefetch_column > 10'd256) ? prefetch_column - 10'd256 : 10'd0;
-    plane_low = pixel_row_plane[pre_parity] + 18'(prefetch_low);
+    if (reset || start) begin
+      chain_held_valid <= 1'b0;
+      prefetch_held_valid <= 1'b0;
+    end else begin
+      chain_held_valid <= chain_valid;
+      prefetch_held_valid <= pre_valid;
+    end
+    chain_held_word <= pixel_row_word[chain_parity];
+    chain_low <= (11'(chain_column) > 11'(lag_columns)) ? 11'(chain_column) - 11'(lag_columns) : 11'd0;
+    prefetch_held_plane <= pixel_row_plane[pre_parity];
+    prefetch_low <= (prefetch_column > 10'd256) ? prefetch_column - 10'd256 : 10'd0;
+  end
+
+  always_ff @(posedge clk) begin
     if (start) begin
       fill_limit <= 15'd31;
       plane_limit <= 18'd511;
     end else begin
-      fill_limit <= chain_valid ? 15'(pixel_row_word[chain_parity]) + 15'(chain_low[10:4]) + 15'd31 : 15'd31;
-      plane_limit <= pre_valid ? 18'((19'(plane_low) + 19'd1022) >> 1) : 18'd511;
+      fill_limit <= chain_held_valid ? 15'(chain_held_word) + 15'(chain_low[10:4]) + 15'd31 : 15'd31;
+      plane_limit <= prefetch_held_valid
+                   ? 18'((19'(prefetch_held_plane) + 19'(prefetch_low) + 19'd1022) >> 1)
+                   : 18'd511;
     end
   end
 

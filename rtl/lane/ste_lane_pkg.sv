@@ -33,7 +33,7 @@ package ste_lane_pkg;
     return period_cycles(samples) / 4;
   endfunction
 
-  // First read slot of each chain candidate
+  // Give the first read of each chain candidate
   function automatic int pert1_start(int samples);
     case (samples)
       5: return 12;
@@ -50,7 +50,7 @@ package ste_lane_pkg;
     endcase
   endfunction
 
-  // Read slots of the period, as {read, cand, issue}
+  // List the read slots as {read, cand, issue}
   function automatic logic [7:0] slot_entry(int samples, int slot);
     logic [7:0] entry;
     entry = 8'd0;
@@ -82,7 +82,7 @@ package ste_lane_pkg;
     return entry;
   endfunction
 
-  // Sample position k of issue cycle g
+  // Place sample k of issue cycle g
   function automatic int sample_index(int samples, int issue, int position);
     return issue * samples + position;
   endfunction
@@ -105,7 +105,7 @@ package ste_lane_pkg;
     return index % WINDOW_ROWS;
   endfunction
 
-  // Window row read by issue cycle g
+  // Give the row read by issue cycle g
   function automatic int read_row(int samples, int issue);
     return sample_row(samples, issue, samples - 1);
   endfunction
@@ -114,7 +114,7 @@ package ste_lane_pkg;
     return sample_row(samples, issue, position) < read_row(samples, issue);
   endfunction
 
-  // Clamp a plane to the disparity range and to slopes of 112/128
+  // Clamp a plane
   function automatic logic [31:0] clamp_plane(
     logic signed [17:0] disparity,
     logic signed [8:0]  slope_x,
@@ -138,7 +138,7 @@ package ste_lane_pkg;
     return {slope_y_out, slope_x_out, disparity_out};
   endfunction
 
-  // Rows left after one level of 4:2 compressors
+  // Count rows after one compressor level
   function automatic int compressed_rows(int rows);
     return 2 * (rows / 4) + ((rows % 4 == 3) ? 2 : rows % 4);
   endfunction

@@ -16,7 +16,7 @@ module ste_lfsr (
   logic [31:0] rotated;
   logic [31:0] seeded;
 
-  // Rotate the constant left by eight bits a lane
+  // Rotate the constant by lane
   always_comb begin
     case (lane)
       2'd0: rotated = GOLDEN;

@@ -26,7 +26,7 @@ module ste_link_rx #(
   logic [POINTER_BITS:0]   count;
   logic             take;
 
-  // Port registers
+  // Register the ports
   always_ff @(posedge clk) begin
     if (reset) begin
       arrive_valid <= 1'b0;
@@ -36,7 +36,7 @@ module ste_link_rx #(
     arrive_data <= in_data;
   end
 
-  // Buffer
+  // Buffer four entries
   assign head_valid = count != 0;
   assign head_data = entries[read_pointer];
   assign take = pop && head_valid;
@@ -63,7 +63,7 @@ module ste_link_rx #(
     end
   end
 
-  // Return one credit per freed entry
+  // Return a credit per freed entry
   always_ff @(posedge clk) begin
     if (reset) begin
       in_credit <= 1'b0;

@@ -22,7 +22,7 @@ module ste_link_tx #(
   logic                  credit_arrived;
   logic [COUNT_BITS-1:0] credits;
 
-  // Port registers
+  // Register the ports
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_arrived <= 1'b0;
@@ -33,7 +33,7 @@ module ste_link_tx #(
     end
   end
 
-  // Clear the data too, so no port is unknown after reset
+  // Clear the data too, so no port is unknown after reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       out_data <= '0;
@@ -42,7 +42,7 @@ module ste_link_tx #(
     end
   end
 
-  // Credits are taken when a period is committed, before its beat is sent
+  // A credit is taken when a period is committed, before its beat is sent.
   assign available = credits != 0;
 
   always_ff @(posedge clk) begin

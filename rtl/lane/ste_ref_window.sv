@@ -38,7 +38,7 @@ module ste_ref_window
   logic        weigh;
   logic        weigh_parity;
 
-  // Hold the window once it covers the next pixel to capture
+  // Stop shifting at the target pixel
   assign target_beats = 11'(target_column) + 11'd9;
   assign ready = !target_next_row && (row_beats == target_beats);
   assign beat_pop = active && beat_valid && (target_next_row || (row_beats < target_beats));
@@ -52,7 +52,7 @@ module ste_ref_window
     end
   end
 
-  // Beat and target counters
+  // Count beats and target pixels
   always_ff @(posedge clk) begin
     if (reset || start) begin
       row_beats <= '0;
@@ -74,7 +74,7 @@ module ste_ref_window
     end
   end
 
-  // Capture the 25 reference samples, window column 2i and row j
+  // Capture the reference samples
   always_ff @(posedge clk) begin
     if (capture) begin
       for (int row = 0; row < WINDOW_ROWS; row++) begin
@@ -85,7 +85,7 @@ module ste_ref_window
     end
   end
 
-  // Weights one cycle after the capture
+  // Weigh one cycle after capture
   always_ff @(posedge clk) begin
     if (reset) begin
       weigh <= 1'b0;
@@ -111,7 +111,7 @@ module ste_ref_window
     return int'(difference[7:4]);
   endfunction
 
-  // Context samples of the issue cycle in band select
+  // Select the context samples
   always_ff @(posedge clk) begin
     for (int position = 0; position < SAMPLES; position++) begin
       reference[position] <= '0;

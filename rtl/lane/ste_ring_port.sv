@@ -28,7 +28,7 @@ module ste_ring_port #(
   logic write_even_now;
   logic write_odd_now;
 
-  // A read owns its SRAM for the cycle
+  // A read owns its SRAM for the cycle.
   assign write_even_now = write && !write_odd && !read_even;
   assign write_odd_now = write && write_odd && !read_odd;
 

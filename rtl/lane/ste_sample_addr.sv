@@ -15,16 +15,16 @@ module ste_sample_addr
   input  logic        read_valid,
   input  logic [2:0]  read_cand,
   input  logic [3:0]  read_issue,
+  input  logic [2:0]  read_row_index,
   input  logic        read_parity,
   input  logic [9:0]  read_column,
+  input  logic [10:0] read_column_base,
   input  logic [4:0]  read_ring_base,
+  input  logic [4:0]  read_ring_next,
+  input  logic [4:0]  read_ring_last,
+  input  logic [4:0]  read_ring_last_next,
   input  logic [3:0]  read_slot,
-
-  input  logic [31:0] up_plane,
-  input  logic [31:0] view_plane,
-  input  logic [31:0] left_plane,
-  input  logic [31:0] pert1_plane,
-  input  logic [31:0] pert2_plane,
+  input  logic [31:0] plane,
 
   output logic [7:0]  even_address,
   output logic [7:0]  odd_address,
@@ -39,58 +39,20 @@ module ste_sample_addr
 
   localparam int ISSUES = issue_count(SAMPLES);
 
-  logic [31:0]        plane;
-  logic               match_negative;
-  logic signed [20:0] disparity_term;
-  logic signed [8:0]  slope_x;
-  logic signed [8:0]  slope_x_negated;
-  logic signed [8:0]  slope_y;
-  logic signed [8:0]  slope_y_negated;
-  logic [2:0]         read_row_index;
-  logic [2:0]         column_index [SAMPLES];
-  logic [2:0]         row_index [SAMPLES];
-  logic signed [20:0] word_position;
-  logic signed [8:0]  word_raw;
-  logic [6:0]         words_per_row;
-  logic [5:0]         word;
-  logic [4:0]         ring_position;
-  logic [4:0]         ring_position_next;
-  logic signed [20:0] position [SAMPLES];
+  logic       match_negative;
+  logic [2:0] column_index [SAMPLES];
+  logic [2:0] row_index [SAMPLES];
 
-  issue_tag_t         tag_issue;
-  logic               ring_odd;
-  logic signed [12:0] sample_column_value [SAMPLES];
-  logic [3:0]         sample_fraction [SAMPLES];
-
-  // Plane of the candidate
-  always_comb begin
-    case (read_cand)
-      CAND_UP: plane = up_plane;
-      CAND_VIEW: plane = view_plane;
-      CAND_LEFT: plane = left_plane;
-      CAND_PERT1: plane = pert1_plane;
-      default: plane = pert2_plane;
-    endcase
-  end
-
-  // Shared terms, with sigma = m*s negative for the right view
   assign match_negative = view ^ reverse;
-  assign disparity_term = match_negative ? 21'(plane[15:0]) : -21'(plane[15:0]);
-  assign slope_x = view ? -9'(signed'(plane[23:16])) : 9'(signed'(plane[23:16]));
-  assign slope_x_negated = -slope_x;
-  assign slope_y = view ? -9'(signed'(plane[31:24])) : 9'(signed'(plane[31:24]));
-  assign slope_y_negated = -slope_y;
 
-  // Window positions of this issue cycle
+  // Look up the window positions
   always_comb begin
-    read_row_index = '0;
     for (int position_index = 0; position_index < SAMPLES; position_index++) begin
       column_index[position_index] = '0;
       row_index[position_index] = '0;
     end
     for (int issue = 0; issue < ISSUES; issue++) begin
       if (read_issue == 4'(issue)) begin
-        read_row_index = 3'(read_row(SAMPLES, issue));
         for (int position_index = 0; position_index < SAMPLES; position_index++) begin
           column_index[position_index] = 3'(sample_column(SAMPLES, issue, position_index));
           row_index[position_index] = 3'(sample_row(SAMPLES, issue, position_index));
@@ -99,56 +61,124 @@ module ste_sample_addr
     end
   end
 
-  // Slope contribution 4*sigma*slope*(2 - index)
-  function automatic logic signed [20:0] slope_term(
-    logic signed [8:0] slope,
-    logic signed [8:0] slope_negated,
-    logic [2:0]        index
-  );
+  // Scale a slope by 4*sigma*(2 - index), where sigma (m*s) is negative for
+  // the right view. A negative term is left complemented, and its one is
+  // added in the low bits of the column row, to keep negation carries out of
+  // the cycle.
+  function automatic logic slope_negated(logic [2:0] index);
+    return (index != 3'd2) && (view ^ (index > 3'd2));
+  endfunction
+
+  function automatic logic [20:0] slope_term(logic [7:0] slope, logic [2:0] index);
+    logic [20:0] scaled;
     case (index)
-      3'd0: return 21'(slope) <<< 3;
-      3'd1: return 21'(slope) <<< 2;
-      3'd2: return 21'sd0;
-      3'd3: return 21'(slope_negated) <<< 2;
-      default: return 21'(slope_negated) <<< 3;
+      3'd0, 3'd4: scaled = 21'(signed'(slope)) <<< 3;
+      3'd1, 3'd3: scaled = 21'(signed'(slope)) <<< 2;
+      default: scaled = 21'd0;
     endcase
+    return scaled ^ {21{slope_negated(index)}};
   endfunction
 
-  function automatic logic signed [20:0] column_term(logic [9:0] column, logic [2:0] index);
-    return (21'(column) + 21'({index, 1'b0}) - 21'sd4) <<< 8;
+  // Complement the disparity when m is positive
+  function automatic logic [20:0] disparity_term(logic [15:0] disparity);
+    return 21'(disparity) ^ {21{!match_negative}};
   endfunction
 
-  // Word of the first sample in the read row
-  assign word_position = column_term(read_column, 3'd0) + disparity_term
-                       + slope_term(slope_x, slope_x_negated, 3'd0)
-                       + slope_term(slope_y, slope_y_negated, read_row_index);
-  assign word_raw = word_position[20:12];
+  function automatic logic [1:0] negate_ones(logic [2:0] column, logic [2:0] row);
+    return 2'(!match_negative) + 2'(slope_negated(column)) + 2'(slope_negated(row));
+  endfunction
+
+  // Sum the word position of the read row in carry-save form
+  logic [20:0] word_rows [4];
+  logic [20:0] word_pair [2];
+
+  assign word_rows[0] = (21'(signed'(read_column_base)) << 8) | 21'(negate_ones(3'd0, read_row_index));
+  assign word_rows[1] = disparity_term(plane[15:0]);
+  assign word_rows[2] = slope_term(plane[23:16], 3'd0);
+  assign word_rows[3] = slope_term(plane[31:24], read_row_index);
+
+  ste_compress_level #(
+    .WIDTH (21),
+    .ROWS  (4)
+  ) u_word_sum (
+    .rows_in  (word_rows),
+    .rows_out (word_pair)
+  );
+
+  // Add the high word bits in short parallel pieces. Only the carry out of
+  // the low 12 bits is shared, and the ring base is added at the same time,
+  // so the clamp becomes a final three-way select.
+  logic       low_carry;
+  logic [8:0] word_high;
+  logic [8:0] word_excess;
+  logic [6:0] words_per_row;
+  logic       word_below;
+  logic       word_beyond;
+  logic [4:0] ring_raw;
+  logic [4:0] ring_raw_next;
+  logic [4:0] ring_position;
+  logic [4:0] ring_position_next;
+
   assign words_per_row = width[10:4];
+  assign low_carry = 1'((13'(word_pair[0][11:0]) + 13'(word_pair[1][11:0])) >> 12);
+  assign word_high = word_pair[0][20:12] + word_pair[1][20:12] + 9'(low_carry);
+  assign word_excess = word_pair[0][20:12] + word_pair[1][20:12] + 9'(low_carry) - 9'(words_per_row);
+  assign word_below = word_high[8];
+  assign word_beyond = !word_high[8] && !word_excess[8];
+  assign ring_raw = word_pair[0][16:12] + word_pair[1][16:12] + 5'(low_carry) + read_ring_base;
+  assign ring_raw_next = word_pair[0][16:12] + word_pair[1][16:12] + 5'(low_carry) + read_ring_next;
 
   always_comb begin
-    if (word_raw < 0) begin
-      word = 6'd0;
-    end else if (word_raw > 9'(words_per_row) - 9'sd1) begin
-      word = 6'(words_per_row - 7'd1);
+    if (word_below) begin
+      ring_position = read_ring_base;
+      ring_position_next = read_ring_next;
+    end else if (word_beyond) begin
+      ring_position = read_ring_last;
+      ring_position_next = read_ring_last_next;
     end else begin
-      word = word_raw[5:0];
+      ring_position = ring_raw;
+      ring_position_next = ring_raw_next;
     end
   end
 
-  // Ring position of the word and of the word after it
-  assign ring_position = read_ring_base + word[4:0];
-  assign ring_position_next = ring_position + 5'd1;
+  // Address the word in one SRAM and the next word in the other
   assign odd_address = {read_slot, ring_position[4:1]};
   assign even_address = {read_slot, ring_position_next[4:1]};
 
-  // Sample positions q = 256*(c + u) - m*ds
+  // Sum the sample positions q = 256*(c + u) - m*ds in carry-save form
+  logic [20:0] position_sum [SAMPLES];
+  logic [20:0] position_carry [SAMPLES];
+
   for (genvar sample = 0; sample < SAMPLES; sample++) begin : g_position
-    assign position[sample] = column_term(read_column, column_index[sample]) + disparity_term
-                            + slope_term(slope_x, slope_x_negated, column_index[sample])
-                            + slope_term(slope_y, slope_y_negated, row_index[sample]);
+    logic [20:0] rows [4];
+    logic [20:0] pair [2];
+
+    assign rows[0] = (21'(signed'(13'(read_column) + 13'({column_index[sample], 1'b0}) - 13'd4)) << 8)
+                   | 21'(negate_ones(column_index[sample], row_index[sample]));
+    assign rows[1] = disparity_term(plane[15:0]);
+    assign rows[2] = slope_term(plane[23:16], column_index[sample]);
+    assign rows[3] = slope_term(plane[31:24], row_index[sample]);
+
+    ste_compress_level #(
+      .WIDTH (21),
+      .ROWS  (4)
+    ) u_position_sum (
+      .rows_in  (rows),
+      .rows_out (pair)
+    );
+
+    assign position_sum[sample] = pair[0];
+    assign position_carry[sample] = pair[1];
   end
 
-  // Issue stage registers
+  // Register the issue stage
+  issue_tag_t         tag_issue;
+  logic               ring_odd;
+  logic [20:0]        issue_sum [SAMPLES];
+  logic [20:0]        issue_carry [SAMPLES];
+  logic [20:0]        issue_position [SAMPLES];
+  logic signed [12:0] issue_column [SAMPLES];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       tag_issue.valid <= 1'b0;
@@ -160,12 +190,20 @@ module ste_sample_addr
     tag_issue.parity <= read_parity;
     ring_odd <= read_ring_base[0];
     for (int sample = 0; sample < SAMPLES; sample++) begin
-      sample_column_value[sample] <= position[sample][20:8];
-      sample_fraction[sample] <= position[sample][7:4];
+      issue_sum[sample] <= position_sum[sample];
+      issue_carry[sample] <= position_carry[sample];
     end
   end
 
-  // Clamp both pixels and map the column to its byte of the 32-byte read
+  // Propagate the position carries
+  for (genvar sample = 0; sample < SAMPLES; sample++) begin : g_issue
+    assign issue_position[sample] = issue_sum[sample] + issue_carry[sample];
+    assign issue_column[sample] = issue_position[sample][20:8];
+  end
+
+  // Clamp and map to bytes. Column x sits in the SRAM given by the parity of
+  // its ring word, so its byte in the read is x[4:0] with bit 4 flipped when
+  // the row's ring base is odd, whichever word the read starts at.
   function automatic logic [4:0] byte_offset(logic signed [12:0] column, logic odd);
     logic [4:0] low_bits;
     if (column < 0) begin
@@ -188,9 +226,9 @@ module ste_sample_addr
     tag_out.issue <= tag_issue.issue;
     tag_out.parity <= tag_issue.parity;
     for (int sample = 0; sample < SAMPLES; sample++) begin
-      offset_low[sample] <= byte_offset(sample_column_value[sample], ring_odd);
-      offset_high[sample] <= byte_offset(sample_column_value[sample] + 13'sd1, ring_odd);
-      fraction[sample] <= sample_fraction[sample];
+      offset_low[sample] <= byte_offset(issue_column[sample], ring_odd);
+      offset_high[sample] <= byte_offset(issue_column[sample] + 13'sd1, ring_odd);
+      fraction[sample] <= issue_position[sample][7:4];
       held[sample] <= 1'b0;
       for (int issue = 0; issue < ISSUES; issue++) begin
         if (tag_issue.issue == 4'(issue)) begin

@@ -66,6 +66,7 @@ module ste_line_buffer (
     end
   end
 
+  // Clear the ready from the raw pin as well, so it falls one cycle after rst_n and not two
   always_ff @(posedge clk) begin
     s_tready <= port_reset_n & !reset & !pass_start & ready_next;
   end

@@ -125,7 +125,7 @@ module ste_plane_dist (
     end
   end
 
-  // Plane-row beats leave straight from the hold register, which stays put for a cycle after each dispatch
+  // Drive plane-row data from the hold register. No beat is accepted in a dispatch cycle, so the data holds while prow_valid is high.
   assign prow_data = hold_data;
 
   always_comb begin

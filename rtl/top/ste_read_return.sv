@@ -68,6 +68,7 @@ module ste_read_return (
     end
   end
 
+  // Load only in the cycle after a read, because the macro output is undefined after a cycle without one
   always_ff @(posedge clk) begin
     if (fill_return_valid) begin
       fill_data <= reverse ? other_reversed : other_half;
