@@ -226,6 +226,9 @@ cycles of a period from 0.
      - 32-40
      - 45-47
 
+The design is built with S = 3, the value at which the lane comes nearest
+its estimated size. A pixel then takes 48 cycles and a candidate 9.
+
 At S = 3 the up and view candidates are split around perturbation 1 and
 perturbation 2. They accumulate in the prefetch partial sum while the chain
 uses its own, and each split falls where the resumed cycle needs no held

@@ -3,7 +3,7 @@
 package ste_pkg;
 
   // Samples costed per cycle
-  localparam int SAMPLES = 5;
+  localparam int SAMPLES = 3;
 
   // Lanes and link buffers
   localparam int LANES = 4;
