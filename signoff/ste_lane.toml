@@ -8,6 +8,23 @@ synth = "build/ste_lane/1_synth.v"
 odb = "build/ste_lane/6_final.odb"
 gds = "build/ste_lane/6_final.gds"
 
+# Lane ports: 60% of the period outside the lane, 40% inside
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6666]
+output_ns = [0.0, 0.6666]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # Functional mode
 [[mode]]
 name = "func"
