@@ -12,7 +12,7 @@ export CELLS_DIR := build/cells
 export LANE_DIR := build/ste_lane
 unexport SIGNOFF_MODE
 
-PLATFORM_LIBS := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[STF][ST]_nldm_2*.lib*)
+PLATFORM_LIBS := $(foreach corner,SS TT FF,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_$(corner)_nldm_2*.lib*))
 LANE_RTL := rtl/ste_pkg.sv $(sort $(wildcard rtl/lane/*.sv))
 TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 
@@ -20,6 +20,7 @@ TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 LANE_KEEP ?=
 TOP_KEEP ?=
 GATE_MIN_FLOPS ?= 4
+PLACE_DENSITY ?= 0.60
 ABC_ARGS ?= -script flow/abc_delay.script
 
 # stage LEVEL,STAGE,INPUTS,COMMAND
@@ -72,11 +73,15 @@ lane-scan: lane-pdn
 
 lane-place: lane-scan
 	$(call stage,ste_lane,5_place,build/ste_lane/4_scan.odb flow/setup.tcl flow/place.tcl constraints/ste_lane.sdc,\
-	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/place.tcl)
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/place.tcl)
 
 lane-views: lane-place
-	$(call stage,ste_lane,6_views,build/ste_lane/5_place.odb flow/setup.tcl flow/views.tcl constraints/ste_lane.sdc,\
+	$(call stage,ste_lane,6_views_ss,build/ste_lane/5_place.odb flow/setup.tcl flow/views.tcl constraints/ste_lane.sdc,\
 	  DESIGN=ste_lane BUILD_DIR=build/ste_lane CORNER=SS $(OPENROAD) flow/views.tcl)
+	$(call stage,ste_lane,6_views_tt,build/ste_lane/5_place.odb flow/setup.tcl flow/views.tcl constraints/ste_lane.sdc,\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane CORNER=TT $(OPENROAD) flow/views.tcl)
+	$(call stage,ste_lane,6_views_ff,build/ste_lane/5_place.odb flow/setup.tcl flow/views.tcl constraints/ste_lane.sdc,\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane CORNER=FF $(OPENROAD) flow/views.tcl)
 
 # Top, with the lanes as hardened blocks
 top-synth: cells
@@ -85,7 +90,7 @@ top-synth: cells
 	  CLOCK_PERIOD=1111 GATE_MIN_FLOPS=$(GATE_MIN_FLOPS) ABC_ARGS="$(ABC_ARGS)" yosys -c flow/synth.tcl)
 
 top-floorplan: top-synth lane-views
-	$(call stage,ste_top,2_floorplan,build/ste_top/1_synth.v build/ste_lane/ste_lane.lef build/ste_lane/ste_lane_ss.lib flow/setup.tcl flow/floorplan.tcl,\
+	$(call stage,ste_top,2_floorplan,build/ste_top/1_synth.v build/ste_lane/views/ste_lane.lef build/ste_lane/views/ste_lane_ss.lib flow/setup.tcl flow/floorplan.tcl,\
 	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/floorplan.tcl)
 
 top-pdn: top-floorplan
@@ -98,12 +103,12 @@ top-scan: top-pdn
 
 top-place: top-scan
 	$(call stage,ste_top,5_place,build/ste_top/4_scan.odb flow/setup.tcl flow/place.tcl constraints/ste_top.sdc,\
-	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/place.tcl)
+	  DESIGN=ste_top BUILD_DIR=build/ste_top PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/place.tcl)
 
 # Continuous integration
 ci-flow: lane-place
 
-ci: ci-flow
+ci: ci-flow top-synth
 	signoff run signoff/ste_lane.toml --only lock,design,bench
 	signoff run signoff/ste_top.toml --only lock,design,bench
 	signoff run signoff/ste_lane.toml --early build/ste_lane/5_place.odb

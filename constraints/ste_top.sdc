@@ -34,10 +34,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis $shift [get_ports test_mode]
   set_case_analysis $shift [get_ports scan_en]
 } else {
-  # The controls switch only with the 10 ns shift clock or not at all, so the
-  # flow gives their paths nine core cycles and keeps hold on the same edge.
-  set_multicycle_path -setup 9 -from [get_ports {test_mode scan_en}]
-  set_multicycle_path -hold 8 -from [get_ports {test_mode scan_en}]
+  # The test controls and scan ports change only with the 10 ns shift clock
+  # or not at all, so the flow gives their paths nine core cycles and keeps
+  # hold on the same edge.
+  set_multicycle_path -setup 9 -from [get_ports {test_mode scan_en scan_in*}]
+  set_multicycle_path -hold 8 -from [get_ports {test_mode scan_en scan_in*}]
+  set_multicycle_path -setup 9 -to [get_ports scan_out*]
+  set_multicycle_path -hold 8 -to [get_ports scan_out*]
 }
 
 # Port drivers and loads

@@ -1,12 +1,11 @@
 # Scan chains
 
-# Stitch the flops into chains in the order given, split evenly.
+# Stitch each list of flops into one chain, in order, from scan_in to scan_out.
 # SDFH has only QN, so every stage of a chain inverts the data.
-proc stitch_chains {block flops count} {
+proc stitch_chains {block chains} {
   set tie_nets {}
-  set size [expr {([llength $flops] + $count - 1) / $count}]
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set members [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set members [lindex $chains $chain]
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach flop $members {
       set si [$flop findITerm SI]

@@ -17,7 +17,7 @@ set row_height 0.27
 set margin_x 0.432
 set margin_y 2.16
 set core [dict get {
-  ste_lane {99.954 106.11}
+  ste_lane {99.954 110.16}
   ste_top {459.0 225.72}
 } $design]
 lassign $core core_width core_height
@@ -28,7 +28,7 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-# Snap a core offset to the site grid
+# Snap an offset to a grid step
 proc on_grid {offset step} {
   return [expr {round($offset / $step) * $step}]
 }
@@ -69,9 +69,9 @@ if {$design eq "ste_lane"} {
 
   # Place the lanes in a row on the south edge
   # Lane origins are on a 0.432 um step so the lanes' own tracks line up.
-  set lane [[[$block findInst u_lane0] getMaster] getWidth]
-  set lane_width [expr {$lane / 1000.0}]
-  set lane_height [expr {[[[$block findInst u_lane0] getMaster] getHeight] / 1000.0}]
+  set lane_master [[$block findInst u_lane0] getMaster]
+  set lane_width [expr {[$lane_master getWidth] / 1000.0}]
+  set lane_height [expr {[$lane_master getHeight] / 1000.0}]
   set lane_step [on_grid [expr {$lane_width + 12.0}] 0.432]
   set west_strip 19.872
   foreach index {0 1 2 3} {
@@ -146,8 +146,8 @@ if {$design eq "ste_lane"} {
   set_io_pin_constraint -pin_names $north -region top:*
   # Keep the link above the SRAMs, level on both sides so that lanes in a row
   # line up across their channel.
-  set_io_pin_constraint -pin_names [get_ports nbr_in_*] -region left:90-107
-  set_io_pin_constraint -pin_names [get_ports nbr_out_*] -region right:90-107
+  set_io_pin_constraint -pin_names [get_ports nbr_in_*] -region left:90-110
+  set_io_pin_constraint -pin_names [get_ports nbr_out_*] -region right:90-110
 } else {
   set west [get_ports {clk rst_n s_left_* s_right_* s_plane_* m_plane_*}]
   set_io_pin_constraint -pin_names $west -region left:*

@@ -51,11 +51,6 @@ if {$design eq "ste_top"} {
 
 pdngen
 
-# Give M8 and M9 a resistance
-# The platform leaves them at zero, which stops the drop analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
 # Check every supply pin
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

@@ -16,15 +16,15 @@ if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $messages warning]} {
 }
 
 # Set wire parasitics
-source $platform/setRC.tcl
+set_wire_parasitics
 
 # Place globally
-set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
-global_placement -timing_driven -density $density
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Stitch the chains by location
-# Flops are split into four stripes from west to east and each stripe is
-# walked in 5.4 um bands from north to south, alternating direction.
+# Flops are split into four stripes from west to east, and each stripe is
+# walked in 5.4 um bands from north to south, alternating direction. A chain
+# is reversed where that brings its start nearer its scan_in pin.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -34,20 +34,27 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 0 $flops]
 set stripe_size [expr {([llength $flops] + 3) / 4}]
-set ordered {}
+set chains {}
 for {set stripe 0} {$stripe < 4} {incr stripe} {
   set keyed {}
   foreach flop [lrange $flops [expr {$stripe * $stripe_size}] [expr {($stripe + 1) * $stripe_size - 1}]] {
     lassign $flop x y inst
     set band [expr {-($y / 5400)}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $x $y $inst]
   }
-  foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $flop 2]
+  set walk [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set port [[$block findBTerm "scan_in\[$stripe\]"] getBBox]
+  set distances {}
+  foreach end [list [lindex $walk 0] [lindex $walk end]] {
+    lappend distances [expr {abs([lindex $end 2] - [$port xMin]) + abs([lindex $end 3] - [$port yMin])}]
   }
+  if {[lindex $distances 1] < [lindex $distances 0]} {
+    set walk [lreverse $walk]
+  }
+  lappend chains [lmap flop $walk { lindex $flop 4 }]
 }
-stitch_chains $block $ordered 4
-puts "place: [llength $ordered] scan flops in four chains"
+stitch_chains $block $chains
+puts "place: [llength $flops] scan flops in four chains"
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

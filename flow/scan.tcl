@@ -34,7 +34,13 @@ puts "scan: [llength $flops] flops replaced"
 # Stitch four chains in name order
 # The place stage stitches them again by location.
 set named [lsort -dictionary -index 0 [lmap flop $flops { list [$flop getName] $flop }]]
-stitch_chains $block [lmap pair $named { lindex $pair 1 }] 4
+set size [expr {([llength $named] + 3) / 4}]
+set chains {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  set members [lrange $named [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+  lappend chains [lmap pair $members { lindex $pair 1 }]
+}
+stitch_chains $block $chains
 
 # Move clock gate test enables to test_mode
 # Synthesis tied them low. Gates from the RTL wrapper already have theirs.

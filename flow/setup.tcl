@@ -13,15 +13,15 @@ foreach tag $vt_tags {
 }
 
 # Read macros
-set macro_lefs [dict get {
+set macros [dict get {
   ste_lane {fakeram_256x128 fakeram_256x64}
   ste_top {fakeram7_256x256}
 } $design]
-foreach macro $macro_lefs {
+foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 if {$design eq "ste_top"} {
-  read_lef $::env(LANE_DIR)/ste_lane.lef
+  read_lef $::env(LANE_DIR)/views/ste_lane.lef
 }
 
 # Read timing at one corner, the slow one unless CORNER says otherwise
@@ -36,11 +36,11 @@ foreach tag $vt_tags {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
-foreach macro $macro_lefs {
+foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 if {$design eq "ste_top"} {
-  read_liberty $::env(LANE_DIR)/ste_lane_[string tolower $corner].lib
+  read_liberty $::env(LANE_DIR)/views/ste_lane_[string tolower $corner].lib
 }
 
 # Keep to the approved cells
@@ -89,4 +89,13 @@ proc report_utilization {stage} {
   puts $report [format "utilization_pct %.1f" $utilization]
   close $report
   puts [format "%s: %d instances, %.1f um2 of cells, utilization %.1f%%" $stage $cells $cell_area $utilization]
+}
+
+# Set wire parasitics
+# The platform gives M8 and M9 no resistance, which stops the drop analysis,
+# so they take the extraction rules' values.
+proc set_wire_parasitics {} {
+  source $::platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }

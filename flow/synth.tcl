@@ -88,7 +88,9 @@ splitnets
 opt_clean -purge
 
 # Tie constants and buffer feedthroughs
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$primary H -locell TIELOx1_ASAP7_75t_$primary L
+# Every constant input gets its own tie cell, because a single tie cell
+# cannot be buffered by repair and its net spans the die.
+hilomap -hicell TIEHIx1_ASAP7_75t_$primary H -locell TIELOx1_ASAP7_75t_$primary L
 insbuf -buf BUFx2_ASAP7_75t_$primary A Y
 
 # Report and write
