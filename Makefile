@@ -46,7 +46,7 @@ endef
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-views \
+.PHONY: cases model-check schedule pictures cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-views \
 	top-synth top-floorplan top-pdn top-scan top-place ci ci-flow clean-lane clean-top
 
 # Approved cells
@@ -105,14 +105,40 @@ top-place: top-scan
 	$(call stage,ste_top,5_place,build/ste_top/4_scan.odb flow/setup.tcl flow/place.tcl constraints/ste_top.sdc,\
 	  DESIGN=ste_top BUILD_DIR=build/ste_top PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/place.tcl)
 
+# Model, vectors and schedule
+cases:
+	python3 model/gen_cases.py
+
+model-check:
+	python3 model/ste_model.py check workload smallest slant borders
+
+schedule:
+	python3 model/schedule.py
+	python3 model/schedule.py --self-test
+
+# Floorplan and scan targets on a placed level
+floorplan-check-%: build/%/5_place.odb
+	DESIGN=$* ODB=build/$*/5_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	DESIGN=$* ODB=build/$*/5_place.odb SELF_TEST=1 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Layout pictures from the placed levels
+pictures: lane-place top-place
+	mkdir -p build/pictures
+	for level in ste_lane ste_top; do \
+	  ODB=build/$$level/5_place.odb BOXES=build/pictures/$$level.boxes openroad -no_init -no_splash -exit scripts/layout_boxes.tcl; \
+	done
+	python3 scripts/layout_picture.py build/pictures/ste_lane.boxes doc/ste_lane_placed.png 300
+	python3 scripts/layout_picture.py build/pictures/ste_top.boxes doc/ste_top_placed.png 640
+
 # Continuous integration
 ci-flow: lane-place
+	$(MAKE) floorplan-check-ste_lane
 
-ci: ci-flow top-synth
-	signoff run signoff/ste_lane.toml --only lock,design,bench
-	signoff run signoff/ste_top.toml --only lock,design,bench
-	signoff run signoff/ste_lane.toml --early build/ste_lane/5_place.odb
-	signoff run signoff/ste_top.toml --early build/ste_top/1_synth.v
+ci: model-check schedule ci-flow lane-views top-synth
+	signoff run signoff/ste_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane_function -j $(THREADS)
+	signoff run signoff/ste_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function -j $(THREADS)
+	signoff run signoff/ste_lane.toml --early build/ste_lane/5_place.odb --out build/signoff/ci_lane_early -j $(THREADS)
+	signoff run signoff/ste_top.toml --early build/ste_top/1_synth.v --out build/signoff/ci_top_early -j $(THREADS)
 
 clean-lane:
 	rm -rf build/ste_lane

@@ -62,22 +62,41 @@ proc pin_layer {bterm} {
   return $level
 }
 
-# Follow a net through repair buffers towards a target net
-proc through_buffers {net target} {
-  for {set depth 0} {$depth < 4 && $net ne $target} {incr depth} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal]} { set next [$output getNet] }
+# Nets a net reaches through repair buffers, itself included
+proc buffer_tree {net} {
+  set found {}
+  set frontier [list $net]
+  while {[llength $frontier] && [llength $found] < 64} {
+    set next {}
+    foreach item $frontier {
+      if {$item eq "NULL" || $item in $found} continue
+      lappend found $item
+      foreach iterm [$item getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { lappend next [$output getNet] }
+          }
         }
       }
     }
-    if {$next eq ""} break
-    set net $next
+    set frontier $next
   }
-  return $net
+  return $found
+}
+
+# Scan flops whose SI a net reaches, directly or through repair buffers
+proc next_scan_flops {net} {
+  set flops {}
+  foreach item [buffer_tree $net] {
+    foreach iterm [$item getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+      }
+    }
+  }
+  return $flops
 }
 
 proc run_checks {} {
@@ -272,12 +291,11 @@ proc run_checks {} {
     set length 0
     set seen {}
     while {1} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-          set next [$iterm getInst]
-        }
+      set loads [next_scan_flops $net]
+      if {[llength $loads] > 1} {
+        lappend failures "chain $chain forks at [$net getName] into [llength $loads] scan inputs"
       }
+      set next [lindex $loads 0]
       if {$next eq "" || [dict exists $seen [$next getName]]} break
       dict set seen [$next getName] 1
       incr length
@@ -285,10 +303,7 @@ proc run_checks {} {
       if {$net eq "NULL"} break
     }
     set out [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    if {$net ne "NULL" && $net ne $out} {
-      set net [through_buffers $net $out]
-    }
-    if {$net ne $out} {
+    if {$out ni [buffer_tree $net]} {
       lappend failures "chain $chain does not end on scan_out\[$chain\]"
     }
     puts "floorplan: chain $chain holds $length flops"
