@@ -494,6 +494,34 @@ inverting or not, whose pull-up or pull-down network has three or more
 transistors in series. The series depth is the longest series path of the
 cell's Liberty function, found for both the function and its complement.
 
+The script drops these cells in the L, R and SL flavours (67 cells each), listed
+here as written by ``scripts/approved_cells.py`` from the installed Liberty
+files.
+
+xp33 drive only:
+
+   AOI21xp33, AOI22xp33, INVxp33, NAND2xp33, NAND3xp33, NOR2xp33, NOR3xp33,
+   OAI21xp33, OAI22xp33
+
+Three or more transistors in series (xp33 ones included):
+
+   A2O1A1Ixp33, A2O1A1O1Ixp25, AO211x2, AO221x1, AO221x2, AO222x2, AO31x2,
+   AO322x2, AO32x1, AO32x2, AO331x1, AO331x2, AO332x1, AO332x2, AO333x1,
+   AO333x2, AO33x2, AOI211x1, AOI211xp5, AOI221x1, AOI221xp5, AOI222xp33,
+   AOI311xp33, AOI31xp33, AOI31xp67, AOI321xp33, AOI322xp5, AOI32xp33,
+   AOI331xp33, AOI332xp33, AOI333xp33, AOI33xp33, O2A1O1Ixp33, O2A1O1Ixp5,
+   OA211x2, OA221x2, OA222x2, OA31x2, OA331x1, OA331x2, OA332x1, OA332x2,
+   OA333x1, OA333x2, OA33x2, OAI211xp5, OAI221xp5, OAI222xp33, OAI311xp33,
+   OAI31xp33, OAI31xp67, OAI321xp33, OAI322xp33, OAI32xp33, OAI331xp33,
+   OAI332xp33, OAI333xp33, OAI33xp33
+
+SLVT flavour only, every flop, latch and clock gate:
+
+   DFFASRHQNx1, DFFHQNx1, DFFHQNx2, DFFHQNx3, DFFHQx4, DFFLQNx1, DFFLQNx2,
+   DFFLQNx3, DFFLQx4, DHLx1, DHLx2, DHLx3, DLLx1, DLLx2, DLLx3, ICGx1, ICGx2,
+   ICGx2p67DC, ICGx3, ICGx4, ICGx4DC, ICGx5, ICGx5p33DC, ICGx6p67DC, ICGx8DC,
+   SDFHx1, SDFHx2, SDFHx3, SDFHx4, SDFLx1, SDFLx2, SDFLx3, SDFLx4
+
 Floorplan
 ---------
 
@@ -535,9 +563,12 @@ macro area. The lane is planned at 53% of that.
    * - lane standard cells
      - 3,360 um2
      - 24,000 instances at 0.14 um2
-   * - lane core
+   * - lane core, planned
      - 10,553 um2
      - 3,360 / 0.53 + 4,213, about 100 x 106 um
+   * - lane core, trial netlist
+     - 11,011 um2
+     - 99.954 x 110.16 um, scan-inserted cells 3,516 um2 at 51.7%
    * - top width
      - 460 um
      - 20 west strip + 4 x 100 + 3 x 12 channels, plus margin
@@ -548,8 +579,10 @@ macro area. The lane is planned at 53% of that.
      - 0.3% lane, 1.7% top
      - the drops add; the chip feeds the top's M9 straps from 16 um bumps on a 50 um pitch
 
-The lane outline is fixed at RTL freeze from the synthesized, scan-inserted
-standard-cell area at 53%.
+The trial netlist is larger than planned (about 29,800 cells a lane before
+taps), so the lane core was raised to 110.16 um to keep the scan-inserted
+utilization under 53%. The lane outline is fixed at RTL freeze from the
+synthesized, scan-inserted standard-cell area at 53%.
 
 Timing budgets
 ~~~~~~~~~~~~~~

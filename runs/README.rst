@@ -1,0 +1,116 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Figures are at the SS
+corner with 5% OCV and 33 ps setup uncertainty, with estimated parasitics at
+placement. Stages not yet reached are left blank. A record of each deciding
+run is in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - instances
+     - standard-cell area (um2)
+   * - first count, S = 5, flat synthesis
+     - snapshot before ``083cf11``
+     - lane
+     - placement
+     - -169.4
+     - -1,193.7
+     -
+     -
+     -
+     - 27,512
+     - 3,371
+   * - first count, S = 4
+     - snapshot before ``083cf11``
+     - lane
+     - placement
+     - -123.3
+     - -734.9
+     -
+     -
+     -
+     - 29,106
+     - 3,541
+   * - first count, S = 3
+     - snapshot before ``083cf11``
+     - lane
+     - placement
+     - -139.2
+     - -1,273.2
+     -
+     -
+     -
+     - 26,819
+     - 3,327
+   * - pipelined lane, S = 5
+     - ``083cf11``
+     - lane
+     - placement
+     - +8.2
+     - 0
+     -
+     -
+     -
+     - 33,891
+     - 3,757
+   * - pipelined lane, S = 4
+     - ``083cf11`` with S = 4
+     - lane
+     - placement
+     - +44.7
+     - 0
+     -
+     -
+     -
+     - 34,578
+     - 3,855
+   * - pipelined lane, S = 3
+     - ``083cf11`` with S = 3
+     - lane
+     - placement
+     - +28.6
+     - 0
+     -
+     -
+     -
+     - 31,694
+     - 3,580
+   * - trial netlist, S = 3
+     - ``1d00467``
+     - lane
+     - placement
+     - +14.7
+     - 0
+     -
+     -
+     -
+     - 31,596
+     - 3,570
+   * - trial netlist, S = 3
+     - ``1d00467``
+     - top
+     - placement
+     - +77.8
+     - 0
+     -
+     -
+     -
+     - 29,772
+     - 3,065
+
+Records:
+
+* ``2026-12-22-schedule.rst``: the pixel schedule at 3, 4 and 5 samples
+* ``2026-12-22-samples.rst``: the cell count and the choice of ``SAMPLES``
+* ``2026-12-22-placement.rst``: synthesis settings and the trial netlist at placement
