@@ -19,12 +19,12 @@ the test or run that covers it and what it showed.
      - At 3 or 4 samples a cycle a window row took two cycles, so a dependent link was 17 cycles and a pixel 57, over the 50 allowed.
      - serious
      - Samples are packed across rows and the previous read's words are held, so a candidate takes 7 cycles at 4 and 9 at 3, and a pixel 42 and 48.
-     - Schedule simulation at 3, 4 and 5 samples (``make schedule``); workload figures at the chosen value. Outcome in the run records.
+     - Schedule simulation (``make schedule``): 36, 42 and 48 cycles a pixel, every link nine cycles. Workload run at 3 samples: 9 cycles a candidate, 48 a pixel. Met.
    * - 2
      - ``lite_clk`` was divided inside the block with no clock or phase at the boundary, so a master one ``clk`` cycle out of phase left 78 ps of a 1,222 ps budget.
      - serious
      - The port ``lite_clk_en`` sets the gate's enable through one flop without reset, so ``lite_clk`` keeps the master's phase.
-     - Bench runs ``regmap``, ``reg_reset`` and ``min_resets`` drive ``lite_clk_en`` from the bench; sign-off times ``s_axil_*`` against ``lite_clk``.
+     - Bench runs ``regmap``, ``reg_reset`` and ``min_resets`` drive ``lite_clk_en`` from the bench and pass. The early sign-off run holds the ``s_axil_*`` budgets against ``lite_clk``. Sign-off timing not run yet.
    * - 3
      - A 0.5% lane and 1.5% top IR split left the top at about 1.7% with one source point a bump.
      - serious
@@ -34,7 +34,7 @@ the test or run that covers it and what it showed.
      - "53% utilization" had two readings, so the outline would move after freeze.
      - serious
      - Utilization is standard cells with taps over core less macros, measured by the project's floorplan script.
-     - Floorplan script in CI, seen failing on a wrong outline.
+     - Floorplan check in CI: the placed lane reads 52.5%, and the check fails on a rotated macro and a broken chain.
    * - 5
      - The banned-cell rule passed O2A1O1Ixp5 and A2O1A1O1Ixp25, which have three transistors in series.
      - serious
@@ -44,37 +44,37 @@ the test or run that covers it and what it showed.
      - A core reset while a lane's root gate was closed never reached the lane, so a stale winner left as the next frame's first.
      - serious
      - Every root lane gate is open while the core reset is asserted, and the minimum reset length covers the gate and the lane's reset pipeline.
-     - Bench runs ``core_reset`` and ``min_resets``; ``x_after_reset``; gate-level runs from random and all-ones starts. Later ones not run yet.
+     - Bench runs ``core_reset`` and ``min_resets`` pass. ``x_after_reset`` and gate-level runs not run yet.
    * - 7
      - Registered valid and ready across the lane boundary took a beat twice or lost one, and a gate closing with a beat pending lost it.
      - serious
      - Credit flow control on lane ports, gates held open while beats or credits are outstanding, and the top sends only into an open lane.
-     - Bench run ``backpressure`` with random ``m_plane_tready`` and input starvation, in which lanes finish passes at different times and their gates close and reopen.
+     - Bench run ``backpressure`` passes with random ``m_plane_tready`` and input starvation, in which lanes finish passes at different times. The gates are not visible at the ports, so their closing is not confirmed by the bench.
    * - 8
      - At a width of 3 pixels lane 1 waited for lane 0 to be four pixels ahead, which never happened, and the pass hung.
      - serious
      - Lanes wait only for the data they need, and sizes below 32 x 8 or off the 16 and 4 pixel steps are refused with a flag.
-     - Bench run ``smallest`` at 32 x 8 and at 16 x 8 and 32 x 4.
+     - Bench run ``smallest`` passes at 32 x 8, and 16 x 8, 32 x 4 and widths off the 16-pixel step are refused.
    * - 9
      - A 4-fraction-bit disparity with 9-fraction-bit slopes rounded every move, so slanted surfaces became steps.
      - serious
      - Disparity has 8 fraction bits and slopes 7, so moves and sample disparities are exact.
-     - Model and bench case ``slant``, compared bit for bit.
+     - Case ``slant`` passes bit for bit in the bench.
    * - 10
      - The plane input carries five destinations on one stream, and a full plane-row buffer at its head could hold back lane 0's up row.
      - serious
      - The specification fixes the order of the plane input and shows that no full buffer blocks lane 0's up row.
-     - Bench run ``backpressure`` with the fabric at its largest latency and backpressure on every stream.
+     - Bench run ``backpressure`` passes with the fabric at its largest latency and backpressure on every stream.
    * - 11
      - At a row end the next pixel's window lies elsewhere, and at widths of about 513 to 790 its columns shared ring positions with the live span.
      - minor
      - A third reference window, and ring word numbers that run on across rows.
-     - Schedule simulation at a width of 608; workload figure across row starts.
+     - Schedule simulation at a width of 608: no stall at row starts at any sample count. Workload figure 48, row starts included. Met.
    * - 12
      - Four 100 um lanes and three 12 um channels left no room west of lane 0 in a 440 um top.
      - minor
      - The top is about 460 x 230 um with a 20 um west strip.
-     - Floorplan script and the layout picture.
+     - Placed top: 19.87 um west strip, 11.93 um channels, 459.9 x 230.0 um die; floorplan check passes.
    * - 13
      - About five hold buffers on each SRAM input added about 2,100 and 5,300 instances after the outline was fixed.
      - minor
