@@ -176,6 +176,20 @@ def case_borders():
                 weights=weights, left=left, right=right, init_right=init, truth=truth)
 
 
+def case_tall():
+    width, height, dmax = 32, 72, 20
+    layers = [
+        dict(d0=7 * 256 + 30, a=-6, b=4),
+        dict(d0=12 * 256 + 150, a=14, b=-6, box=(4, 20, 48, 72), grain=55),
+        dict(d0=3 * 256 + 90, a=0, b=10, box=(18, 32, 0, 24)),
+    ]
+    left, right, truth = render(width, height, layers, seed=51)
+    init = random_planes(52, width, height, dmax, 20)
+    weights = [31, 30, 28, 25, 22, 19, 16, 13, 10, 8, 6, 4, 3, 2, 1, 1]
+    return dict(width=width, height=height, dmax=dmax, tau=200, seed=0x5A17C3E9,
+                weights=weights, left=left, right=right, init_right=init, truth=truth)
+
+
 def reg_words(case):
     weights = case["weights"]
     words = [case["width"] | case["height"] << 16,
@@ -242,7 +256,7 @@ def write_below(folder):
 def main():
     folder = model.CASE_ROOT
     builders = dict(workload=case_workload, smallest=case_smallest,
-                    slant=case_slant, borders=case_borders)
+                    slant=case_slant, borders=case_borders, tall=case_tall)
     ok = True
     for name, build in builders.items():
         ok = write_case(folder, name, build()) and ok

@@ -214,7 +214,16 @@ module ste_tb;
   int ready_run = 0;
   bit held_valid = 1'b0;
   logic [70:0] held_beat = '0;
-  logic [40:0] lite_outputs = '0;
+  logic [41:0] lite_outputs = '0;
+
+  // AXI-Lite responses as seen at the last lite_clk edge
+  bit rvalid_seen = 1'b0;
+  bit bvalid_seen = 1'b0;
+  logic [31:0] rdata_seen = '0;
+  bit rready_at_edge = 1'b1;
+  bit bready_at_edge = 1'b1;
+  bit aresetn_at_edge = 1'b0;
+  bit lite_reset_near = 1'b1;
 
   // AXI-Lite results
   bit lite_aborted = 1'b0;
@@ -280,8 +289,13 @@ module ste_tb;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
     core_run_edges = rst_n ? core_run_edges + 1 : 0;
     functional_edges = (test_mode || scan_en) ? 0 : functional_edges + 1;
-    if (lite_edge)
+    if (lite_edge) begin
       lite_reset_edges = s_axil_aresetn ? 0 : lite_reset_edges + 1;
+      lite_reset_near = !s_axil_aresetn || !aresetn_at_edge;
+      aresetn_at_edge = s_axil_aresetn;
+      rready_at_edge = s_axil_rready;
+      bready_at_edge = s_axil_bready;
+    end
   end
 
   // Drive and check the streams between clk edges
@@ -313,7 +327,7 @@ module ste_tb;
 
   // Port rules that hold in every cycle
   task automatic check_outputs();
-    logic [40:0] outputs;
+    logic [41:0] outputs;
     bit streams_busy;
 
     outputs = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
@@ -321,6 +335,17 @@ module ste_tb;
     if (check_enable && !lite_edge && outputs != lite_outputs)
       fail($sformatf("AXI-Lite outputs changed on a clk edge that is not a lite_clk edge (%h to %h)", lite_outputs, outputs));
     lite_outputs = outputs;
+
+    // Check that a response holds until the master takes it
+    if (check_enable && lite_edge && functional_edges >= 3 && !lite_reset_near) begin
+      if (rvalid_seen && !rready_at_edge && (!s_axil_rvalid || s_axil_rdata !== rdata_seen))
+        fail($sformatf("RVALID or RDATA changed while RREADY was low (RDATA %08h to %08h)", rdata_seen, s_axil_rdata));
+      if (bvalid_seen && !bready_at_edge && !s_axil_bvalid)
+        fail("BVALID fell while BREADY was low");
+    end
+    rvalid_seen = s_axil_rvalid;
+    rdata_seen = s_axil_rdata;
+    bvalid_seen = s_axil_bvalid;
     if (!check_enable || functional_edges < 2)
       return;
 
@@ -793,6 +818,8 @@ module ste_tb;
     read_accept_cycle = cycle + 1;
     lite_slot();
     s_axil_arvalid = 1'b0;
+    if (random_ready)
+      s_axil_araddr = 12'($urandom);
 
     waited = 0;
     forever begin
@@ -814,6 +841,36 @@ module ste_tb;
       lite_slot();
       s_axil_rready = 1'b1;
     end
+  endtask
+
+  // Read with RREADY low for a while and ARADDR moved to another register
+  task automatic stalled_read(input logic [11:0] address, input logic [11:0] other, input int edges,
+                              output logic [31:0] data);
+    int waited;
+
+    lite_slot();
+    s_axil_rready = 1'b0;
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    waited = 0;
+    while (!s_axil_arready) begin
+      lite_slot();
+      waited = waited + 1;
+      if (waited > LITE_TIMEOUT)
+        fail($sformatf("AXI-Lite read of %03h was not accepted", address));
+    end
+    lite_slot();
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = other;
+
+    repeat (edges) lite_slot();
+    if (!s_axil_rvalid)
+      fail($sformatf("RVALID of the read of %03h fell before RREADY rose", address));
+    data = s_axil_rdata;
+    s_axil_rready = 1'b1;
+    lite_slot();
+    if (s_axil_rvalid)
+      fail($sformatf("RVALID of the read of %03h stayed high after the handshake", address));
   endtask
 
   // Read a register and compare it
@@ -1068,7 +1125,20 @@ module ste_tb;
     $display("[%0d] asserting s_axil_aresetn in pass %0d", cycle, sink_pass);
     s_axil_aresetn = 1'b0;
     reset_cycle = cycle;
-    repeat (RESET_CYCLES) @(negedge clk);
+
+    // Offer a read and a write during the reset, which the slave must not take
+    s_axil_araddr = ADDR_SEED;
+    s_axil_arvalid = 1'b1;
+    s_axil_awaddr = ADDR_SEED;
+    s_axil_wdata = 32'hDEAD_BEEF;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    repeat (RESET_CYCLES - 4) @(negedge clk);
+    s_axil_arvalid = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    repeat (4) @(negedge clk);
 
     // Release and read on the same lite_clk edge
     s_axil_aresetn = 1'b1;
@@ -1387,6 +1457,15 @@ module ste_tb;
       fail($sformatf("SEED read during its write returns %08h", data));
     expect_register(ADDR_SEED, 32'h5EED_0002, "after simultaneous access");
 
+    // Stall the read data with ARADDR already on another register
+    stalled_read(ADDR_SEED, ADDR_CAPS, 6, data);
+    if (data !== 32'h5EED_0002)
+      fail($sformatf("SEED reads %08h after a stalled read, expected 5eed0002", data));
+    stalled_read(ADDR_CAPS, ADDR_SEED, 3, data);
+    if (data !== {24'd0, 4'd4, 4'(samples)})
+      fail($sformatf("CAPS reads %08h after a stalled read", data));
+    $display("[%0d] read data held while RREADY was low", cycle);
+
     // Refused start with a simultaneous STATUS read
     lite_write(ADDR_SIZE, 32'h0008_0010);
     fork
@@ -1431,8 +1510,12 @@ module ste_tb;
     wait_for_winners(1, width * height / 2);
     lite_write(ADDR_SIZE, 32'h0);
     lite_write(ADDR_SEED, 32'hFFFF_FFFF);
+    lite_write(ADDR_RANGE, 32'h0001_00FF);
+    lite_write(ADDR_WEIGHT0, 32'h0);
     lite_write(ADDR_CTRL, 32'h3);
     expect_register(ADDR_SIZE, 32'h0, "SIZE written during a frame");
+    expect_register(ADDR_RANGE, 32'h0001_00FF, "RANGE written during a frame");
+    expect_register(ADDR_WEIGHT0, 32'h0, "WEIGHT0 written during a frame");
     lite_read(ADDR_STATUS, status);
     if (!status[BUSY] || status[SIZE_ERROR] || status[DONE] || int'(status[6:4]) != sink_pass)
       fail($sformatf("STATUS reads %08h in the middle of pass %0d", status, sink_pass));
@@ -1505,6 +1588,9 @@ module ste_tb;
       "borders": begin
         power_on();
         run_frame("borders", 200, 2);
+
+        // Run a tall frame whose lane rows pass 32 and 64
+        run_frame("tall", 200, 2);
       end
       default: fail({"unknown test ", test_name});
     endcase
