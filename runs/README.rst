@@ -114,3 +114,4 @@ Records:
 * ``2026-12-22-schedule.rst``: the pixel schedule at 3, 4 and 5 samples
 * ``2026-12-22-samples.rst``: the cell count and the choice of ``SAMPLES``
 * ``2026-12-22-placement.rst``: synthesis settings and the trial netlist at placement
+* ``2026-12-22-mutants.rst``: mutants at both levels and what became of each survivor
