@@ -46,7 +46,7 @@ endef
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: cases model-check schedule pictures cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-views \
+.PHONY: cases model-check schedule pictures cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-route lane-final lane-views \
 	top-synth top-floorplan top-pdn top-scan top-place ci ci-flow clean-lane clean-top
 
 # Approved cells
@@ -74,6 +74,18 @@ lane-scan: lane-pdn
 lane-place: lane-scan
 	$(call stage,ste_lane,5_place,build/ste_lane/4_scan.odb flow/setup.tcl flow/place.tcl constraints/ste_lane.sdc,\
 	  DESIGN=ste_lane BUILD_DIR=build/ste_lane PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/place.tcl)
+
+lane-cts: lane-place
+	$(call stage,ste_lane,6_cts,build/ste_lane/5_place.odb flow/setup.tcl flow/corners.tcl flow/cts.tcl constraints/ste_lane.sdc,\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/cts.tcl)
+
+lane-route: lane-cts
+	$(call stage,ste_lane,7_route,build/ste_lane/6_cts.odb flow/setup.tcl flow/corners.tcl flow/route.tcl constraints/ste_lane.sdc,\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/route.tcl)
+
+lane-final: lane-route
+	$(call stage,ste_lane,8_final,build/ste_lane/7_route.odb flow/setup.tcl flow/finish.tcl,\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/finish.tcl)
 
 lane-views: lane-place
 	$(call stage,ste_lane,6_views_ss,build/ste_lane/5_place.odb flow/setup.tcl flow/views.tcl constraints/ste_lane.sdc,\
@@ -121,6 +133,15 @@ floorplan-check-%: build/%/5_place.odb
 	DESIGN=$* ODB=build/$*/5_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	DESIGN=$* ODB=build/$*/5_place.odb SELF_TEST=1 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# Banned cells and SLVT share of a placed level, then the check on bad netlists
+cells-check-%: build/%/5_place.odb cells
+	ODB=build/$*/5_place.odb NETLIST=build/$*/5_place.v openroad -no_init -no_splash -exit scripts/write_netlist.tcl
+	python3 scripts/check_cells.py build/$*/5_place.v $(CELLS_DIR)/dont_use.txt
+	out=$$(python3 scripts/check_cells.py tests/cases/banned/netlist.v $(CELLS_DIR)/dont_use.txt || true); \
+	  echo "$$out"; grep -q "FAIL banned_cells" <<< "$$out"
+	out=$$(python3 scripts/check_cells.py tests/cases/banned/slvt.v $(CELLS_DIR)/dont_use.txt || true); \
+	  echo "$$out"; grep -q "FAIL slvt_share" <<< "$$out"
+
 # Layout pictures from the placed levels
 pictures: lane-place top-place
 	mkdir -p build/pictures
@@ -133,6 +154,7 @@ pictures: lane-place top-place
 # Continuous integration
 ci-flow: lane-place
 	$(MAKE) floorplan-check-ste_lane
+	$(MAKE) cells-check-ste_lane
 
 ci: model-check schedule ci-flow lane-views top-synth
 	signoff run signoff/ste_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane_function -j $(THREADS)
