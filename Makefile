@@ -46,7 +46,7 @@ endef
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: cases model-check schedule pictures cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-route lane-final lane-views \
+.PHONY: cases model-check schedule pictures x-after-reset cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-route lane-final lane-views \
 	top-synth top-floorplan top-pdn top-scan top-place ci ci-flow clean-lane clean-top
 
 # Approved cells
@@ -141,6 +141,24 @@ cells-check-%: build/%/5_place.odb cells
 	  echo "$$out"; grep -q "FAIL banned_cells" <<< "$$out"
 	out=$$(python3 scripts/check_cells.py tests/cases/banned/slvt.v $(CELLS_DIR)/dont_use.txt || true); \
 	  echo "$$out"; grep -q "FAIL slvt_share" <<< "$$out"
+
+# Control outputs after reset, four-state, on both levels' placed netlists
+XRESET_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+x-after-reset: lane-place top-place
+	mkdir -p build/xreset/cells
+	for file in $(XRESET_CELLS)/asap7sc7p5t_*.v $(XRESET_CELLS)/empty.v; do \
+	  cp $$file build/xreset/cells/R_$$(basename $$file); \
+	  sed 's/_ASAP7_75t_R/_ASAP7_75t_L/g' $$file > build/xreset/cells/L_$$(basename $$file); \
+	done
+	for level in ste_lane ste_top; do \
+	  ODB=build/$$level/5_place.odb NETLIST=build/$$level/5_place.v openroad -no_init -no_splash -exit scripts/write_netlist.tcl; \
+	done
+	iverilog -g2012 -o build/xreset/gate.out -s ste_x_reset_tb build/ste_lane/5_place.v build/ste_top/5_place.v \
+	  build/xreset/cells/*.v tb/models/fakeram*.v tb/ste_x_reset_tb.sv
+	vvp -n build/xreset/gate.out | tee build/xreset/run.log
+	grep -q "x_after_reset: PASS" build/xreset/run.log
+	vvp -n build/xreset/gate.out +no_reset | tee build/xreset/no_reset.log
+	grep -q "x_after_reset: FAIL" build/xreset/no_reset.log
 
 # Layout pictures from the placed levels
 pictures: lane-place top-place

@@ -1584,6 +1584,9 @@ module ste_tb;
       "slant": begin
         power_on();
         run_frame("slant", 200, 2);
+
+        // Run a long frame whose last row number needs bit 7
+        run_frame("long", 200, 2);
       end
       "borders": begin
         power_on();
