@@ -190,6 +190,30 @@ def case_tall():
                 weights=weights, left=left, right=right, init_right=init, truth=truth)
 
 
+def case_long():
+    width, height, dmax = 32, 132, 16
+    layers = [
+        dict(d0=4 * 256 + 60, a=-4, b=3),
+        dict(d0=8 * 256 + 100, a=10, b=-5, box=(6, 22, 20, 60), grain=55),
+        dict(d0=2 * 256 + 200, a=0, b=0, box=(0, 16, 96, 132), grain=60),
+        dict(d0=10 * 256 + 30, a=-12, b=8, box=(18, 32, 110, 132)),
+    ]
+    left, right, truth = render(width, height, layers, seed=61)
+
+    # Jitter the rendered planes for the initial map. The view candidate then wins
+    # often in the first pass, and neighbouring planes seldom match.
+    ys = np.arange(height)[:, None]
+    xs = np.arange(width)[None, :]
+    d, a, b = model.unpack_plane(truth)
+    d = np.clip(d + noise(62, ys, xs, 0, modulus=129) - 64, 0, 256 * dmax)
+    a = a + noise(62, ys, xs, 1, modulus=5) - 2
+    b = b + noise(62, ys, xs, 2, modulus=5) - 2
+    init = model.pack_plane(d, a, b)
+    weights = [31, 29, 27, 24, 21, 18, 15, 12, 10, 8, 6, 4, 3, 2, 1, 1]
+    return dict(width=width, height=height, dmax=dmax, tau=240, seed=0x3C6EF372,
+                weights=weights, left=left, right=right, init_right=init, truth=truth)
+
+
 def reg_words(case):
     weights = case["weights"]
     words = [case["width"] | case["height"] << 16,
@@ -256,7 +280,8 @@ def write_below(folder):
 def main():
     folder = model.CASE_ROOT
     builders = dict(workload=case_workload, smallest=case_smallest,
-                    slant=case_slant, borders=case_borders, tall=case_tall)
+                    slant=case_slant, borders=case_borders, tall=case_tall,
+                    long=case_long)
     ok = True
     for name, build in builders.items():
         ok = write_case(folder, name, build()) and ok
