@@ -5,8 +5,8 @@ design = "designs/ste_lane.json"
 
 [files]
 synth = "build/ste_lane/1_synth.v"
-odb = "build/ste_lane/6_final.odb"
-gds = "build/ste_lane/6_final.gds"
+odb = "build/ste_lane/8_final.odb"
+gds = "build/ste_lane/8_final.gds"
 
 # Lane ports: 60% of the period outside the lane, 40% inside
 [[timing.port]]

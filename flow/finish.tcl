@@ -1,0 +1,54 @@
+# Fill and stream out
+
+source [file dirname [info script]]/setup.tcl
+read_db $out/7_route.odb
+set block [ord::get_db_block]
+
+# Fill the rows
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+
+# Connect the fill supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+
+# Write the database, DEF and netlist
+write_db $out/8_final.odb
+write_def $out/8_final.def
+write_verilog $out/8_final.v
+
+# Write KLayout's technology file
+# KLayout reads the LEF paths in it relative to the DEF's folder, and a DEF
+# streamed with the wrong base loses its vias with only a warning.
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach tag $vt_tags {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach macro $macros {
+  lappend lefs $platform/lef/$macro.lef
+}
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
+  --output $out/8_final.lyt --lef-files {*}$lefs --reference-dir $out >@ stdout 2>@ stderr
+
+# Stream the GDS with the cells as instances
+# The SRAMs have no layout in the kit, so they stay empty cells.
+set gds_files [lmap tag $vt_tags { string cat $platform/gds/asap7sc7p5t_28_ $tag _220121a.gds }]
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+exec klayout -zz -rd design_name=$design -rd in_def=$out/8_final.def -rd in_files=[join $gds_files] \
+  -rd seal_file= -rd out_file=$out/8_final.gds -rd tech_file=$out/8_final.lyt -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+puts "finish: wrote $out/8_final.gds"
