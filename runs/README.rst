@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is a run of the flow that decided something. Figures are at the SS
-corner with 5% OCV and 33 ps setup uncertainty, with estimated parasitics at
-placement. Stages not yet reached are left blank. A record of each deciding
+corner with 5% OCV and 33 ps setup uncertainty, with parasitics estimated
+from placement, or from the global route where that stage was reached. Hold
+is given at SS and FF once the clock tree is built. Stages not yet reached
+are left blank. A record of each deciding
 run is in this folder.
 
 .. list-table::
@@ -108,10 +110,34 @@ run is in this folder.
      -
      - 29,772
      - 3,065
+   * - lane clock tree, S = 3
+     - ``4605598``
+     - lane
+     - clock tree
+     - -11.2
+     - -21.2
+     - +18.1 SS, +6.3 FF
+     -
+     -
+     - 35,516
+     - 4,061
+   * - lane global route, S = 3
+     - ``4605598``
+     - lane
+     - global route
+     - -10.8
+     - -44.4
+     - +18.4 SS, +7.3 FF
+     - 0
+     -
+     -
+     -
 
 Records:
 
 * ``2026-12-22-schedule.rst``: the pixel schedule at 3, 4 and 5 samples
 * ``2026-12-22-samples.rst``: the cell count and the choice of ``SAMPLES``
 * ``2026-12-22-placement.rst``: synthesis settings and the trial netlist at placement
+* ``2026-12-22-lane-route.rst``: the lane's clock tree, SRAM clock taps and global route
 * ``2026-12-22-mutants.rst``: mutants at both levels and what became of each survivor
+* ``2026-12-22-lane-route.rst``: the lane's clock tree and global route
