@@ -140,4 +140,3 @@ Records:
 * ``2026-12-22-placement.rst``: synthesis settings and the trial netlist at placement
 * ``2026-12-22-lane-route.rst``: the lane's clock tree, SRAM clock taps and global route
 * ``2026-12-22-mutants.rst``: mutants at both levels and what became of each survivor
-* ``2026-12-22-lane-route.rst``: the lane's clock tree and global route
