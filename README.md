@@ -55,7 +55,10 @@ cells in a mostly empty core. Nothing was cut or added to move the figures.
 | `make schedule` | simulates the pixel schedule at 3, 4 and 5 samples |
 | `make model-check` | reruns the model on every case and compares with the vectors |
 | `make lane-place`, `make top-place` | runs the flow through placement (synthesis, floorplan, power grid, scan, placement) |
+| `make lane-cts`, `make lane-route`, `make lane-final` | takes the lane through the clock tree, routing, fill and GDS |
 | `make floorplan-check-ste_lane` | holds a placed level to its floorplan and scan targets, then shows the check failing on broken copies |
+| `make cells-check-ste_lane` | counts banned cells and the SLVT share of a placed level, then shows the check failing on two bad netlists |
+| `make x-after-reset` | simulates both placed netlists in Icarus and fails on an unknown control output after reset |
 | `make pictures` | redraws the layout pictures in `doc/` |
 
 `.ci/run` installs what is missing and calls `make ci`. Each flow stage saves
