@@ -48,9 +48,26 @@ run again.
      - lane clock gate enables
      - survive: they only keep a lane's clock running longer, which no port shows; the idle power script is meant to measure it
 
-The lane configuration (``signoff/ste_lane.toml``, mutants drawn over the lane's
-modules) passed its bars in the CI check of commit ``d33ea6d`` with five
-survivors: the up candidate's slope clamp constant, the view candidate's
-choice of the odd or even plane of a plane-row word (two mutants), the chain
-parity reset at a pass start, and bit 7 of the lane's last-row number, which
-needs an image of 512 rows or more.
+The lane configuration (``signoff/ste_lane.toml``, mutants drawn over the
+lane's modules) first passed with five survivors. The case ``long`` (32 x 132,
+commit ``351c775``) caught the last-row mutant, and the clean CI run of commit
+``6fcf21d`` caught 27 of 30 and 19 of 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - place
+     - outcome
+   * - 28
+     - ``ste_lane_ctrl``: bit 7 of ``last_row``
+     - caught by the 32 x 132 case in the ``slant`` run
+   * - 11, 102
+     - ``ste_candidate_gen``: the register that picks the odd or even plane of a plane-row word
+     - survive: the mutated register flips on every idle cycle or reloads the same address, and it is always read an even number of cycles after its load, so its value at use is unchanged
+   * - 23
+     - ``ste_lane_ctrl``: chain parity reset at a pass start
+     - survives: a pass holds W x H / 4 pixels a lane, always even with the supported sizes, so the parity is already 0 at the next start
+   * - 4
+     - ``ste_lane_pkg``: the up candidate's slope clamp at 112
+     - survives: up planes are winners, already clamped, so only a fabric that returns other planes could show it
