@@ -23,10 +23,10 @@ global routing in the lane, at full size with all 20 SRAMs, and no whole
 
 | target | required | measured | run and commit | state |
 |---|---|---|---|---|
-| function | every winner bit-exact against the model | 10 of 10 bench runs pass at both levels | `signoff --only bench`, `e93f5b5` | met on RTL |
-| samples a cycle | 3 to 5, nearest 24,000 instances a lane | 3 | bench workload, `e93f5b5`; `runs/2026-12-22-samples.rst` | met |
-| cycles a candidate | at most 10 | 9 | bench workload, `e93f5b5` | met |
-| cycles a pixel, row starts included | at most 50 | 48 | bench workload, `e93f5b5` | met |
+| function | every winner bit-exact against the model | 10 of 10 bench runs pass at both levels | `signoff --only bench` in CI, `6fcf21d` | met on RTL |
+| samples a cycle | 3 to 5, nearest 24,000 instances a lane | 3 | bench workload in CI, `6fcf21d`; `runs/2026-12-22-samples.rst` | met |
+| cycles a candidate | at most 10 | 9 | bench workload in CI, `6fcf21d` | met |
+| cycles a pixel, row starts included | at most 50 | 48 | bench workload in CI, `6fcf21d` | met |
 | mutants | 26 of 30 and 14 of 20 caught | top 27 of 30 and 18 of 20, lane 27 of 30 and 19 of 20 | `signoff --only mutants` in CI, `6fcf21d`; `runs/2026-12-22-mutants.rst` | met, survivors open |
 | lane size | about 24,000 instances | 31,596 placed (1,792 taps) | placement, `1d00467` | 32% over the estimate |
 | top size | about 12,000 instances | 29,772 placed (9,376 taps) | placement, `1d00467` | over the estimate |
