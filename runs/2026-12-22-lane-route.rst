@@ -121,6 +121,42 @@ Routed parasitics cost about 90 ps against the placement estimate, mostly in
 the interpolation compressors behind the SRAM read. Repair on them brought
 setup to -10.8 ps at 13 endpoints.
 
+Detailed route
+--------------
+
+The second detailed route (``make lane-route``, 4 threads, from the same
+global route) converged steadily on M2 to M6 but had not finished at the end
+of the session, so it wrote no database. Its violation counts after each
+iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8 (60%)
+   * - violations
+     - 15,112
+     - 3,493
+     - 2,984
+     - 435
+     - 140
+     - 78
+     - 50
+     - 50
+     - 43
+
+Iterations 0 to 7 took about 60 minutes. The first iteration's count is high
+for 35,500 instances at 59.7% utilization, and its markers were not read, so
+whether the hold buffers crowd the SRAM pin edges is not known yet.
+
 Not reached or not checked
 --------------------------
 

@@ -33,7 +33,7 @@ global routing in the lane, at full size with all 20 SRAMs, and no whole
 | lane utilization | 53% | 51.7% scan-inserted, 52.5% placed | floorplan check, `1d00467` | met |
 | setup at placement, lane | WNS no worse than about -55 ps | +14.7 ps, TNS 0 | placement, `1d00467` | met |
 | setup at placement, top | WNS no worse than about -55 ps | +77.8 ps, TNS 0 | placement, `1d00467` | met |
-| lane after clock tree and global route | no negative slack | SS setup -10.8 ps at 13 endpoints, hold +18.4 ps SS and +7.3 ps FF, 0 overflow | `make lane-route` (global route), `4605598`; `runs/2026-12-22-lane-route.rst` | open, detailed route running |
+| lane after clock tree and global route | no negative slack | SS setup -10.8 ps at 13 endpoints, hold +18.4 ps SS and +7.3 ps FF, 0 overflow | `make lane-route` (global route), `4605598`; `runs/2026-12-22-lane-route.rst` | open; detailed route reached 43 violations and had not finished |
 | SLVT share | at most 32% | 0% at both levels | placement, `1d00467` | met at placement |
 | banned cells | none | synthesis and repair use the approved list only | `make cells` | script on final netlists not written |
 | setup and hold at sign-off, both modes | no negative slack | not run | | open |
