@@ -134,8 +134,12 @@ floorplan-check-%: build/%/5_place.odb
 	DESIGN=$* ODB=build/$*/5_place.odb SELF_TEST=1 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Banned cells and SLVT share of a placed level, then the check on bad netlists
-cells-check-%: build/%/5_place.odb cells
-	ODB=build/$*/5_place.odb NETLIST=build/$*/5_place.v openroad -no_init -no_splash -exit scripts/write_netlist.tcl
+# Netlist of a placed level
+.PRECIOUS: build/%/5_place.v
+build/%/5_place.v: build/%/5_place.odb
+	ODB=$< NETLIST=$@ openroad -no_init -no_splash -exit scripts/write_netlist.tcl
+
+cells-check-%: build/%/5_place.v cells
 	python3 scripts/check_cells.py build/$*/5_place.v $(CELLS_DIR)/dont_use.txt
 	out=$$(python3 scripts/check_cells.py tests/cases/banned/netlist.v $(CELLS_DIR)/dont_use.txt || true); \
 	  echo "$$out"; grep -q "FAIL banned_cells" <<< "$$out"
@@ -145,13 +149,11 @@ cells-check-%: build/%/5_place.odb cells
 # Control outputs after reset, four-state, on both levels' placed netlists
 XRESET_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 x-after-reset: lane-place top-place
+	$(MAKE) build/ste_lane/5_place.v build/ste_top/5_place.v
 	mkdir -p build/xreset/cells
 	for file in $(XRESET_CELLS)/asap7sc7p5t_*.v $(XRESET_CELLS)/empty.v; do \
 	  cp $$file build/xreset/cells/R_$$(basename $$file); \
 	  sed 's/_ASAP7_75t_R/_ASAP7_75t_L/g' $$file > build/xreset/cells/L_$$(basename $$file); \
-	done
-	for level in ste_lane ste_top; do \
-	  ODB=build/$$level/5_place.odb NETLIST=build/$$level/5_place.v openroad -no_init -no_splash -exit scripts/write_netlist.tcl; \
 	done
 	iverilog -g2012 -o build/xreset/gate.out -s ste_x_reset_tb build/ste_lane/5_place.v build/ste_top/5_place.v \
 	  build/xreset/cells/*.v tb/models/fakeram*.v tb/ste_x_reset_tb.sv
