@@ -132,6 +132,17 @@ run is in this folder.
      -
      -
      -
+   * - lane detailed route, stopped unfinished
+     - ``4605598``
+     - lane
+     - detailed route, iteration 8 of the router
+     -
+     -
+     -
+     - 0
+     - 43
+     -
+     -
 
 Records:
 
