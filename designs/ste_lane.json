@@ -44,6 +44,7 @@
       "rtl/top/ste_gate_control.sv",
       "rtl/top/ste_lane_fifo.sv",
       "rtl/top/ste_line_buffer.sv",
+      "rtl/top/ste_link_credits.sv",
       "rtl/top/ste_plane_dist.sv",
       "rtl/top/ste_plane_merge.sv",
       "rtl/top/ste_read_arbiter.sv",

@@ -39,7 +39,7 @@ module ste_fill_gen #(
   logic [5:0]      half_last;
   logic [5:0]      half_end;
   logic [2:0]      window;
-  logic [2:0]      credits;
+  logic            credits_available;
   logic            rows_ready;
   logic            row_end;
   logic [3:0]      slot_next [5];
@@ -51,7 +51,7 @@ module ste_fill_gen #(
 
   // Issue one beat a grant while the lane has room
   assign rows_ready = rows_written > {1'b0, need_row};
-  assign request = (state == STATE_RUN) & pass_active & send_open & (credits != 3'd0) & rows_ready;
+  assign request = (state == STATE_RUN) & pass_active & send_open & credits_available & rows_ready;
   assign request_sram = half_index[1];
   assign request_half = half_index[0];
   assign request_address = {slots[window], half_index[5:2]};
@@ -117,15 +117,15 @@ module ste_fill_gen #(
   end
 
   // Credits of the lane's fill buffer
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      credits <= 3'(ste_pkg::LINK_DEPTH);
-    end else begin
-      credits <= credits - {2'd0, grant} + {2'd0, credit};
-    end
-  end
+  ste_link_credits u_credits (
+    .clk       (clk),
+    .reset     (reset),
+    .send      (grant),
+    .credit    (credit),
+    .available (credits_available),
+    .full      (credits_full)
+  );
 
-  assign credits_full = credits == 3'(ste_pkg::LINK_DEPTH);
   assign front = {done, row};
 
 endmodule

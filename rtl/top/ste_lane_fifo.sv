@@ -21,7 +21,7 @@ module ste_lane_fifo (
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
   logic [2:0]       count;
-  logic [2:0]       credits;
+  logic             credits_available;
   logic             pop;
 
   // Receive from the west lane
@@ -32,7 +32,7 @@ module ste_lane_fifo (
   end
 
   // Send east while the next lane has room
-  assign pop = (count != 3'd0) & (credits != 3'd0) & send_open;
+  assign pop = (count != 3'd0) & credits_available & send_open;
 
   always_ff @(posedge clk) begin
     if (pop) begin
@@ -45,20 +45,27 @@ module ste_lane_fifo (
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
       count <= 3'd0;
-      credits <= 3'(ste_pkg::LINK_DEPTH);
       send_valid <= 1'b0;
       receive_credit <= 1'b0;
     end else begin
       write_pointer <= write_pointer + {1'b0, receive_valid};
       read_pointer <= read_pointer + {1'b0, pop};
       count <= count + {2'd0, receive_valid} - {2'd0, pop};
-      credits <= credits - {2'd0, pop} + {2'd0, send_credit};
       send_valid <= pop;
       receive_credit <= pop;
     end
   end
 
+  // Count credits of the next lane's up buffer
+  ste_link_credits u_credits (
+    .clk       (clk),
+    .reset     (reset),
+    .send      (pop),
+    .credit    (send_credit),
+    .available (credits_available),
+    .full      (credits_full)
+  );
+
   assign busy = count != 3'd0;
-  assign credits_full = credits == 3'(ste_pkg::LINK_DEPTH);
 
 endmodule

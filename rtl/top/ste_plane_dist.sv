@@ -46,12 +46,12 @@ module ste_plane_dist (
   logic [1:0]  hold_lane;
   logic        dispatch;
 
-  logic [3:0][2:0] prow_credits;
+  logic [3:0]  prow_available;
   logic [3:0]  prow_send;
 
   logic        hold_is_up;
   logic        up_upper;
-  logic [2:0]  up_credits;
+  logic        up_available;
   logic        up_send;
 
   // Count plane-row and up-row beats of the pass
@@ -113,11 +113,11 @@ module ste_plane_dist (
   assign hold_is_prow = !hold_dest[2];
   assign hold_is_up = hold_dest == DEST_UP;
   assign hold_lane = hold_dest[1:0];
-  assign up_send = hold_valid & hold_is_up & (up_credits != 3'd0) & send_open[0];
+  assign up_send = hold_valid & hold_is_up & up_available & send_open[0];
 
   always_comb begin
     if (hold_is_prow) begin
-      dispatch = hold_valid & (prow_credits[hold_lane] != 3'd0) & send_open[hold_lane];
+      dispatch = hold_valid & prow_available[hold_lane] & send_open[hold_lane];
     end else if (hold_is_up) begin
       dispatch = up_send & up_upper;
     end else begin
@@ -138,20 +138,16 @@ module ste_plane_dist (
     prow_valid <= reset ? 4'd0 : prow_send;
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (reset) begin
-        prow_credits[k] <= 3'(ste_pkg::LINK_DEPTH);
-      end else begin
-        prow_credits[k] <= prow_credits[k] - {2'd0, prow_send[k]} + {2'd0, prow_credit[k]};
-      end
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      prow_credits_full[k] = prow_credits[k] == 3'(ste_pkg::LINK_DEPTH);
-    end
+  // Count credits of each lane's plane-row buffer
+  for (genvar k = 0; k < 4; k++) begin : g_prow
+    ste_link_credits u_credits (
+      .clk       (clk),
+      .reset     (reset),
+      .send      (prow_send[k]),
+      .credit    (prow_credit[k]),
+      .available (prow_available[k]),
+      .full      (prow_credits_full[k])
+    );
   end
 
   // Split up-row beats into two planes for lane 0, lower column first
@@ -170,15 +166,16 @@ module ste_plane_dist (
     up_valid <= !reset && up_send;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      up_credits <= 3'(ste_pkg::LINK_DEPTH);
-    end else begin
-      up_credits <= up_credits - {2'd0, up_send} + {2'd0, up_credit};
-    end
-  end
+  // Count credits of lane 0's up buffer
+  ste_link_credits u_up_credits (
+    .clk       (clk),
+    .reset     (reset),
+    .send      (up_send),
+    .credit    (up_credit),
+    .available (up_available),
+    .full      (up_credits_full)
+  );
 
-  assign up_credits_full = up_credits == 3'(ste_pkg::LINK_DEPTH);
   assign plane_done = count_done & !hold_valid;
 
 endmodule

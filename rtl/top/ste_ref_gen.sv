@@ -62,7 +62,7 @@ module ste_ref_gen #(
   logic        cache_hit;
   logic [2:0]  fetch_row;
   logic [2:0]  returned;
-  logic [2:0]  credits;
+  logic        credits_available;
   logic        emit;
   logic        word_here;
 
@@ -71,7 +71,7 @@ module ste_ref_gen #(
   assign advance = (count >= 11'd4) && (count < width + 11'd3);
   assign x_step = reverse ? 10'h3ff : 10'h001;
   assign cache_hit = cache_valid && (cache_tag == x[9:2]);
-  assign emit = (state == STATE_EMIT) & cache_hit & pass_active & send_open & (credits != 3'd0);
+  assign emit = (state == STATE_EMIT) & cache_hit & pass_active & send_open & credits_available;
   assign word_here = word_valid && (word_lane == 2'(LANE));
 
   // Read the window rows of the current four-column chunk
@@ -187,15 +187,15 @@ module ste_ref_gen #(
   end
 
   // Credits of the lane's reference buffer
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      credits <= 3'(ste_pkg::LINK_DEPTH);
-    end else begin
-      credits <= credits - {2'd0, emit} + {2'd0, credit};
-    end
-  end
+  ste_link_credits u_credits (
+    .clk       (clk),
+    .reset     (reset),
+    .send      (emit),
+    .credit    (credit),
+    .available (credits_available),
+    .full      (credits_full)
+  );
 
-  assign credits_full = credits == 3'(ste_pkg::LINK_DEPTH);
   assign front = {done, row};
 
 endmodule
