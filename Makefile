@@ -46,8 +46,8 @@ endef
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: cases model-check schedule pictures x-after-reset cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-route lane-final lane-views \
-	top-synth top-floorplan top-pdn top-scan top-place ci ci-flow clean-lane clean-top
+.PHONY: cases model-check schedule pictures x-after-reset cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-grt lane-route lane-final lane-views \
+	top-synth top-floorplan top-pdn top-scan top-place top-cts top-grt top-route top-final ci ci-flow signoff clean-lane clean-top
 
 # Approved cells
 cells:
@@ -79,21 +79,33 @@ lane-cts: lane-place
 	$(call stage,ste_lane,6_cts,build/ste_lane/5_place.odb flow/setup.tcl flow/corners.tcl flow/cts.tcl constraints/ste_lane.sdc,\
 	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/cts.tcl)
 
-lane-route: lane-cts
-	$(call stage,ste_lane,7_route,build/ste_lane/6_cts.odb flow/setup.tcl flow/corners.tcl flow/route.tcl constraints/ste_lane.sdc,\
-	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/route.tcl)
+lane-grt: lane-cts
+	$(call stage,ste_lane,7_grt,build/ste_lane/6_cts.odb flow/setup.tcl flow/corners.tcl flow/grt.tcl constraints/ste_lane.sdc,\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/grt.tcl)
+
+# Detailed routing runs at a pinned eight threads, the count it repeats at.
+lane-route: lane-grt
+	$(call stage,ste_lane,7_route,build/ste_lane/7_grt.odb build/ste_lane/7_grt.guide flow/setup.tcl flow/route.tcl,\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane THREADS=8 $(OPENROAD) flow/route.tcl)
 
 lane-final: lane-route
 	$(call stage,ste_lane,8_final,build/ste_lane/7_route.odb flow/setup.tcl flow/finish.tcl,\
 	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/finish.tcl)
 
-lane-views: lane-place
-	$(call stage,ste_lane,6_views_ss,build/ste_lane/5_place.odb flow/setup.tcl flow/views.tcl constraints/ste_lane.sdc,\
-	  DESIGN=ste_lane BUILD_DIR=build/ste_lane CORNER=SS $(OPENROAD) flow/views.tcl)
-	$(call stage,ste_lane,6_views_tt,build/ste_lane/5_place.odb flow/setup.tcl flow/views.tcl constraints/ste_lane.sdc,\
-	  DESIGN=ste_lane BUILD_DIR=build/ste_lane CORNER=TT $(OPENROAD) flow/views.tcl)
-	$(call stage,ste_lane,6_views_ff,build/ste_lane/5_place.odb flow/setup.tcl flow/views.tcl constraints/ste_lane.sdc,\
-	  DESIGN=ste_lane BUILD_DIR=build/ste_lane CORNER=FF $(OPENROAD) flow/views.tcl)
+# Lane views for the top
+# LANE_VIEW_STAGE picks the lane database that the views come from. The final
+# one is the default; the clock tree database lets the top start early.
+LANE_VIEW_STAGE ?= 8_final
+LANE_VIEW_TARGET := $(if $(filter 8_final,$(LANE_VIEW_STAGE)),lane-final,$(if $(filter 6_cts,$(LANE_VIEW_STAGE)),lane-cts,lane-place))
+LANE_VIEW_INPUTS := build/ste_lane/$(LANE_VIEW_STAGE).odb $(if $(filter 8_final,$(LANE_VIEW_STAGE)),build/ste_lane/8_final.spef) flow/setup.tcl flow/views.tcl constraints/ste_lane.sdc
+
+lane-views: $(LANE_VIEW_TARGET)
+	$(call stage,ste_lane,6_views_ss,$(LANE_VIEW_INPUTS),\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane CORNER=SS VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) flow/views.tcl)
+	$(call stage,ste_lane,6_views_tt,$(LANE_VIEW_INPUTS),\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane CORNER=TT VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) flow/views.tcl)
+	$(call stage,ste_lane,6_views_ff,$(LANE_VIEW_INPUTS),\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane CORNER=FF VIEW_STAGE=$(LANE_VIEW_STAGE) $(OPENROAD) flow/views.tcl)
 
 # Top, with the lanes as hardened blocks
 top-synth: cells
@@ -116,6 +128,22 @@ top-scan: top-pdn
 top-place: top-scan
 	$(call stage,ste_top,5_place,build/ste_top/4_scan.odb flow/setup.tcl flow/place.tcl constraints/ste_top.sdc,\
 	  DESIGN=ste_top BUILD_DIR=build/ste_top PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/place.tcl)
+
+top-cts: top-place
+	$(call stage,ste_top,6_cts,build/ste_top/5_place.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/lane_clock.tcl constraints/ste_top.sdc,\
+	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/cts.tcl)
+
+top-grt: top-cts
+	$(call stage,ste_top,7_grt,build/ste_top/6_cts.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/grt.tcl constraints/ste_top.sdc,\
+	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/grt.tcl)
+
+top-route: top-grt
+	$(call stage,ste_top,7_route,build/ste_top/7_grt.odb build/ste_top/7_grt.guide flow/setup.tcl flow/route.tcl,\
+	  DESIGN=ste_top BUILD_DIR=build/ste_top THREADS=8 $(OPENROAD) flow/route.tcl)
+
+top-final: top-route lane-final
+	$(call stage,ste_top,8_final,build/ste_top/7_route.odb build/ste_lane/8_final.gds flow/setup.tcl flow/finish.tcl,\
+	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/finish.tcl)
 
 # Model, vectors and schedule
 cases:
@@ -148,14 +176,16 @@ cells-check-%: build/%/5_place.v cells
 
 # Control outputs after reset, four-state, on both levels' placed netlists
 XRESET_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-x-after-reset: lane-place top-place
-	$(MAKE) build/ste_lane/5_place.v build/ste_top/5_place.v
+# XRESET_STAGE picks the netlists: placed in CI, final at sign-off.
+XRESET_STAGE ?= 5_place
+x-after-reset: $(if $(filter 8_final,$(XRESET_STAGE)),top-final,lane-place top-place)
+	$(if $(filter 5_place,$(XRESET_STAGE)),$(MAKE) build/ste_lane/5_place.v build/ste_top/5_place.v)
 	mkdir -p build/xreset/cells
 	for file in $(XRESET_CELLS)/asap7sc7p5t_*.v $(XRESET_CELLS)/empty.v; do \
 	  cp $$file build/xreset/cells/R_$$(basename $$file); \
 	  sed 's/_ASAP7_75t_R/_ASAP7_75t_L/g' $$file > build/xreset/cells/L_$$(basename $$file); \
 	done
-	iverilog -g2012 -o build/xreset/gate.out -s ste_x_reset_tb build/ste_lane/5_place.v build/ste_top/5_place.v \
+	iverilog -g2012 -o build/xreset/gate.out -s ste_x_reset_tb build/ste_lane/$(XRESET_STAGE).v build/ste_top/$(XRESET_STAGE).v \
 	  build/xreset/cells/*.v tb/models/fakeram*.v tb/ste_x_reset_tb.sv
 	vvp -n build/xreset/gate.out | tee build/xreset/run.log
 	grep -q "x_after_reset: PASS" build/xreset/run.log
@@ -176,14 +206,35 @@ ci-flow: lane-place
 	$(MAKE) floorplan-check-ste_lane
 	$(MAKE) cells-check-ste_lane
 
-ci: model-check schedule ci-flow lane-views top-synth
+ci: model-check schedule ci-flow top-synth
+	$(MAKE) lane-views LANE_VIEW_STAGE=5_place
 	signoff run signoff/ste_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane_function -j $(THREADS)
 	signoff run signoff/ste_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function -j $(THREADS)
 	signoff run signoff/ste_lane.toml --early build/ste_lane/5_place.odb --out build/signoff/ci_lane_early -j $(THREADS)
 	signoff run signoff/ste_top.toml --early build/ste_top/1_synth.v --out build/signoff/ci_top_early -j $(THREADS)
+
+# Sign-off of both levels from a clean checkout
+# Every run of the command and every own check goes ahead when an earlier one
+# misses, and the target fails at the end if any did.
+signoff: top-final
+	status=0; \
+	signoff run signoff/ste_lane.toml --out build/signoff/ste_lane -j $(THREADS) || status=1; \
+	signoff run signoff/ste_top.toml --out build/signoff/ste_top -j $(THREADS) || status=1; \
+	for level in ste_lane ste_top; do \
+	  python3 scripts/check_cells.py build/$$level/8_final.v $(CELLS_DIR)/dont_use.txt || status=1; \
+	  DESIGN=$$level ODB=build/$$level/8_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	done; \
+	$(MAKE) x-after-reset XRESET_STAGE=8_final || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) idle-power || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
 
 clean-lane:
 	rm -rf build/ste_lane
 
 clean-top:
 	rm -rf build/ste_top
+
+# Own checks kept in their own files
+include $(sort $(wildcard mk/*.mk))

@@ -21,6 +21,10 @@ proc define_slow_and_fast_scenes {} {
       }
     }
   }
+  if {$::design eq "ste_top"} {
+    read_liberty $::env(LANE_DIR)/views/ste_lane_ff.lib
+    lappend fast ste_lane_ff
+  }
   define_scene ss -mode default -liberty $slow
   define_scene ff -mode default -liberty $fast
 }

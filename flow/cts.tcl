@@ -27,10 +27,28 @@ foreach inst [$block getInsts] {
 set sram_names [lmap inst $srams { $inst getName }]
 puts "cts: [llength $srams] SRAM clock pins taken off the tree"
 
+# Take the lane clock gates off the tree
+# Each lane's registers sit the lane's own insertion delay behind its gate, so
+# the gates get a balanced trunk of their own from the clock port and the
+# top's tree is delayed to meet the lanes' registers.
+set lane_gates {}
+if {$design eq "ste_top"} {
+  foreach index {0 1 2 3} {
+    set gate [$block findInst u_lane_gate$index.u_icg]
+    [$gate findITerm CLK] disconnect
+    lappend lane_gates $gate
+  }
+}
+
 # Build the tree
 set clock_buffers [lmap size {4 8 12f} { string cat BUFx$size _ASAP7_75t_ [lindex $vt_tags 0] }]
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Feed the lane gates and delay the top's tree
+if {$design eq "ste_top"} {
+  source [file dirname [info script]]/lane_clock.tcl
+}
 
 # Find the ungated tree nets by level above the flops
 # Level 1 nets feed the buffers that drive flops, and each further level

@@ -31,6 +31,12 @@ write_db $out/8_final.odb
 write_def $out/8_final.def
 write_verilog $out/8_final.v
 
+# Extract the parasitics for the views and flat timing
+# The kit gives one set of extraction rules, so one SPEF serves every corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/8_final.spef
+
 # Write KLayout's technology file
 # KLayout reads the LEF paths in it relative to the DEF's folder, and a DEF
 # streamed with the wrong base loses its vias with only a warning.
@@ -41,12 +47,18 @@ foreach tag $vt_tags {
 foreach macro $macros {
   lappend lefs $platform/lef/$macro.lef
 }
+if {$design eq "ste_top"} {
+  lappend lefs [file normalize $::env(LANE_DIR)/views/ste_lane.lef]
+}
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $platform/KLayout/asap7.lyt \
   --output $out/8_final.lyt --lef-files {*}$lefs --reference-dir $out >@ stdout 2>@ stderr
 
 # Stream the GDS with the cells as instances
 # The SRAMs have no layout in the kit, so they stay empty cells.
 set gds_files [lmap tag $vt_tags { string cat $platform/gds/asap7sc7p5t_28_ $tag _220121a.gds }]
+if {$design eq "ste_top"} {
+  lappend gds_files [file normalize $::env(LANE_DIR)/8_final.gds]
+}
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz -rd design_name=$design -rd in_def=$out/8_final.def -rd in_files=[join $gds_files] \
   -rd seal_file= -rd out_file=$out/8_final.gds -rd tech_file=$out/8_final.lyt -rd layer_map= \

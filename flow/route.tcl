@@ -1,45 +1,14 @@
-# Routing
+# Detailed routing
 
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/corners.tcl
-read_db $out/6_cts.odb
+read_db $out/7_grt.odb
+read_guides $out/7_grt.guide
 set block [ord::get_db_block]
 set reports $out/reports
-
-# Load both corners and the built tree's constraints
-define_slow_and_fast_scenes
-keep_to_approved_cells
-set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
-set_wire_parasitics
-set_wire_rc -clock -layer M5
-
-# Set the routing layers
-# The lane keeps to M6 so that the top can cross it on M7.
 set top_layer [dict get {ste_lane M6 ste_top M7} $design]
-set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-
-# Route globally
-# global_route stops with an error on any overflow left after its
-# congestion iterations, and writes the congestion report first.
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/7_route_congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_slack global_route
-
-# Repair on global route parasitics
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 8
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
-check_placement -verbose
-estimate_parasitics -global_routing
-report_slack global_route_repaired
 
 # Route in detail
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
 write_db $out/7_route.odb
 
@@ -59,3 +28,6 @@ foreach net [$block getNets] {
 puts [format "route: %d violations, %.0f um of signal wire" $violations [expr {$length / 1000.0}]]
 
 report_utilization 7_route
+
+# Check antennas on the routed wires
+check_antennas -report_file $reports/7_route_antenna.rpt

@@ -5,8 +5,8 @@ design = "designs/ste_top.json"
 
 [files]
 synth = "build/ste_top/1_synth.v"
-odb = "build/ste_top/6_final.odb"
-gds = "build/ste_top/6_final.gds"
+odb = "build/ste_top/8_final.odb"
+gds = "build/ste_top/8_final.gds"
 
 # Functional mode
 [[mode]]
@@ -35,7 +35,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "ste_lane"
 lef = "build/ste_lane/views/ste_lane.lef"
-gds = "build/ste_lane/6_final.gds"
+gds = "build/ste_lane/8_final.gds"
 lib = { slow = "build/ste_lane/views/ste_lane_ss.lib", typical = "build/ste_lane/views/ste_lane_tt.lib", fast = "build/ste_lane/views/ste_lane_ff.lib" }
 
 # Scan chains stitched after placement

@@ -1,0 +1,61 @@
+# Global routing and repair
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/corners.tcl
+read_db $out/6_cts.odb
+set block [ord::get_db_block]
+set reports $out/reports
+
+# Load both corners and the built tree's constraints
+define_slow_and_fast_scenes
+keep_to_approved_cells
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+set_wire_parasitics
+set_wire_rc -clock -layer M5
+
+# Set the routing layers
+# The lane keeps to M6 so that the top can cross it on M7.
+set top_layer [dict get {ste_lane M6 ste_top M7} $design]
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# Route globally
+# global_route stops with an error on any overflow left after its
+# congestion iterations, and writes the congestion report first.
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/7_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack global_route
+
+# Repair on global route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 8
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_slack global_route_repaired
+
+# Repair antennas on the global route
+# Diodes go in before detailed routing so that it routes them in one pass.
+repair_antennas -iterations 5 -ratio_margin 20
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/7_grt_congestion_antenna.rpt
+estimate_parasitics -global_routing
+report_slack global_route_antenna
+report_tns > $reports/7_grt_tns.txt
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $reports/7_grt_paths_setup.txt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $reports/7_grt_paths_hold.txt
+report_utilization 7_grt
+report_cell_usage -verbose -file $reports/7_grt_cells.txt
+
+# Save the database and the route guides for detailed routing
+write_db $out/7_grt.odb
+write_guides $out/7_grt.guide
