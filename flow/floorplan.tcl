@@ -16,11 +16,22 @@ set site_width 0.054
 set row_height 0.27
 set margin_x 0.432
 set margin_y 2.16
-set core [dict get {
-  ste_lane {99.954 110.16}
-  ste_top {459.0 225.72}
-} $design]
-lassign $core core_width core_height
+# The lane's core holds its scan-inserted cells, taps and hold buffers at 53%
+# beside its SRAMs. The top's width is the lane row with its west strip and
+# channels, and its die is twice as wide as it is tall.
+set west_strip 19.872
+if {$design eq "ste_lane"} {
+  set core_width 104.544
+  set core_height 110.16
+} else {
+  set lane_master [[[ord::get_db_block] findInst u_lane0] getMaster]
+  set lane_width [expr {[$lane_master getWidth] / 1000.0}]
+  set lane_step [expr {floor(($lane_width + 12.0) / 0.432 + 1e-6) * 0.432}]
+  set core_width [expr {ceil(($west_strip + 3 * $lane_step + $lane_width) / $site_width - 1e-6) * $site_width}]
+  set die_height [expr {($core_width + 2 * $margin_x) / 2}]
+  set core_height [expr {floor(($die_height - 2 * $margin_y) / $row_height + 1e-6) * $row_height}]
+}
+puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site asap7sc7p5t \
@@ -69,11 +80,7 @@ if {$design eq "ste_lane"} {
 
   # Place the lanes in a row on the south edge
   # Lane origins are on a 0.432 um step so the lanes' own tracks line up.
-  set lane_master [[$block findInst u_lane0] getMaster]
-  set lane_width [expr {[$lane_master getWidth] / 1000.0}]
   set lane_height [expr {[$lane_master getHeight] / 1000.0}]
-  set lane_step [on_grid [expr {$lane_width + 12.0}] 0.432]
-  set west_strip 19.872
   foreach index {0 1 2 3} {
     set x [expr {$margin_x + $west_strip + $index * $lane_step}]
     place_macro -macro_name u_lane$index -location [list $x $margin_y] -orientation R0 -exact
