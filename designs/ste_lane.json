@@ -73,7 +73,9 @@
       "+test=regmap",
       "+test=smallest",
       "+test=slant",
-      "+test=borders"
+      "+test=borders",
+      "+test=lite_phase +seed=2",
+      "+test=fabric_ahead +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

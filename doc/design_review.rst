@@ -44,7 +44,7 @@ the test or run that covers it and what it showed.
      - A core reset while a lane's root gate was closed never reached the lane, so a stale winner left as the next frame's first.
      - serious
      - Every root lane gate is open while the core reset is asserted, and the minimum reset length covers the gate and the lane's reset pipeline.
-     - Bench runs ``core_reset`` and ``min_resets`` pass. ``x_after_reset`` and gate-level runs not run yet.
+     - Bench run ``min_resets`` passes. ``core_reset`` now also holds the sources' beats across the reset and fails on the fault of row 18. ``x_after_reset`` and gate-level runs not run yet.
    * - 7
      - Registered valid and ready across the lane boundary took a beat twice or lost one, and a gate closing with a beat pending lost it.
      - serious
@@ -90,3 +90,18 @@ the test or run that covers it and what it showed.
      - minor
      - ``clk``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` are exempt from the registered-port rule.
      - ``scan_shift`` through every chain. Not run yet.
+   * - 16
+     - The plan raised ``lite_clk_en`` in the ``clk`` cycle before the master's rising edge, but the enable flop takes it one edge later, so ``lite_clk`` rose one cycle after the master's clock. AXI4-Lite inputs then had 1,111 ps from the master's edge in place of 2,222 ps, and a write that the block took on its edge could be repeated by a master that saw READY low on its own edge.
+     - serious
+     - The flop stays. ``lite_clk_en`` is high in the ``clk`` cycle that starts at each rising edge of the master's clock, two ``clk`` edges before the ``lite_clk`` edge it enables, which is the phase that the constraints assume (edges 1, 2 and 5).
+     - Bench run ``lite_phase`` derives the master's clock from ``clk`` and ``lite_clk_en`` from that clock by the rule. The AXI4-Lite outputs change on 169 master edges and no other, 22 writes and 24 reads before the frame get exactly one response each, reads return the written values and a frame runs to ``DONE``. Passes. With the enable one cycle later the run fails at the first output change.
+   * - 17
+     - At 1024 x 768, pass 1 ends with lane 3 writing row 767, column 1023, and pass 2 starts with lane 0 reading that plane for its view candidate. A fabric that read ahead of the write returned the initial plane, a legal value, so the depth map was wrong with no stall. A bench memory without write latency hid it.
+     - serious
+     - The fabric reads a plane only after its latest write has completed, across pass boundaries and for lane 0's up row. The block cannot check this, so the rule is the fabric's, and the fabric latency bound includes the write.
+     - Bench run ``fabric_ahead`` at 32 x 16: writes complete 528 to 1,055 cycles after a winner leaves, and the fabric reads every beat as early as the rule allows, up to 222 beats ahead. The first beat of pass 2 is read 647 cycles after the last winner of pass 1, and all six passes match the model. Passes. With the bench's fabric changed to read without waiting, pass 0 has 351 wrong winners and nothing stalls.
+   * - 18
+     - A core reset alone while the rectifier held a beat of a mid-frame row on TVALID, which AXI4-Stream does not let it withdraw. The next frame took that beat as its first pixels, the plane input had the same fault, and a fabric still waiting for the aborted frame's winners would hang the next frame.
+     - serious
+     - TUSER on each input stream marks only the first beat of a frame, and from a start the block drops beats until that one. The fabric abandons the aborted frame before the next start and may keep its held beat.
+     - Bench run ``core_reset`` keeps every source's beat across the reset, lets the image sources finish the aborted frame and restarts the fabric with TUSER. Fails on the current RTL: the new frame's pass 0 differs from its first winner and hangs with 238 of 256 winners. RTL change pending.

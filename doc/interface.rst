@@ -9,7 +9,10 @@ Top-level ports
 ---------------
 
 Every output is registered at its pin. Stream and register ports are timed
-against ``clk`` and ``lite_clk`` respectively.
+against ``clk`` and ``lite_clk`` respectively. ``lite_clk`` is not a port. You
+see its rising edges as the only ``clk`` edges on which the AXI4-Lite outputs
+and ``irq`` change, and they fall on the master's rising edges when
+``lite_clk_en`` follows the clock rule of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +36,7 @@ against ``clk`` and ``lite_clk`` respectively.
      - in
      - 1
      - ``clk``
-     - high in the ``clk`` cycle before each ``lite_clk`` edge
+     - high in the ``clk`` cycle that starts at each rising edge of the AXI4-Lite master's clock, two ``clk`` edges before the ``lite_clk`` edge it enables
    * - ``s_left_tdata``, ``s_right_tdata``
      - in
      - 64
@@ -58,7 +61,7 @@ against ``clk`` and ``lite_clk`` respectively.
      - in
      - 1
      - ``clk``
-     - first beat of a pass; not checked
+     - first beat of a frame
    * - ``s_plane_tdata``
      - in
      - 64
@@ -68,7 +71,7 @@ against ``clk`` and ``lite_clk`` respectively.
      - in
      - 1
      - ``clk``
-     - last beat of a row, first beat of a pass; not checked
+     - last beat of a row (not checked), first beat of a frame
    * - ``s_plane_tdest``
      - in
      - 3
@@ -180,10 +183,16 @@ Every stream follows AXI4-Stream: a beat moves in a cycle where TVALID and
 TREADY are both high, and the block never withdraws TVALID before its beat
 has moved. The image streams carry every pass's image once, rows in pass
 order and pixels in image order, ``W/8`` beats a row. The plane input follows
-the order in the specification. The block counts beats from the programmed
-size and does not check TLAST or TUSER. TREADY is low while the core is in
-reset, while no frame runs, and after a pass's last beat of a stream until the
-next pass starts.
+the order in the specification, and the fabric reads each plane only after
+its latest write has completed. The block counts beats from the programmed
+size and does not check TLAST. TREADY is low while the core is in reset, while
+no frame runs, and after a pass's last beat of a stream until the next pass
+starts.
+
+On each input stream TUSER is high on the first beat of a frame (the first
+beat of pass 0) and low on every other beat. From a start, the block takes and
+drops the beats of a stream until the one with TUSER high, which is the
+frame's first beat. Beats for ``TDEST`` 5 to 7 are dropped as usual.
 
 Registers
 ---------
@@ -275,6 +284,8 @@ Where requests meet
      - the frame finishes; its ``DONE`` is lost because the flag was reset
    * - a core reset during a frame
      - the frame is aborted and no ``DONE`` is set
+   * - a core reset while a source holds a beat on TVALID
+     - TREADY stays low until the next start, and the block then drops that beat and every later one up to the beat with TUSER high
 
 Lane ports
 ----------

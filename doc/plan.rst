@@ -380,6 +380,15 @@ sends, before up beat ``u``, every plane-row beat whose number is below
 up beat it sends the remaining plane-row beats. The fabric may pause at any
 point but never reorders.
 
+The fabric may read a plane for the plane input only after its latest write
+from the plane output has completed, however far ahead it reads otherwise.
+The block cannot check this, because an early read returns a legal plane of
+an older pass, and the depth map is then wrong without any stall. Two places
+need care. When the order reverses, the next pass starts where the last one
+ended. Pass 1 ends with lane 3's winner at image row ``H-1``, column ``W-1``,
+and the first plane-row beat of pass 2 carries exactly that plane. Lane 0's up
+row is the other place, because lane 3 wrote it only a few periods before.
+
 This order cannot deadlock. While lane 0 waits for up beat ``u``, it has
 reached pass position ``W + 2u`` and lane ``k`` at most ``2k + 2`` pixels
 less. Each lane then needs plane-row beats up to about ``u + W/2 + 129``,
@@ -412,6 +421,19 @@ Each pass starts all four lanes in the same cycle, feeds them, and ends when
 every lane has sent its last winner and the plane output is empty. After the
 sixth pass the frame is done. A core reset aborts the frame at once.
 
+A source may hold a beat on TVALID when a core reset comes, and AXI4-Stream
+does not let it withdraw that beat. Each input stream therefore marks the
+first beat of a frame with TUSER, and from a start the block drops the beats
+of a stream until the one with TUSER high, which it takes as the frame's first
+beat. Normally that is the first beat offered and nothing is dropped. After a
+core reset the image sources can keep their beat and even go on with the rest
+of the aborted frame, which costs at most one cycle a beat before the new
+frame begins.
+
+The fabric must abandon the aborted frame before software writes the next
+start, because it may be waiting for winners that the block will never send.
+It can keep a beat that it holds on TVALID, and the block drops it.
+
 Image sizes and fabric latency
 ------------------------------
 
@@ -422,9 +444,9 @@ fabric, the path that larger frames depend on.
 
 Lane 3 finishes pixel ``c`` of its row about ``W - 10`` periods before lane 0
 needs it, so the fabric's return is in time when its latency from the plane
-output to the plane input is at most ``(W - 10) * P`` cycles, 792 cycles at
-the smallest width and S = 5. A longer latency stalls lane 0 and never loses
-data.
+output to the plane input, the memory write included, is at most
+``(W - 10) * P`` cycles, 792 cycles at the smallest width and S = 5. A longer
+latency stalls lane 0 and never loses data.
 
 Clocks, resets and gating
 -------------------------
@@ -432,11 +454,53 @@ Clocks, resets and gating
 ``clk`` runs at 1.111 ns (900 MHz) and is the clock of the core, the lanes and
 all streams. ``lite_clk`` is ``clk`` through a clock gate whose enable is the
 port ``lite_clk_en`` registered once in a flop that no reset touches. The
-chip's clock controller drives ``lite_clk_en`` high in every other ``clk``
-cycle, so ``lite_clk`` runs at 450 MHz (2.222 ns, edges 1 2 5 of ``clk``) in
-the phase of the AXI4-Lite master. The AXI4-Lite slave, the registers and
-``irq`` are on ``lite_clk``. The two clocks are synchronous and need no
-synchronizer.
+AXI4-Lite slave, the registers and ``irq`` are on ``lite_clk``. The two clocks
+are synchronous and need no synchronizer.
+
+``lite_clk`` runs at 450 MHz (2.222 ns) and must rise together with the
+AXI4-Lite master's clock. The chip's clock controller therefore drives
+``lite_clk_en`` high in the ``clk`` cycle that starts at each rising edge of
+the master's clock and low in the cycle after. The flop takes the enable at the end of that cycle and the gate
+passes the next ``clk`` pulse, so a ``lite_clk`` edge comes two ``clk`` edges
+after the start of the cycle that enabled it, on the master's next rising
+edge. The controller can drive ``lite_clk_en`` from the same divider flop as
+the master's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` rising edge
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - master's clock
+     - rises
+     -
+     - rises
+     -
+     - rises
+   * - ``lite_clk_en`` in the cycle from this edge
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+   * - ``lite_clk``
+     - rises
+     -
+     - rises
+     -
+     - rises
+
+The constraints define ``lite_clk`` as a clock generated from ``clk`` with
+edges 1, 2 and 5 and time the AXI4-Lite ports against it, which holds only in
+this phase. An enable one cycle later puts ``lite_clk`` in antiphase to the
+master. Inputs with 1,000 ps of outside delay then have 1,111 ps from the
+master's edge to the capturing edge in place of 2,222 ps, and the two sides
+sample each handshake on different edges, so the master can repeat a write
+that the block has already taken.
 
 ``rst_n`` resets the core and ``s_axil_aresetn`` the registers. Both are
 synchronous and active low.

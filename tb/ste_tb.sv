@@ -162,6 +162,9 @@ module ste_tb;
   bit lite_enable_q = 1'b0;
   bit lite_edge = 1'b0;
   bit lite_random = 1'b0;
+  bit master_mode = 1'b0;
+  int master_phase = 0;
+  bit master_high = 1'b0;
   int core_reset_edges = 0;
   int core_run_edges = 0;
   int lite_reset_edges = 0;
@@ -174,6 +177,7 @@ module ste_tb;
   bit frame_expected = 1'b0;
   bit feed_enable = 1'b0;
   bit arm_request = 1'b0;
+  bit restart_request = 1'b0;
   bit quiet_check = 1'b0;
   int fabric_latency = 0;
 
@@ -182,6 +186,7 @@ module ste_tb;
   int image_beat [2];
   bit image_fire [2];
   int image_pause [2];
+  bit image_stale [2];
 
   // Memory fabric
   logic [31:0] plane_map [2][MAX_PIXELS];
@@ -197,6 +202,14 @@ module ste_tb;
   int plane_pause = 0;
   int junk_taken = 0;
   int random_taken = 0;
+  int fabric_taken = 0;
+  int write_spread = 0;
+  bit read_ahead = 1'b0;
+  logic [72:0] ahead_beats [$];
+  int ahead_peak = 0;
+  bit plane_stale = 1'b0;
+  logic [3:0] offered_pass = '0;
+  int stale_taken = 0;
 
   // Plane output checker
   int sink_pass = 0;
@@ -211,10 +224,12 @@ module ste_tb;
   bit frame_complete = 1'b0;
   longint frame_start_cycle = 0;
   longint frame_end_cycle = 0;
+  longint pass_end_cycle = 0;
   int ready_run = 0;
   bit held_valid = 1'b0;
   logic [70:0] held_beat = '0;
   logic [41:0] lite_outputs = '0;
+  int lite_changes = 0;
 
   // AXI-Lite responses as seen at the last lite_clk edge
   bit rvalid_seen = 1'b0;
@@ -229,6 +244,10 @@ module ste_tb;
   bit lite_aborted = 1'b0;
   longint read_accept_cycle = 0;
   longint write_accept_cycle = 0;
+  int writes_done = 0;
+  int reads_done = 0;
+  int write_responses = 0;
+  int read_responses = 0;
 
   // Stop with a verdict
   task automatic fail(input string message);
@@ -284,7 +303,8 @@ module ste_tb;
   // Track lite_clk and the resets at every clk edge
   always @(posedge clk) begin
     cycle = cycle + 1;
-    lite_edge = lite_enable_q || test_mode;
+    master_high = master_mode && cycle % 2 == master_phase;
+    lite_edge = master_mode ? master_high : lite_enable_q || test_mode;
     lite_enable_q = lite_clk_en;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
     core_run_edges = rst_n ? core_run_edges + 1 : 0;
@@ -295,19 +315,30 @@ module ste_tb;
       aresetn_at_edge = s_axil_aresetn;
       rready_at_edge = s_axil_rready;
       bready_at_edge = s_axil_bready;
+
+      // Count the responses that the master takes
+      write_responses = write_responses + int'(s_axil_aresetn && s_axil_bvalid && s_axil_bready);
+      read_responses = read_responses + int'(s_axil_aresetn && s_axil_rvalid && s_axil_rready);
     end
   end
 
   // Drive and check the streams between clk edges
   always @(negedge clk) begin
+    // Raise lite_clk_en in the clk cycle that starts at a rising edge of the master's clock
     if (lite_random)
       lite_clk_en = 1'($urandom);
+    else if (master_mode)
+      lite_clk_en = master_high;
     else
       lite_clk_en = !lite_clk_en;
 
     if (arm_request) begin
       arm_frame();
       arm_request = 1'b0;
+    end
+    if (restart_request) begin
+      restart_partners();
+      restart_request = 1'b0;
     end
 
     if (cycle > watchdog_limit)
@@ -333,7 +364,9 @@ module ste_tb;
     outputs = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
                s_axil_rvalid, s_axil_rdata, s_axil_rresp, irq};
     if (check_enable && !lite_edge && outputs != lite_outputs)
-      fail($sformatf("AXI-Lite outputs changed on a clk edge that is not a lite_clk edge (%h to %h)", lite_outputs, outputs));
+      fail($sformatf("AXI-Lite outputs changed on a clk edge that is not a %s edge (%h to %h)",
+                     master_mode ? "rising master clock" : "lite_clk", lite_outputs, outputs));
+    lite_changes = lite_changes + int'(check_enable && outputs != lite_outputs);
     lite_outputs = outputs;
 
     // Check that a response holds until the master takes it
@@ -361,35 +394,28 @@ module ste_tb;
       fail("a stream or irq moved during the idle stretch");
   endtask
 
-  // Restart every stream at the first beat of a frame
-  task automatic arm_frame();
-    image_beats_per_pass = height * width / 8;
-    for (int side = 0; side < 2; side++) begin
-      image_beat[side] = 0;
-      image_valid[side] = 1'b0;
-      image_last[side] = 1'b0;
-      image_user[side] = 1'b0;
-      image_fire[side] = 1'b0;
-      image_pause[side] = 0;
-    end
-
+  // Load the initial planes and start the fabric order at pass 0
+  task automatic arm_fabric();
     for (int i = 0; i < width * height; i++) begin
       plane_map[1][i] = init_right[i];
       map_pass[1][i] = -1;
       map_time[1][i] = -64'd1_000_000;
       map_pass[0][i] = -2;
-      seen[i] = 1'b0;
     end
     fabric_pass = 0;
     fabric_row_beat = 0;
     fabric_lane = 0;
     fabric_up_beat = 0;
     fabric_first = 1'b1;
-    plane_valid = 1'b0;
-    plane_junk = 1'b0;
-    plane_fire = 1'b0;
-    plane_pause = 0;
+    fabric_taken = 0;
+    ahead_beats.delete();
+    ahead_peak = 0;
+  endtask
 
+  // Expect the first winner of a frame
+  task automatic arm_sink();
+    for (int i = 0; i < width * height; i++)
+      seen[i] = 1'b0;
     sink_pass = 0;
     sink_count = 0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -401,7 +427,47 @@ module ste_tb;
     max_gap = 0;
     frame_complete = 1'b0;
     held_valid = 1'b0;
+  endtask
+
+  // Restart every stream at the first beat of a frame
+  task automatic arm_frame();
+    image_beats_per_pass = height * width / 8;
+    for (int side = 0; side < 2; side++) begin
+      image_beat[side] = 0;
+      image_valid[side] = 1'b0;
+      image_last[side] = 1'b0;
+      image_user[side] = 1'b0;
+      image_fire[side] = 1'b0;
+      image_pause[side] = 0;
+      image_stale[side] = 1'b0;
+    end
+
+    arm_fabric();
+    plane_valid = 1'b0;
+    plane_junk = 1'b0;
+    plane_fire = 1'b0;
+    plane_pause = 0;
+    plane_stale = 1'b0;
+
+    arm_sink();
     feed_enable = 1'b1;
+  endtask
+
+  // Abandon the aborted frame but keep every beat that a source holds on TVALID
+  task automatic restart_partners();
+    for (int side = 0; side < 2; side++)
+      image_stale[side] = image_beat[side] != 0;
+
+    // Let a beat that has just moved go with the aborted frame
+    if (plane_fire) begin
+      plane_valid = 1'b0;
+      plane_fire = 1'b0;
+    end
+    plane_stale = plane_valid;
+    arm_fabric();
+    arm_sink();
+    $display("[%0d] sources keep their beats: left %0d, right %0d, plane %0d", cycle,
+             image_valid[0], image_valid[1], plane_stale);
   endtask
 
   // Accepted input beats must belong to the running pass
@@ -438,6 +504,12 @@ module ste_tb;
         image_pause[side] = random_pause();
     end
 
+    // Go on to the next frame once the aborted one has been sent
+    if (image_stale[side] && image_beat[side] == 6 * image_beats_per_pass) begin
+      image_beat[side] = 0;
+      image_stale[side] = 1'b0;
+    end
+
     if (random_mode) begin
       if (!image_valid[side] || core_reset_edges > 0) begin
         image_valid[side] = 1'($urandom);
@@ -461,21 +533,23 @@ module ste_tb;
       for (int i = 0; i < 8; i++)
         image_data[side][8 * i +: 8] = image[side][y * width + column + i];
       image_last[side] = column == width - 8;
-      image_user[side] = beat == 0;
+      image_user[side] = image_beat[side] == 0;
       image_valid[side] = 1'b1;
     end
 
     image_fire[side] = image_valid[side] && ready;
-    if (image_fire[side])
+    if (image_fire[side] && image_stale[side])
+      stale_taken = stale_taken + 1;
+    else if (image_fire[side])
       check_input_beat(side == 0 ? "s_left" : "s_right", image_beat[side] / image_beats_per_pass);
   endtask
 
-  // Step the fabric order past an accepted beat
-  task automatic advance_fabric();
+  // Step the fabric order past a beat
+  task automatic advance_fabric(input bit up);
     int half;
 
     half = width / 2;
-    if (plane_dest == 3'd4) begin
+    if (up) begin
       fabric_up_beat = fabric_up_beat + 1;
     end else begin
       fabric_lane = fabric_lane + 1;
@@ -495,8 +569,9 @@ module ste_tb;
     end
   endtask
 
-  // Offer the next plane beat once both planes are in the fabric
-  function automatic bit load_plane_beat();
+  // Read the next plane beat once the writes of both planes have completed
+  function automatic bit read_plane_beat(output logic [63:0] beat_data, output logic [2:0] dest,
+                                         output bit last, output bit user);
     int half;
     int row_beats;
     int up_beats;
@@ -526,6 +601,10 @@ module ste_tb;
       pair = fabric_row_beat % half;
     end
 
+    beat_data = '0;
+    dest = '0;
+    last = 1'b0;
+    user = 1'b0;
     for (int i = 0; i < 2; i++) begin
       pixel = pixel_index(fabric_pass, row, 2 * pair + i);
       if (map_pass[view][pixel] != needed || cycle + 1 < map_time[view][pixel] + fabric_latency)
@@ -533,13 +612,70 @@ module ste_tb;
       data[32 * i +: 32] = plane_map[view][pixel];
     end
 
-    plane_data = data;
-    plane_dest = up ? 3'd4 : 3'(fabric_lane);
-    plane_last = pair == half - 1;
-    plane_user = fabric_first;
+    beat_data = data;
+    dest = up ? 3'd4 : 3'(fabric_lane);
+    last = pair == half - 1;
+    user = fabric_first && fabric_pass == 0;
+    return 1'b1;
+  endfunction
+
+  // Passes whose plane input the block has taken
+  function automatic int passes_taken();
+    return read_ahead ? fabric_taken : fabric_pass;
+  endfunction
+
+  // Offer the next plane beat as soon as it can be read
+  function automatic bit load_plane_beat();
+    logic [63:0] beat_data;
+    logic [2:0] dest;
+    bit last;
+    bit user;
+
+    if (!read_plane_beat(beat_data, dest, last, user))
+      return 1'b0;
+    plane_data = beat_data;
+    plane_dest = dest;
+    plane_last = last;
+    plane_user = user;
     plane_junk = 1'b0;
     return 1'b1;
   endfunction
+
+  // Read one beat a cycle ahead of the stream, each as early as its writes allow
+  task automatic read_ahead_step();
+    logic [63:0] beat_data;
+    logic [2:0] dest;
+    bit last;
+    bit user;
+    int pass;
+
+    if (!feed_enable || fabric_pass >= 6 || !read_plane_beat(beat_data, dest, last, user))
+      return;
+    pass = fabric_pass;
+    if (fabric_first && pass > 0 && sink_pass < pass)
+      $display("[%0d] fabric reads the first plane beat of pass %0d before pass %0d has ended", cycle, pass, pass - 1);
+    else if (fabric_first && pass > 0)
+      $display("[%0d] fabric reads the first plane beat of pass %0d, %0d cycles after the last winner of pass %0d",
+               cycle, pass, cycle - pass_end_cycle, pass - 1);
+    advance_fabric(dest == 3'd4);
+    ahead_beats.push_back({fabric_pass != pass, 3'(pass), user, last, dest, beat_data});
+    if (ahead_beats.size() > ahead_peak)
+      ahead_peak = ahead_beats.size();
+  endtask
+
+  // Offer the oldest beat read ahead
+  task automatic offer_ahead();
+    logic [72:0] beat;
+
+    beat = ahead_beats.pop_front();
+    plane_data = beat[63:0];
+    plane_dest = beat[66:64];
+    plane_last = beat[67];
+    plane_user = beat[68];
+    offered_pass = {beat[72], beat[71:69]};
+    plane_junk = 1'b0;
+    plane_valid = 1'b1;
+  endtask
 
   // Memory fabric on the plane input
   task automatic step_fabric();
@@ -547,8 +683,12 @@ module ste_tb;
 
     ready = s_plane_tready;
     if (plane_fire) begin
-      if (!plane_junk)
-        advance_fabric();
+      if (plane_stale)
+        plane_stale = 1'b0;
+      else if (!plane_junk && read_ahead && offered_pass[3])
+        fabric_taken = int'(offered_pass[2:0]) + 1;
+      else if (!plane_junk && !read_ahead)
+        advance_fabric(plane_dest == 3'd4);
       plane_valid = 1'b0;
       if (backpressure)
         plane_pause = random_pause();
@@ -568,9 +708,12 @@ module ste_tb;
       return;
     end
 
+    if (read_ahead)
+      read_ahead_step();
+
     if (plane_pause > 0) begin
       plane_pause = plane_pause - 1;
-    end else if (!plane_valid && feed_enable && fabric_pass < 6) begin
+    end else if (!plane_valid && feed_enable && (read_ahead ? ahead_beats.size() > 0 : fabric_pass < 6)) begin
       if (backpressure && !fabric_first && chance(48)) begin
         plane_data = {$urandom, $urandom};
         plane_dest = 3'(5 + $urandom % 3);
@@ -578,6 +721,8 @@ module ste_tb;
         plane_user = 1'b0;
         plane_junk = 1'b1;
         plane_valid = 1'b1;
+      end else if (read_ahead) begin
+        offer_ahead();
       end else begin
         plane_valid = load_plane_beat();
       end
@@ -585,8 +730,11 @@ module ste_tb;
 
     plane_fire = plane_valid && ready;
     junk_taken = junk_taken + int'(plane_fire && plane_junk);
-    if (plane_fire)
-      check_input_beat(plane_junk ? "s_plane (TDEST 5 to 7)" : "s_plane", fabric_pass);
+    if (plane_fire && plane_stale)
+      stale_taken = stale_taken + 1;
+    else if (plane_fire)
+      check_input_beat(plane_junk ? "s_plane (TDEST 5 to 7)" : "s_plane",
+                       read_ahead ? int'(offered_pass[2:0]) : fabric_pass);
   endtask
 
   // Check one winner and store it in the fabric
@@ -636,7 +784,7 @@ module ste_tb;
 
     // Start of a pass
     if (sink_count == 0 && pass > 0) begin
-      if (fabric_pass < pass)
+      if (passes_taken() < pass)
         fail($sformatf("pass %0d began before the plane input of pass %0d was taken", pass, pass - 1));
       if (image_beat[0] < pass * image_beats_per_pass || image_beat[1] < pass * image_beats_per_pass)
         fail($sformatf("pass %0d began before the images of pass %0d were taken", pass, pass - 1));
@@ -660,7 +808,7 @@ module ste_tb;
     view = reference_view(pass);
     plane_map[view][pixel] = plane;
     map_pass[view][pixel] = pass;
-    map_time[view][pixel] = arrival;
+    map_time[view][pixel] = write_spread > 0 ? arrival + $urandom % write_spread : arrival;
     seen[pixel] = 1'b1;
     next_col[lane] = next_col[lane] + 1;
     if (next_col[lane] == width) begin
@@ -676,6 +824,7 @@ module ste_tb;
         fail($sformatf("pass %0d has %0d winners that differ from the reference model", pass, pass_mismatches));
       sink_pass = sink_pass + 1;
       sink_count = 0;
+      pass_end_cycle = arrival;
       for (int i = 0; i < width * height; i++)
         seen[i] = 1'b0;
       for (int i = 0; i < 4; i++) begin
@@ -717,16 +866,18 @@ module ste_tb;
       record_winner();
   endtask
 
-  // Wait for the clk edge before the next lite_clk edge
+  // Check for the clk edge before the next lite_clk edge, or the master's own edge
+  function automatic bit at_lite_slot();
+    if (master_mode)
+      return (cycle + 1) % 2 == master_phase;
+    return lite_enable_q || test_mode;
+  endfunction
+
   task automatic lite_slot();
     do
       @(negedge clk);
-    while (!(lite_enable_q || test_mode));
+    while (!at_lite_slot());
   endtask
-
-  function automatic bit at_lite_slot();
-    return lite_enable_q || test_mode;
-  endfunction
 
   // Give up a transfer that a register reset cut short
   function automatic bit lite_cut();
@@ -785,6 +936,7 @@ module ste_tb;
       if (waited > LITE_TIMEOUT)
         fail($sformatf("AXI-Lite write to %03h got no response", address));
     end
+    writes_done = writes_done + 1;
     if (s_axil_bresp != 2'b00)
       fail($sformatf("AXI-Lite write to %03h answered %0d, not OKAY", address, s_axil_bresp));
     if (random_ready) begin
@@ -834,6 +986,7 @@ module ste_tb;
       if (waited > LITE_TIMEOUT)
         fail($sformatf("AXI-Lite read of %03h returned no data", address));
     end
+    reads_done = reads_done + 1;
     if (s_axil_rresp != 2'b00)
       fail($sformatf("AXI-Lite read of %03h answered %0d, not OKAY", address, s_axil_rresp));
     data = s_axil_rdata;
@@ -955,6 +1108,13 @@ module ste_tb;
     while (arm_request);
   endtask
 
+  task automatic request_restart();
+    restart_request = 1'b1;
+    do
+      @(negedge clk);
+    while (restart_request);
+  endtask
+
   // Both resets from power-up, then read the build parameters
   task automatic power_on();
     logic [31:0] caps;
@@ -1014,7 +1174,7 @@ module ste_tb;
     repeat (2) lite_slot();
     if (irq)
       fail("irq stays high after DONE was read");
-    if (image_beat[0] != 6 * image_beats_per_pass || image_beat[1] != 6 * image_beats_per_pass || fabric_pass != 6)
+    if (image_beat[0] != 6 * image_beats_per_pass || image_beat[1] != 6 * image_beats_per_pass || passes_taken() != 6)
       fail("the frame ended with input beats left over");
     $display("[%0d] frame done in %0d cycles", cycle, frame_end_cycle - frame_start_cycle);
   endtask
@@ -1065,6 +1225,22 @@ module ste_tb;
     expect_register(ADDR_SEED, case_regs[2], "after idle");
   endtask
 
+  function automatic bit inside_pass(input int side);
+    int beat;
+
+    beat = image_beat[side] % image_beats_per_pass;
+    return beat >= width / 8 && beat < image_beats_per_pass - width / 8;
+  endfunction
+
+  // Wait for a cycle in which every source offers a beat from inside a pass
+  task automatic wait_for_held_beats();
+    while (!(image_valid[0] && image_valid[1] && inside_pass(0) && inside_pass(1) && plane_valid && !plane_junk)) begin
+      @(negedge clk);
+      if (sink_pass > 4)
+        fail("no cycle found in which every source offered a beat from inside a pass");
+    end
+  endtask
+
   // Core reset alone in the middle of a pass
   task automatic test_core_reset();
     logic [31:0] status;
@@ -1076,14 +1252,18 @@ module ste_tb;
     set_watchdog(3);
     start_frame();
     wait_for_winners(2, width * height / 2);
-    $display("[%0d] asserting rst_n in pass %0d", cycle, sink_pass);
+    wait_for_held_beats();
+    $display("[%0d] asserting rst_n in pass %0d, left source on row %0d of pass %0d", cycle, sink_pass,
+             image_beat[0] % image_beats_per_pass / (width / 8), image_beat[0] / image_beats_per_pass);
     rst_n = 1'b0;
     reset_cycle = cycle;
 
-    // Offer the next frame while the core is held
-    repeat (2) @(negedge clk);
+    // Abandon the frame in the fabric, while the sources keep the beats they hold
+    repeat (3) @(negedge clk);
     frame_expected = 1'b0;
-    request_arm();
+    request_restart();
+    if (!image_valid[0] || !image_valid[1] || !plane_stale)
+      fail("a source held no beat into the core reset");
     expect_status(32'h0F, 32'h08, "during core reset", status);
     expect_register(ADDR_SIZE, case_regs[0], "during core reset");
     while (cycle - reset_cycle < RESET_CYCLES)
@@ -1097,7 +1277,7 @@ module ste_tb;
       fail($sformatf("STATUS reads %08h right after the core reset", status));
     repeat (32) @(negedge clk);
     expect_status(32'h0F, 32'h00, "after core reset", status);
-    if (image_beat[0] != 0 || image_beat[1] != 0 || fabric_pass != 0 || fabric_row_beat != 0)
+    if (stale_taken != 0 || fabric_row_beat != 0 || fabric_up_beat != 0)
       fail("a stream beat was taken after the core reset without a start");
 
     set_watchdog(3);
@@ -1106,6 +1286,7 @@ module ste_tb;
     frame_start_cycle = cycle;
     lite_write(ADDR_CTRL, 32'h3);
     finish_frame();
+    $display("[%0d] %0d beats of the aborted frame were dropped", cycle, stale_taken);
   endtask
 
   // Register reset alone in the middle of a frame
@@ -1311,6 +1492,80 @@ module ste_tb;
     $display("[%0d] %0d plane beats for TDEST 5 to 7 were dropped", cycle, junk_taken);
     if (junk_taken == 0)
       fail("no beat for TDEST 5 to 7 was offered");
+  endtask
+
+  // Slow plane writes, with the fabric reading each beat as early as its writes allow
+  task automatic test_fabric_ahead();
+    power_on();
+    load_case("borders");
+    read_ahead = 1'b1;
+    write_spread = latency_limit() / 2;
+    run_frame("borders", latency_limit() / 2, 3);
+    $display("[%0d] the fabric read up to %0d beats ahead of the plane input", cycle, ahead_peak);
+    read_ahead = 1'b0;
+    write_spread = 0;
+  endtask
+
+  function automatic logic [31:0] writable(input logic [11:0] address);
+    case (address)
+      ADDR_SIZE: return MASK_SIZE;
+      ADDR_RANGE: return MASK_RANGE;
+      ADDR_SEED: return 32'hFFFF_FFFF;
+      default: return MASK_WEIGHT;
+    endcase
+  endfunction
+
+  // Every transfer of the master got exactly one response
+  task automatic check_responses(input string what);
+    repeat (4) lite_slot();
+    if (write_responses != writes_done || read_responses != reads_done)
+      fail($sformatf("%s: the master made %0d writes and %0d reads but took %0d and %0d responses",
+                     what, writes_done, reads_done, write_responses, read_responses));
+  endtask
+
+  // AXI-Lite master on its own 450 MHz clock, with lite_clk_en raised by the clock rule
+  task automatic test_lite_phase();
+    logic [31:0] written [9];
+    logic [31:0] data;
+    logic [11:0] address;
+    bit random_ready;
+
+    master_phase = int'($urandom % 2);
+    master_mode = 1'b1;
+    $display("[%0d] master clock rises at clk edges of parity %0d", cycle, master_phase);
+    power_on();
+
+    // Write distinct values and read them back, the later rounds with random ready
+    for (int round = 0; round < 3; round++) begin
+      random_ready = round > 0;
+      for (int i = 2; i < 9; i++) begin
+        address = 12'(4 * i);
+        written[i] = $urandom & writable(address);
+        lite_write(address, written[i], 4'hF, round == 2, random_ready);
+      end
+      for (int i = 2; i < 9; i++) begin
+        lite_read(12'(4 * i), data, round == 2, random_ready);
+        if (data !== written[i])
+          fail($sformatf("register %03h reads %08h, written %08h", 4 * i, data, written[i]));
+      end
+      check_responses($sformatf("round %0d", round));
+    end
+
+    // Write and read in the same master cycle
+    fork
+      lite_write(ADDR_SEED, 32'h600D_F00D);
+      lite_read(ADDR_RANGE, data);
+    join
+    if (data !== written[3])
+      fail($sformatf("RANGE reads %08h during a SEED write", data));
+    expect_register(ADDR_SEED, 32'h600D_F00D, "after a write beside a read");
+    check_responses("simultaneous write and read");
+    $display("[%0d] %0d writes and %0d reads answered once each", cycle, writes_done, reads_done);
+
+    // Run a frame under the master's clock
+    run_frame("smallest", 100, 2);
+    check_responses("frame");
+    $display("[%0d] AXI-Lite outputs changed on %0d master clock edges and on no other edge", cycle, lite_changes);
   endtask
 
   // Refused sizes
@@ -1556,6 +1811,7 @@ module ste_tb;
       image_beat[side] = 0;
       image_fire[side] = 1'b0;
       image_pause[side] = 0;
+      image_stale[side] = 1'b0;
     end
     for (int lane = 0; lane < 4; lane++) begin
       next_row[lane] = 0;
@@ -1576,6 +1832,8 @@ module ste_tb;
       "workload": test_workload();
       "idle": test_idle();
       "core_reset": test_core_reset();
+      "lite_phase": test_lite_phase();
+      "fabric_ahead": test_fabric_ahead();
       "reg_reset": test_reg_reset();
       "min_resets": test_min_resets();
       "backpressure": test_backpressure();
