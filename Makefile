@@ -68,11 +68,11 @@ lane-pdn: lane-floorplan
 	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/pdn.tcl)
 
 lane-scan: lane-pdn
-	$(call stage,ste_lane,4_scan,build/ste_lane/3_pdn.odb flow/setup.tcl flow/scan.tcl,\
+	$(call stage,ste_lane,4_scan,build/ste_lane/3_pdn.odb flow/setup.tcl flow/scan.tcl flow/chains.tcl,\
 	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/scan.tcl)
 
 lane-place: lane-scan
-	$(call stage,ste_lane,5_place,build/ste_lane/4_scan.odb flow/setup.tcl flow/place.tcl constraints/ste_lane.sdc,\
+	$(call stage,ste_lane,5_place,build/ste_lane/4_scan.odb flow/setup.tcl flow/place.tcl flow/chains.tcl constraints/ste_lane.sdc,\
 	  DESIGN=ste_lane BUILD_DIR=build/ste_lane PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/place.tcl)
 
 lane-cts: lane-place
@@ -122,11 +122,11 @@ top-pdn: top-floorplan
 	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/pdn.tcl)
 
 top-scan: top-pdn
-	$(call stage,ste_top,4_scan,build/ste_top/3_pdn.odb flow/setup.tcl flow/scan.tcl,\
+	$(call stage,ste_top,4_scan,build/ste_top/3_pdn.odb flow/setup.tcl flow/scan.tcl flow/chains.tcl,\
 	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/scan.tcl)
 
 top-place: top-scan
-	$(call stage,ste_top,5_place,build/ste_top/4_scan.odb flow/setup.tcl flow/place.tcl constraints/ste_top.sdc,\
+	$(call stage,ste_top,5_place,build/ste_top/4_scan.odb flow/setup.tcl flow/place.tcl flow/chains.tcl constraints/ste_top.sdc,\
 	  DESIGN=ste_top BUILD_DIR=build/ste_top PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/place.tcl)
 
 top-cts: top-place

@@ -35,12 +35,17 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis $shift [get_ports scan_en]
 } else {
   # The test controls and scan ports change only with the 10 ns shift clock
-  # or not at all, so the flow gives their paths nine core cycles and keeps
-  # hold on the same edge.
-  set_multicycle_path -setup 9 -from [get_ports {test_mode scan_en scan_in*}]
-  set_multicycle_path -hold 8 -from [get_ports {test_mode scan_en scan_in*}]
-  set_multicycle_path -setup 9 -to [get_ports scan_out*]
-  set_multicycle_path -hold 8 -to [get_ports scan_out*]
+  # or not at all, so the flow gives their paths about 10 ns and keeps hold
+  # on the same edge. Paths into lite_clk registers count lite_clk cycles,
+  # so they get their own multipliers; counted in clk cycles they would
+  # move the hold check eight lite_clk cycles late.
+  set test_inputs [get_ports {test_mode scan_en scan_in*}]
+  set_multicycle_path -setup -end 9 -from $test_inputs -to [get_clocks clk]
+  set_multicycle_path -hold -end 8 -from $test_inputs -to [get_clocks clk]
+  set_multicycle_path -setup -end 5 -from $test_inputs -to [get_clocks lite_clk]
+  set_multicycle_path -hold -end 4 -from $test_inputs -to [get_clocks lite_clk]
+  set_multicycle_path -setup -end 9 -to [get_ports scan_out*]
+  set_multicycle_path -hold -end 8 -to [get_ports scan_out*]
 }
 
 # Port drivers and loads

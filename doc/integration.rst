@@ -13,10 +13,13 @@ Clocks and resets
 
 Drive ``clk`` at 900 MHz from the chip's core clock. Drive ``lite_clk_en``
 from the clock controller in the ``clk`` domain, high in the ``clk`` cycle
-before each rising edge of the AXI4-Lite master's 450 MHz clock. The block
-gates ``clk`` with a registered copy of ``lite_clk_en``, so its AXI4-Lite
-ports follow the master's phase, and you time them against that master clock
-with 1,000 ps outside the block.
+that starts at each rising edge of the AXI4-Lite master's 450 MHz clock and
+low in the cycle after. The block gates ``clk`` with a registered copy of
+``lite_clk_en``, so its ``lite_clk`` rises two ``clk`` edges after the cycle
+that enabled it, together with the master's next rising edge. Its AXI4-Lite
+ports then follow the master's phase, and you time them against that master
+clock with 1,000 ps outside the block. An enable one cycle later puts
+``lite_clk`` in antiphase to the master.
 
 Both resets are synchronous and active low. Hold each one for at least 16
 ``clk`` cycles with ``lite_clk_en`` toggling. You can reset the core and the
@@ -31,7 +34,16 @@ order, and the plane rows and returned up rows on ``s_plane_*`` in the order
 that the specification gives. The fabric must return the winners of pass
 rows 3, 7, 11 and so on from ``m_plane_*`` within ``(W - 10) * 48`` cycles of
 their output to keep lane 0 from stalling, and it must never reorder the plane
-input. The block stalls but loses no data when a stream is slow.
+input. It may read a plane only after its latest write has completed,
+including where the pass order reverses and for lane 0's up row, because the
+block cannot tell a stale plane from a new one. The block stalls but loses no
+data when a stream is slow.
+
+Set TUSER on the first beat of a frame on ``s_left``, ``s_right`` and
+``s_plane``. From each start the block drops the beats of a stream until the
+one with TUSER high, so after a core reset a source may keep the beat that it
+held during the reset. The fabric must abandon the aborted frame before software starts
+the next one.
 
 Test
 ----

@@ -23,10 +23,17 @@ proc stitch_chains {block chains} {
 
     # Drive scan_out from the last flop
     set port [$block findBTerm "scan_out\[$chain\]"]
+    # A net that placement buffered can keep the port's name after the port
+    # leaves it, and the written netlist would then give the port two
+    # drivers, so that net is renamed.
     if {[$port getNet] ne $previous} {
-      lappend tie_nets [$port getNet]
+      set old [$port getNet]
+      lappend tie_nets $old
       $port disconnect
       $port connect $previous
+      if {$old ne "NULL" && [$old getName] eq [$port getName]} {
+        $old rename "scan_out_left_$chain"
+      }
     }
   }
   remove_dead_ties $block [lsort -unique $tie_nets]

@@ -26,6 +26,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Check that no internal net bears a port's name
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    error "net [$net getName] is not on the port of the same name"
+  }
+}
+
 # Write the database, DEF and netlist
 write_db $out/8_final.odb
 write_def $out/8_final.def

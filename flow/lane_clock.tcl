@@ -1,5 +1,14 @@
 # Lane clock trunk
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # Add a clock buffer at a point, fed from a net, and return its output net
 set trunk_master [string cat BUFx12f_ASAP7_75t_ [lindex $vt_tags 0]]
 set delay_master [string cat BUFx4_ASAP7_75t_ [lindex $vt_tags 0]]
@@ -41,6 +50,13 @@ proc drive_pins {name input pins} {
   drive_pins ${name}_1 $net [lrange $sorted $half end]
 }
 
+# Size up the lane gates
+# An ICGx1 gives the lane's clock pin a slew of about 250 ps, so each gate
+# becomes an ICGx5 where it stands.
+foreach gate $lane_gates {
+  $gate swapMaster [[ord::get_db] findMaster [string cat ICGx5_ASAP7_75t_ [lindex $vt_tags 0]]]
+}
+
 # Feed the lane gates from the clock port
 set port_net [[$block findBTerm clk] getNet]
 set tree_roots [lmap iterm [$port_net getITerms] { $iterm getInst }]
@@ -71,6 +87,44 @@ for {set step 0} {$step < $steps} {incr step} {
   set trunk [add_clock_buffer lane_trunk$step $trunk_master [expr {max($x, $port_x + 1000)}] $y $trunk]
 }
 drive_pins lane_clock $trunk $gate_pins
+
+# Collapse the placement's wire buffers ahead of the tree's roots
+# Placement buffered the long clock net before the tree existed. Without
+# them the port drives the roots directly, which are then moved below.
+set roots {}
+set loads [lsearch -all -inline -not -exact $tree_roots [$block findInst lane_trunk0]]
+while {[llength $loads]} {
+  set inst [lindex $loads 0]
+  set loads [lrange $loads 1 end]
+  if {![string match wire* [$inst getName]]} {
+    lappend roots $inst
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $port_net
+      lappend loads [$iterm getInst]
+    }
+  }
+  puts "cts: removed [$inst getName] from the clock net"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Hang the line buffer SRAMs on a branch of the trunk's end
+# They sit over the middle lanes, far from any ungated branch of the top's
+# tree, so they get a balanced branch of their own, delayed below to about
+# 40 ps ahead of the top's registers. The general step that follows then
+# has no SRAM left to hang.
+set sram_pins [lmap inst $srams { $inst findITerm clk }]
+set sram_net [add_clock_buffer sram_clock $trunk_master $centre_x [expr {$centre_y + 6000}] $trunk]
+drive_pins sram_clock_tree $sram_net $sram_pins
+set srams {}
+
+# Keep the tree's roots on the port
+set root_pins [lmap inst $roots { $inst findITerm A }]
 detailed_placement
 
 # Read the lanes' insertion delay from their slow view
@@ -85,10 +139,13 @@ puts [format "cts: lane insertion delay %.1f ps at SS" $lane_insertion]
 # Measure the clock at the lane pins and at the top's registers
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
+set reports $out/reports
 
+# Both arrivals come from setup paths at the slow corner. A path into a lane
+# ends at its clock pin, so the lane's own insertion delay is added.
 proc mean_register_arrival {} {
   set arrivals {}
-  foreach path [find_timing_paths -path_delay min -scenes ss -to [all_registers -data_pins] \
+  foreach path [find_timing_paths -path_delay max -scenes ss -to [all_registers -data_pins] \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set inst [get_full_name [get_cells -of_objects [$path pin]]]
     if {[string match u_lane? $inst] || [string match *fakeram* [get_property [get_cells $inst] ref_name]]} continue
@@ -100,27 +157,64 @@ proc mean_register_arrival {} {
 proc lane_register_arrival {} {
   set total 0.0
   foreach index {0 1 2 3} {
-    set path [lindex [find_timing_paths -path_delay min -scenes ss -to [get_pins u_lane$index/*] -group_path_count 1] 0]
-    set total [expr {$total + [sta::time_sta_ui [$path target_clk_delay]]}]
+    set inputs [get_pins -filter "direction == input" u_lane$index/*]
+    set path [lindex [find_timing_paths -path_delay max -scenes ss -to $inputs -group_path_count 1] 0]
+    set arrival [expr {[sta::time_sta_ui [$path target_clk_delay]] + $::lane_insertion}]
+    puts [format "cts: u_lane%d registers %.1f ps" $index $arrival]
+    set total [expr {$total + $arrival}]
   }
-  return [expr {$total / 4 + $::lane_insertion}]
+  return [expr {$total / 4}]
 }
 
-# Delay the top's tree until its registers meet the lanes' registers
-# Buffers go in one at a time between the port and the tree's root, next to
-# the port, and stop within 10 ps of the lanes.
-set root_pins [lmap inst $tree_roots { $inst findITerm A }]
+# Balance the top's registers with the lanes' registers
+# Buffers go in one at a time, ahead of the top's roots at the port or ahead
+# of the lanes' branch at the trunk's end, until the two are within 10 ps.
+set lane_pins [list [[$block findInst lane_clock] findITerm A]]
 set chain 0
 while {1} {
   estimate_parasitics -placement
   set top_arrival [mean_register_arrival]
   set lane_arrival [lane_register_arrival]
   puts [format "cts: %d delay buffers, top registers %.1f ps, lane registers %.1f ps" $chain $top_arrival $lane_arrival]
-  if {$top_arrival >= $lane_arrival - 10.0 || $chain >= 24} break
-  insert_buffer -buffer_cell $delay_master -net [$port_net getName] \
-    -load_pins [lmap pin $root_pins { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }] \
-    -location [list [expr {$port_x / 1000.0 + 2.0}] [expr {$port_y / 1000.0}]] -buffer_name clock_delay$chain
+  if {abs($top_arrival - $lane_arrival) <= 10.0 || $chain >= 24} break
+  if {$top_arrival < $lane_arrival} {
+    set pins root_pins
+    set location [list [expr {$port_x / 1000.0 + 2.0}] [expr {$port_y / 1000.0}]]
+  } else {
+    set pins lane_pins
+    set location [list [expr {$centre_x / 1000.0}] [expr {$centre_y / 1000.0 + 3.0}]]
+  }
+  set loads [set $pins]
+  insert_buffer -buffer_cell $delay_master -net [[[lindex $loads 0] getNet] getName] \
+    -load_pins [lmap pin $loads { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }] \
+    -location $location -buffer_name clock_delay$chain
   detailed_placement
-  set root_pins [list [[$block findInst clock_delay$chain] findITerm A]]
+  set $pins [list [[[driver_of [[lindex $loads 0] getNet]] getInst] findITerm A]]
   incr chain
+}
+
+# Delay the SRAMs' branch to 30 to 55 ps ahead of the top's registers
+proc sram_arrival {} {
+  set arrivals {}
+  foreach name $::sram_names {
+    set path [lindex [find_timing_paths -path_delay max -scenes ss -to [get_pins $name/addr_in*] -group_path_count 1] 0]
+    lappend arrivals [sta::time_sta_ui [$path target_clk_delay]]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set sram_loads [list [[$block findInst sram_clock_tree] findITerm A]]
+set sram_chain 0
+while {1} {
+  estimate_parasitics -placement
+  set top_arrival [mean_register_arrival]
+  set lead [expr {$top_arrival - [sram_arrival]}]
+  puts [format "cts: %d SRAM delay buffers, SRAMs %.1f ps ahead of the top's registers" $sram_chain $lead]
+  if {$lead <= 55.0 || $sram_chain >= 30} break
+  insert_buffer -buffer_cell $delay_master -net [[[lindex $sram_loads 0] getNet] getName] \
+    -load_pins [lmap pin $sram_loads { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }] \
+    -location [list [expr {$centre_x / 1000.0}] [expr {$centre_y / 1000.0 + 6.0}]] -buffer_name sram_delay$sram_chain
+  detailed_placement
+  set sram_loads [list [[[driver_of [[lindex $sram_loads 0] getNet]] getInst] findITerm A]]
+  incr sram_chain
 }
