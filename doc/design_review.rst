@@ -104,4 +104,4 @@ the test or run that covers it and what it showed.
      - A core reset alone while the rectifier held a beat of a mid-frame row on TVALID, which AXI4-Stream does not let it withdraw. The next frame took that beat as its first pixels, the plane input had the same fault, and a fabric still waiting for the aborted frame's winners would hang the next frame.
      - serious
      - TUSER on each input stream marks only the first beat of a frame, and from a start the block drops beats until that one. The fabric abandons the aborted frame before the next start and may keep its held beat.
-     - Bench run ``core_reset`` keeps every source's beat across the reset, lets the image sources finish the aborted frame and restarts the fabric with TUSER. Fails on the current RTL: the new frame's pass 0 differs from its first winner and hangs with 238 of 256 winners. RTL change pending.
+     - Bench run ``core_reset`` keeps every source's beat across the reset, lets the image sources finish the aborted frame and restarts the fabric with TUSER. It failed before the fix (pass 0 differed from its first winner and hung with 238 of 256 winners). Each input stream now keeps an aligned flag, cleared at reset and at a frame's start and set by a beat with TUSER high, and beats before it are taken and dropped; the run passes.

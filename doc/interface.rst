@@ -192,7 +192,11 @@ starts.
 On each input stream TUSER is high on the first beat of a frame (the first
 beat of pass 0) and low on every other beat. From a start, the block takes and
 drops the beats of a stream until the one with TUSER high, which is the
-frame's first beat. Beats for ``TDEST`` 5 to 7 are dropped as usual.
+frame's first beat. A beat with TUSER high also aligns the stream when its
+``TDEST`` is 5 to 7, and is then dropped as such beats always are. Once a
+stream is aligned, TUSER is ignored until the next start. A dropped beat
+takes one cycle on the image inputs and two on the plane input, the plane
+input's usual rate.
 
 Registers
 ---------

@@ -534,6 +534,27 @@ The top sends only into a lane whose gate is open. Synthesis also gates
 register banks that have an enable. Every clock gate is an ICG cell with
 ``test_mode`` on its test enable.
 
+Clock trees
+~~~~~~~~~~~
+
+Inside the lane, the tree builder clocks the registers, and the four SRAM
+clock pins are then hung on the ungated register tree at the level that puts
+them at least 30 ps ahead of the mean register arrival.
+
+At the top, the lanes' registers sit behind their gates by the lane's own
+insertion delay, which the lane's Liberty view gives as
+``max_clock_tree_path`` (about 317 ps at SS). The top's tree is therefore
+built in three parts from the ``clk`` port:
+
+* a repeated trunk, about 60 um a stage, from the port to the middle of the
+  lane gate row, and below it a balanced H of buffers to the four lane gates,
+  which are ICGx5 cells (an ICGx1 gave the lane's clock pin 250 ps of slew);
+* a branch from the trunk's end to the four line-buffer SRAMs, delayed to
+  30 to 55 ps ahead of the top's registers;
+* the tree builder's own tree for the top's registers and clock gates, whose
+  roots are delayed until the top's registers and the lanes' registers are
+  within 10 ps of each other at SS.
+
 Between frames the lanes' clocks are stopped, and the top's clock runs only
 to its port registers, the register file and the sequencer. This idle state
 draws at most 15% of the standard-cell power of a frame.

@@ -214,6 +214,18 @@ def case_long():
                 weights=weights, left=left, right=right, init_right=init, truth=truth)
 
 
+def case_wide():
+    width, height, dmax = 288, 8, 20
+    layers = [
+        dict(d0=5 * 256 + 70, a=4, b=-3),
+        dict(d0=11 * 256 + 20, a=-10, b=6, box=(120, 200, 0, 8), grain=55),
+    ]
+    left, right, truth = render(width, height, layers, seed=71)
+    init = random_planes(72, width, height, dmax, 20)
+    return dict(width=width, height=height, dmax=dmax, tau=256, seed=0x7F4A7C15,
+                weights=DEFAULT_WEIGHTS, left=left, right=right, init_right=init, truth=truth)
+
+
 def reg_words(case):
     weights = case["weights"]
     words = [case["width"] | case["height"] << 16,
@@ -281,7 +293,7 @@ def main():
     folder = model.CASE_ROOT
     builders = dict(workload=case_workload, smallest=case_smallest,
                     slant=case_slant, borders=case_borders, tall=case_tall,
-                    long=case_long)
+                    long=case_long, wide=case_wide)
     ok = True
     for name, build in builders.items():
         ok = write_case(folder, name, build()) and ok

@@ -1145,14 +1145,19 @@ module ste_tb;
     watchdog_limit = cycle + longint'(scale) * (6 * (width * height / 4) * period_cycles + 6 * fabric_latency + 20000);
   endtask
 
-  // Program the case and write START
-  task automatic start_frame();
+  // Program the case
+  task automatic program_case();
     lite_write(ADDR_SIZE, case_regs[0]);
     lite_write(ADDR_RANGE, case_regs[1]);
     lite_write(ADDR_SEED, case_regs[2]);
     for (int i = 0; i < 4; i++)
       lite_write(ADDR_WEIGHT0 + 12'(4 * i), case_regs[3 + i]);
     lite_write(ADDR_CTRL, 32'h2);
+  endtask
+
+  // Program the case and write START
+  task automatic start_frame();
+    program_case();
     request_arm();
     frame_expected = 1'b1;
     frame_start_cycle = cycle;
@@ -1758,10 +1763,23 @@ module ste_tb;
     if (image_beat[0] != 0 || fabric_row_beat != 0)
       fail("a start during the core reset was taken");
 
-    // A frame with register writes and a second start during it
+    // Offer START in the first lite_clk cycle after a minimum-length core reset
     fabric_latency = 100;
     set_watchdog(3);
-    start_frame();
+    program_case();
+    request_arm();
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    frame_expected = 1'b1;
+    rst_n = 1'b1;
+    frame_start_cycle = cycle;
+    lite_write(ADDR_CTRL, 32'h3, 4'hF, 1'b1);
+    $display("[%0d] START accepted %0d cycles after the core reset ended", cycle, write_accept_cycle - frame_start_cycle);
+    lite_read(ADDR_STATUS, status);
+    if (!status[BUSY] || status[CORE_RESET] || status[SIZE_ERROR])
+      fail($sformatf("STATUS reads %08h after a START right behind the core reset", status));
+
+    // Write registers and START again during the frame
     wait_for_winners(1, width * height / 2);
     lite_write(ADDR_SIZE, 32'h0);
     lite_write(ADDR_SEED, 32'hFFFF_FFFF);
@@ -1852,6 +1870,9 @@ module ste_tb;
 
         // Run a tall frame whose lane rows pass 32 and 64
         run_frame("tall", 200, 2);
+
+        // Run a frame wider than the plane-row lag of 256 columns
+        run_frame("wide", 200, 2);
       end
       default: fail({"unknown test ", test_name});
     endcase

@@ -4,6 +4,7 @@ module ste_line_buffer (
   input  logic         clk,
   input  logic         reset,
   input  logic         port_reset_n,
+  input  logic         frame_start,
   input  logic         pass_start,
   input  logic         pass_active,
   input  logic [10:0]  width,
@@ -13,6 +14,7 @@ module ste_line_buffer (
   input  logic [63:0]  s_tdata,
   input  logic         s_tvalid,
   output logic         s_tready,
+  input  logic         s_tuser,
 
   output logic [10:0]  rows_written,
   output logic         image_done,
@@ -35,6 +37,8 @@ module ste_line_buffer (
   logic [9:0]  row;
   logic        last_beat;
   logic        accept;
+  logic        aligned;
+  logic        take;
   logic        row_allowed;
   logic        next_row_allowed;
   logic        ready_next;
@@ -52,14 +56,25 @@ module ste_line_buffer (
   logic        write_sram;
   logic [7:0]  write_address;
 
+  // Drop beats from a frame start up to the one with TUSER high. A source may still hold a beat of a frame that a core reset aborted.
+  assign accept = s_tvalid & s_tready;
+  assign take = accept & (aligned | s_tuser);
+
+  always_ff @(posedge clk) begin
+    if (reset || frame_start) begin
+      aligned <= 1'b0;
+    end else if (accept && s_tuser) begin
+      aligned <= 1'b1;
+    end
+  end
+
   // Accept rows that are inside the image and released
   assign last_beat = ({1'b0, beat_in_row} + 8'd1) == width[10:3];
-  assign accept = s_tvalid & s_tready;
   assign row_allowed = (row < height) && ({2'd0, row} < row_limit);
   assign next_row_allowed = ((row + 10'd1) < height) && ({2'd0, row} + 12'd1 < row_limit);
 
   always_comb begin
-    if (accept && last_beat) begin
+    if (take && last_beat) begin
       ready_next = pass_active & next_row_allowed;
     end else begin
       ready_next = pass_active & row_allowed;
@@ -71,12 +86,12 @@ module ste_line_buffer (
     s_tready <= port_reset_n & !reset & !pass_start & ready_next;
   end
 
-  // Count accepted beats
+  // Count the beats taken
   always_ff @(posedge clk) begin
     if (reset || pass_start) begin
       beat_in_row <= 7'd0;
       row <= 10'd0;
-    end else if (accept) begin
+    end else if (take) begin
       if (last_beat) begin
         beat_in_row <= 7'd0;
         row <= row + 10'd1;
@@ -97,7 +112,7 @@ module ste_line_buffer (
     if (reset) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= accept;
+      beat_valid <= take;
     end
   end
 

@@ -4,6 +4,7 @@ module ste_plane_dist (
   input  logic        clk,
   input  logic        reset,
   input  logic        port_reset_n,
+  input  logic        frame_start,
   input  logic        pass_start,
   input  logic        pass_active,
   input  logic [10:0] width,
@@ -13,6 +14,7 @@ module ste_plane_dist (
   input  logic [2:0]  s_plane_tdest,
   input  logic        s_plane_tvalid,
   output logic        s_plane_tready,
+  input  logic        s_plane_tuser,
 
   input  logic [3:0]  send_open,
 
@@ -32,6 +34,8 @@ module ste_plane_dist (
   localparam logic [2:0] DEST_UP = 3'd4;
 
   logic        accept;
+  logic        aligned;
+  logic        take;
   logic        counted;
   logic [8:0]  beat_in_row;
   logic [10:0] row;
@@ -54,9 +58,20 @@ module ste_plane_dist (
   logic        up_available;
   logic        up_send;
 
-  // Count plane-row and up-row beats of the pass
+  // Drop beats from a frame start up to the one with TUSER high. The fabric may still hold a beat of a frame that a core reset aborted.
   assign accept = s_plane_tvalid & s_plane_tready;
-  assign counted = accept & (s_plane_tdest <= DEST_UP);
+  assign take = accept & (aligned | s_plane_tuser);
+
+  always_ff @(posedge clk) begin
+    if (reset || frame_start) begin
+      aligned <= 1'b0;
+    end else if (accept && s_plane_tuser) begin
+      aligned <= 1'b1;
+    end
+  end
+
+  // Count plane-row and up-row beats of the pass
+  assign counted = take & (s_plane_tdest <= DEST_UP);
   assign row_end = ({1'b0, beat_in_row} + 10'd1) == width[10:1];
 
   always_ff @(posedge clk) begin
@@ -96,13 +111,13 @@ module ste_plane_dist (
 
   // Hold one beat at the pin
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (take) begin
       hold_data <= s_plane_tdata;
       hold_dest <= s_plane_tdest;
     end
     if (reset) begin
       hold_valid <= 1'b0;
-    end else if (accept) begin
+    end else if (take) begin
       hold_valid <= 1'b1;
     end else if (dispatch) begin
       hold_valid <= 1'b0;
@@ -152,7 +167,7 @@ module ste_plane_dist (
 
   // Split up-row beats into two planes for lane 0, lower column first
   always_ff @(posedge clk) begin
-    if (reset || accept) begin
+    if (reset || take) begin
       up_upper <= 1'b0;
     end else if (up_send) begin
       up_upper <= !up_upper;

@@ -86,6 +86,7 @@ module ste_top (
   logic        core_in_reset;
   logic        waking;
   logic        pass_start;
+  logic        frame_start;
   logic        pass_active;
   logic [3:0]  lane_run;
   logic        view;
@@ -314,11 +315,15 @@ module ste_top (
     .row_limit      (row_limit)
   );
 
+  // Mark the start of pass 0
+  assign frame_start = pass_start & first_pass;
+
   // Left image line buffer
   ste_line_buffer u_left_buffer (
     .clk           (clk),
     .reset         (core_reset),
     .port_reset_n  (rst_n),
+    .frame_start   (frame_start),
     .pass_start    (pass_start),
     .pass_active   (pass_active),
     .width         (width),
@@ -327,6 +332,7 @@ module ste_top (
     .s_tdata       (s_left_tdata),
     .s_tvalid      (s_left_tvalid),
     .s_tready      (s_left_tready),
+    .s_tuser       (s_left_tuser),
     .rows_written  (left_rows),
     .image_done    (left_done),
     .write_busy    (left_write_busy),
@@ -365,6 +371,7 @@ module ste_top (
     .clk           (clk),
     .reset         (core_reset),
     .port_reset_n  (rst_n),
+    .frame_start   (frame_start),
     .pass_start    (pass_start),
     .pass_active   (pass_active),
     .width         (width),
@@ -373,6 +380,7 @@ module ste_top (
     .s_tdata       (s_right_tdata),
     .s_tvalid      (s_right_tvalid),
     .s_tready      (s_right_tready),
+    .s_tuser       (s_right_tuser),
     .rows_written  (right_rows),
     .image_done    (right_done),
     .write_busy    (right_write_busy),
@@ -577,6 +585,7 @@ module ste_top (
     .clk               (clk),
     .reset             (core_reset),
     .port_reset_n      (rst_n),
+    .frame_start       (frame_start),
     .pass_start        (pass_start),
     .pass_active       (pass_active),
     .width             (width),
@@ -585,6 +594,7 @@ module ste_top (
     .s_plane_tdest     (s_plane_tdest),
     .s_plane_tvalid    (s_plane_tvalid),
     .s_plane_tready    (s_plane_tready),
+    .s_plane_tuser     (s_plane_tuser),
     .send_open         (lane_open),
     .prow_valid        (prow_valid),
     .prow_data         (prow_data),
