@@ -11,7 +11,7 @@ proc driver_of {net} {
 
 # Add a clock buffer at a point, fed from a net, and return its output net
 set trunk_master [string cat BUFx12f_ASAP7_75t_ [lindex $vt_tags 0]]
-set delay_master [string cat BUFx4_ASAP7_75t_ [lindex $vt_tags 0]]
+set delay_master $trunk_master
 proc add_clock_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
