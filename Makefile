@@ -21,6 +21,9 @@ LANE_KEEP ?=
 TOP_KEEP ?=
 GATE_MIN_FLOPS ?= 4
 PLACE_DENSITY ?= 0.60
+# The top is sparse, and at the lane's density its logic packed between the
+# line-buffer SRAMs and overflowed global routing there.
+TOP_PLACE_DENSITY ?= 0.30
 ABC_ARGS ?= -script flow/abc_delay.script
 
 # stage LEVEL,STAGE,INPUTS,COMMAND
@@ -127,7 +130,7 @@ top-scan: top-pdn
 
 top-place: top-scan
 	$(call stage,ste_top,5_place,build/ste_top/4_scan.odb flow/setup.tcl flow/place.tcl flow/chains.tcl constraints/ste_top.sdc,\
-	  DESIGN=ste_top BUILD_DIR=build/ste_top PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/place.tcl)
+	  DESIGN=ste_top BUILD_DIR=build/ste_top PLACE_DENSITY=$(TOP_PLACE_DENSITY) $(OPENROAD) flow/place.tcl)
 
 top-cts: top-place
 	$(call stage,ste_top,6_cts,build/ste_top/5_place.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/lane_clock.tcl constraints/ste_top.sdc,\

@@ -654,20 +654,40 @@ macro area. The lane is planned at 53% of that.
    * - lane core, trial netlist
      - 11,011 um2
      - 99.954 x 110.16 um, scan-inserted cells 3,516 um2 at 51.7%
-   * - top width
-     - 460 um
-     - 20 west strip + 4 x 100 + 3 x 12 channels, plus margin
-   * - top height
-     - 230 um
-     - 2:1 outline; the 106 um lane row and 84 um line buffers fit with 40 um to spare
+   * - lane core, frozen RTL
+     - 11,516.6 um2
+     - (3,515.5 + 352.9) / 0.53 + 4,213.4, kept 110.16 um tall, so 104.544 um wide
+   * - lane die
+     - 12,067.1 um2
+     - 105.408 x 114.48 um, with 0.432 um margins east and west and 2.16 um north and south
+   * - lane step at the top
+     - 117.072 um
+     - the largest multiple of 0.432 um within lane width plus 12 um, so channels are 11.664 um
+   * - top core width
+     - 476.496 um
+     - 19.872 west strip + 3 x 117.072 + 105.408
+   * - top die
+     - 113,936.3 um2
+     - 477.36 x 238.68 um, twice as wide as tall, core 234.36 um tall on the row grid
    * - static IR drop
      - 0.3% lane, 1.7% top
      - the drops add; the chip feeds the top's M9 straps from 16 um bumps on a 50 um pitch
 
-The trial netlist is larger than planned (about 29,800 cells a lane before
-taps), so the lane core was raised to 110.16 um to keep the scan-inserted
-utilization under 53%. The lane outline is fixed at RTL freeze from the
-synthesized, scan-inserted standard-cell area at 53%.
+The outlines are derived from the frozen RTL. The lane's standard-cell area
+is the scan-inserted netlist's with taps (3,515.5 um2) plus the hold buffers
+that its first routed pass needed (3,454 HB4xp67 and 7 HB1xp67, 352.9 um2),
+at 53% of the core less the four SRAMs (4,213.4 um2). The core height stays at
+110.16 um, which holds the stacked plane-row SRAMs and the 84 um image SRAMs,
+so the width takes the growth. The top's width is the lane row, and its
+height follows from the 2:1 outline. Placement repair and the tree add about
+3 points, so a routed lane stands near 56%.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit ``0f72706``, and both outlines above are built
+from it. A later RTL change needs a reason from a report, a review finding or
+a failing test, and the change's commit names it.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -1,0 +1,65 @@
+# Idle power and flat timing
+
+.PHONY: idle-power idle-power-self-test flat-timing flat-timing-self-test
+
+# Final netlists and parasitics of both levels
+# Set PARASITICS=0 to time or measure a netlist without a SPEF, and
+# TREE_BUILT=0 for one without a clock tree (a placed netlist).
+FINAL_TOP_NETLIST ?= build/ste_top/8_final.v
+FINAL_LANE_NETLIST ?= build/ste_lane/8_final.v
+SIGNOFF_TOP_RUN ?= build/signoff/ste_top
+SIGNOFF_LANE_RUN ?= build/signoff/ste_lane
+TOP_SPEF_SS ?= $(SIGNOFF_TOP_RUN)/parasitics/SS.spef
+TOP_SPEF_TT ?= $(SIGNOFF_TOP_RUN)/parasitics/TT.spef
+TOP_SPEF_FF ?= $(SIGNOFF_TOP_RUN)/parasitics/FF.spef
+LANE_SPEF_SS ?= $(SIGNOFF_LANE_RUN)/parasitics/SS.spef
+LANE_SPEF_TT ?= $(SIGNOFF_LANE_RUN)/parasitics/TT.spef
+LANE_SPEF_FF ?= $(SIGNOFF_LANE_RUN)/parasitics/FF.spef
+PARASITICS ?= 1
+TREE_BUILT ?= 1
+top_spef = $(if $(filter 1,$(PARASITICS)),$(TOP_SPEF_$(1)),none)
+lane_spef = $(if $(filter 1,$(PARASITICS)),$(LANE_SPEF_$(1)),none)
+
+# Idle power at the power check's corner (typical)
+IDLE_POWER = python3 scripts/idle_power.py --top-netlist $(FINAL_TOP_NETLIST) --lane-netlist $(FINAL_LANE_NETLIST) \
+	--top-spef $(call top_spef,TT) --lane-spef $(call lane_spef,TT) --tree-built $(TREE_BUILT) \
+	--corner TT --threads $(THREADS) --bench build/power/bench
+
+idle-power:
+	$(IDLE_POWER) --out build/power/run | tee build/power/idle_power.log
+
+# Every clock gate forced open must break the idle limit
+idle-power-self-test:
+	mkdir -p build/power
+	out=$$($(IDLE_POWER) --out build/power/gates_open --gates-open || true); \
+	  echo "$$out" | tee build/power/self_test.log; \
+	  ratio=$$(sed -n 's/^idle_power_ratio: FAIL ratio \([0-9.]*\).*/\1/p' <<< "$$out"); \
+	  [ -n "$$ratio" ] && python3 -c "import sys; sys.exit(0 if $$ratio > 0.15 else 1)"; \
+	  echo "idle-power-self-test: forced-open gates give ratio $$ratio, check fails as it must"
+
+# Flat timing, one corner a session
+FLAT_TIMING = SIGNOFF_MODE=func TOP_NETLIST=$(FINAL_TOP_NETLIST) LANE_NETLIST=$(FINAL_LANE_NETLIST) \
+	TREE_BUILT=$(TREE_BUILT) sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+flat-timing:
+	mkdir -p build/flat
+	status=0; \
+	echo "flat_timing: SS session, log in build/flat/SS.log"; \
+	CORNER=SS TOP_SPEF=$(call top_spef,SS) LANE_SPEF=$(call lane_spef,SS) PERIOD_PS= \
+	  $(FLAT_TIMING) > build/flat/SS.log 2>&1 || status=1; \
+	grep '^flat_timing:' build/flat/SS.log; \
+	echo "flat_timing: FF session, log in build/flat/FF.log"; \
+	CORNER=FF TOP_SPEF=$(call top_spef,FF) LANE_SPEF=$(call lane_spef,FF) PERIOD_PS= \
+	  $(FLAT_TIMING) > build/flat/FF.log 2>&1 || status=1; \
+	grep '^flat_timing:' build/flat/FF.log; \
+	if [ $$status = 0 ]; then echo "flat_timing: PASS at SS and FF"; else echo "flat_timing: FAIL at SS or FF"; fi; \
+	exit $$status
+
+# A 700 ps clock must fail setup at the slow corner
+flat-timing-self-test:
+	mkdir -p build/flat
+	CORNER=SS TOP_SPEF=$(call top_spef,SS) LANE_SPEF=$(call lane_spef,SS) PERIOD_PS=700 \
+	  $(FLAT_TIMING) > build/flat/self_test.log 2>&1 || true
+	grep '^flat_timing:' build/flat/self_test.log
+	grep -q '^flat_timing: FAIL SS setup WNS -' build/flat/self_test.log
+	echo "flat-timing-self-test: a 700 ps clock fails setup, as it must"

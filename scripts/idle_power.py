@@ -1,0 +1,275 @@
+#!/usr/bin/env python3
+# Idle power ratio
+
+import argparse
+import hashlib
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
+LIBRARY_PARTS = ["AO_{vt}_{corner}_nldm_211120.lib.gz", "INVBUF_{vt}_{corner}_nldm_220122.lib.gz",
+                 "OA_{vt}_{corner}_nldm_211120.lib.gz", "SIMPLE_{vt}_{corner}_nldm_211120.lib.gz",
+                 "SEQ_{vt}_{corner}_nldm_220123.lib"]
+FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+
+ICG_MODEL = """module {name} (
+  output logic GCLK,
+  input logic ENA,
+  input logic SE,
+  input logic CLK
+);
+  logic enable_q;
+  bit forced_open;
+
+  initial forced_open = $test$plusargs("gates_open");
+
+  always_latch
+    if (!CLK)
+      enable_q = ENA | SE | forced_open;
+
+  assign GCLK = CLK & enable_q;
+endmodule
+"""
+
+WINDOW_MODEL = """module power_window;
+  string file;
+  real from_ns;
+  real to_ns;
+
+  initial begin
+    if ($value$plusargs("power_file=%s", file)) begin
+      from_ns = 0.0;
+      to_ns = 0.0;
+      void'($value$plusargs("power_from_ns=%f", from_ns));
+      void'($value$plusargs("power_to_ns=%f", to_ns));
+      #(from_ns);
+      $dumpfile(file);
+      $dumpvars(0, ste_tb.dut);
+      $display("power window opens at %0t", $realtime);
+      if (to_ns > from_ns) begin
+        #(to_ns - from_ns);
+        $display("power window closes at %0t", $realtime);
+        $finish;
+      end
+    end
+  end
+endmodule
+
+bind ste_tb power_window u_power_window ();
+"""
+
+
+def say(text):
+    print(f"idle_power: {text}", flush=True)
+
+
+def stop(text):
+    say(f"FAIL {text}")
+    print(f"idle_power_ratio: FAIL {text}", flush=True)
+    sys.exit(1)
+
+
+def cell_names(netlists):
+    names = set()
+    empty = set()
+    for netlist in netlists:
+        for match in re.finditer(r"^\s*(\w+_ASAP7_75t_\w+)\s+\S+\s*\((\s*\))?", netlist.read_text(), re.M):
+            names.add(match[1])
+            if match[2]:
+                empty.add(match[1])
+    return names, empty
+
+
+# Write Verilator models of the cells from Liberty
+def write_models(netlists, folder, corner):
+    names, empty = cell_names(netlists)
+    flavours = sorted({name.rsplit("_", 1)[1] for name in names})
+    script = folder / "cells.ys"
+    lines = []
+    for flavour in flavours:
+        for part in LIBRARY_PARTS:
+            lines.append(f"read_liberty -ignore_miss_func {PLATFORM}/lib/NLDM/asap7sc7p5t_"
+                         + part.format(vt=FLAVOURS[flavour], corner=corner))
+    lines.append(f"write_verilog -noattr {folder}/cells.v")
+    script.write_text("\n".join(lines) + "\n")
+    subprocess.run(["yosys", "-q", "-s", str(script)], check=True, env=dict(os.environ, TMPDIR="/tmp"))
+    defined = set(re.findall(r"^module (\w+)", (folder / "cells.v").read_text(), re.M))
+
+    # Add clock gates and cells without pins, which Liberty leaves out
+    extra = []
+    for name in sorted(names - defined):
+        if name.startswith("ICG"):
+            extra.append(ICG_MODEL.format(name=name))
+        elif name in empty:
+            extra.append(f"module {name};\nendmodule\n")
+        else:
+            stop(f"no model for the cell {name}")
+    (folder / "extra_cells.sv").write_text("\n".join(extra))
+    (folder / "power_window.sv").write_text(WINDOW_MODEL)
+    (folder / "trace.vlt").write_text("`verilator_config\n"
+                                      'tracing_off -file "*ste_tb.sv"\n'
+                                      'tracing_off -file "*cells.v"\n'
+                                      'tracing_off -file "*extra_cells.sv"\n'
+                                      'tracing_off -file "*power_window.sv"\n'
+                                      'tracing_off -file "*fakeram*"\n')
+    say(f"models of {len(names)} cells written, flavours {' '.join(flavours)}")
+
+
+# Build the gate-level bench unless its inputs are unchanged
+def build_bench(netlists, folder, threads):
+    folder.mkdir(parents=True, exist_ok=True)
+    sources = [folder / "trace.vlt", folder / "cells.v", folder / "extra_cells.sv", folder / "power_window.sv"]
+    sources += sorted(Path("tb/models").glob("fakeram*.v")) + list(netlists) + [Path("tb/ste_tb.sv")]
+    digest = hashlib.sha1()
+    for source in sources:
+        digest.update(source.read_bytes())
+    stamp = folder / "bench.sha1"
+    binary = folder / "obj/bench"
+    if binary.exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
+        say("gate-level bench unchanged")
+        return binary
+    stamp.unlink(missing_ok=True)
+    say(f"building the gate-level bench, log in {folder}/build.log")
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
+               "-Wno-ZERODLY", "-Wno-MULTIDRIVEN", "--timescale", "1ns/1ps", "--top-module", "ste_tb",
+               "--trace-saif", "--trace-underscore", "-o", "bench", "-j", str(threads), "--Mdir", str(folder / "obj")]
+    with open(folder / "build.log", "w") as log:
+        result = subprocess.run(command + [str(source) for source in sources], stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not binary.exists():
+        stop(f"the gate-level bench did not build, see {folder}/build.log")
+    stamp.write_text(digest.hexdigest())
+    return binary
+
+
+# Run one test of the bench and keep its log
+def run_bench(binary, log_path, plusargs):
+    say(f"running {' '.join(plusargs)}")
+    with open(log_path, "w") as log:
+        subprocess.run([str(binary)] + plusargs, stdout=log, stderr=subprocess.STDOUT)
+    return log_path.read_text()
+
+
+def figure(log, name):
+    match = re.search(rf"^FIGURE {name} (\d+)$", log, re.M)
+    return int(match[1]) if match else None
+
+
+# Move the start of an activity file to the window's start
+# Verilator counts the time before $dumpvars as low, so that share of T0
+# and of the duration is taken off again.
+def trim_activity(path, start_ps):
+    text = path.read_text()
+    text = re.sub(r"\(DURATION (\d+)\)", lambda m: f"(DURATION {int(m[1]) - start_ps})", text)
+    text = re.sub(r"\(T0 (\d+)\)", lambda m: f"(T0 {max(0, int(m[1]) - start_ps)})", text)
+    path.write_text(text)
+
+
+# Measure one window's standard-cell power
+def measure(args, activity, log_path):
+    env = dict(os.environ, CORNER=args.corner, ACTIVITY=str(activity), TOP_NETLIST=args.top_netlist,
+               LANE_NETLIST=args.lane_netlist, TOP_SPEF=args.top_spef, LANE_SPEF=args.lane_spef,
+               TREE_BUILT=args.tree_built, THREADS=str(args.threads), SIGNOFF_MODE="func")
+    with open(log_path, "w") as log:
+        subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "scripts/idle_power.tcl"],
+                       stdout=log, stderr=subprocess.STDOUT, env=env)
+    text = log_path.read_text()
+    result = re.search(r"^idle_power: RESULT cells_mw (\S+) clock_mw (\S+)", text, re.M)
+    if not result:
+        stop(f"no power figure in {log_path}")
+    share = re.findall(r"^Annotated\s.*$|^\s*\S+\s+\d+\s+\d+\s+\d+\s*$", text, re.M)
+    return float(result[1]), float(result[2]), share
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--lane-netlist", required=True)
+    parser.add_argument("--top-spef", default="none")
+    parser.add_argument("--lane-spef", default="none")
+    parser.add_argument("--tree-built", default="1")
+    parser.add_argument("--corner", default="TT")
+    parser.add_argument("--limit", type=float, default=0.15)
+    parser.add_argument("--out", default="build/power/run")
+    parser.add_argument("--bench", default="build/power/bench")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--gates-open", action="store_true")
+    parser.add_argument("--idle-log", help="use this log of the idle run for the window")
+    args = parser.parse_args()
+
+    folder = Path(args.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    netlists = [Path(args.lane_netlist), Path(args.top_netlist)]
+    for netlist in netlists:
+        if not netlist.exists():
+            stop(f"{netlist} is missing")
+    bench = Path(args.bench)
+    bench.mkdir(parents=True, exist_ok=True)
+    write_models(netlists, bench, args.corner)
+    binary = build_bench(netlists, bench, args.threads)
+    extra = ["+gates_open"] if args.gates_open else []
+    if args.gates_open:
+        say("every clock gate is forced open")
+
+    # Find the idle window in the idle run
+    idle_log = run_bench(binary, folder / "idle.log", ["+test=idle"] + extra)
+    if args.idle_log:
+        idle_log = Path(args.idle_log).read_text()
+        say(f"idle window taken from {args.idle_log}")
+    if "BENCH FAIL" in idle_log:
+        stop(f"the idle run fails the bench on the netlists, see {folder}/idle.log")
+    start = figure(idle_log, "idle_start_ns")
+    end = figure(idle_log, "idle_end_ns")
+    if start is None or end is None or end <= start:
+        stop("the idle run gives no idle window (FIGURE idle_start_ns and idle_end_ns)")
+    bench_ok = {"idle": "BENCH PASS" in idle_log.splitlines()[-8:]}
+    say(f"idle window {start} to {end} ns")
+
+    # Record the idle window's activity
+    idle_activity = folder / "idle.saif"
+    run_bench(binary, folder / "idle_window.log", ["+test=idle", f"+power_file={idle_activity}",
+                                                   f"+power_from_ns={start}", f"+power_to_ns={end}"] + extra)
+    if not idle_activity.exists():
+        stop("the idle window wrote no activity")
+    trim_activity(idle_activity, start * 1000)
+
+    # Record the whole workload run
+    workload_activity = folder / "workload.saif"
+    workload_log = run_bench(binary, folder / "workload.log", ["+test=workload", f"+power_file={workload_activity}"] + extra)
+    bench_ok["workload"] = "BENCH PASS" in workload_log.splitlines()[-8:]
+    if not workload_activity.exists():
+        stop("the workload run wrote no activity")
+    cycles = figure(workload_log, "cycles")
+    say(f"workload frame {cycles} cycles")
+
+    # Measure both windows
+    idle_mw, idle_clock_mw, idle_share = measure(args, idle_activity, folder / "idle_power.log")
+    say(f"idle {idle_mw:.4f} mW, clock network {idle_clock_mw:.4f} mW")
+    for line in idle_share:
+        say(f"idle annotation: {line.strip()}")
+    workload_mw, workload_clock_mw, workload_share = measure(args, workload_activity, folder / "workload_power.log")
+    say(f"workload {workload_mw:.4f} mW, clock network {workload_clock_mw:.4f} mW")
+    for line in workload_share:
+        say(f"workload annotation: {line.strip()}")
+
+    # Judge the ratio
+    ratio = idle_mw / workload_mw
+    failed = ratio > args.limit
+    notes = []
+    for run, passed in bench_ok.items():
+        if not passed:
+            notes.append(f"the {run} run failed the bench on the netlists")
+            failed = True
+    if args.top_spef == "none":
+        notes.append("no parasitics")
+    note = f", {'; '.join(notes)}" if notes else ""
+    verdict = "FAIL" if failed else "PASS"
+    print(f"idle_power_ratio: {verdict} ratio {ratio:.4f} (idle {idle_mw:.4f} mW, workload {workload_mw:.4f} mW){note}",
+          flush=True)
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
