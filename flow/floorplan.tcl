@@ -156,7 +156,9 @@ if {$design eq "ste_lane"} {
   set_io_pin_constraint -pin_names [get_ports nbr_in_*] -region left:90-110
   set_io_pin_constraint -pin_names [get_ports nbr_out_*] -region right:90-110
 } else {
-  set west [get_ports {clk rst_n s_left_* s_right_* s_plane_* m_plane_*}]
+  # The clock enters level with the lane gate row, where its trunk runs east.
+  set west [get_ports {rst_n s_left_* s_right_* s_plane_* m_plane_*}]
+  set_io_pin_constraint -pin_names [get_ports clk] -region left:118-122
   set_io_pin_constraint -pin_names $west -region left:*
   set_io_pin_constraint -pin_names [get_ports {s_axil_* irq lite_clk_en}] -region top:*
   set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}] -region right:*

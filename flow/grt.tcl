@@ -30,8 +30,10 @@ report_slack global_route
 
 # Repair on global route parasitics
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+# The margins cover the few ps between these parasitics and sign-off's
+# extraction, where a lane missed setup by 11 ps and slew by 1.6 ps.
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt

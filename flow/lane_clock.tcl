@@ -166,6 +166,38 @@ proc lane_register_arrival {} {
   return [expr {$total / 4}]
 }
 
+# Spread the delay buffers ahead of the roots from the port to the roots
+# The port sits far from the roots, so the chain doubles as the repeaters of
+# that run; a chain bunched at the port left its last buffer driving the
+# whole wire.
+proc spread_chain {port_net roots} {
+  set chain {}
+  set net $port_net
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match clock_delay* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend chain $next
+    set net [[$next findITerm Y] getNet]
+  }
+  if {![llength $chain]} return
+  set box [[lindex [[$::block findBTerm clk] getBPins] 0] getBBox]
+  set start_x [$box xMax]
+  set start_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set end_x [expr {[tcl::mathop::+ {*}[lmap inst $roots { lindex [$inst getLocation] 0 }]] / [llength $roots]}]
+  set end_y [expr {[tcl::mathop::+ {*}[lmap inst $roots { lindex [$inst getLocation] 1 }]] / [llength $roots]}]
+  set count [llength $chain]
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {($index + 1.0) / ($count + 1)}]
+    [lindex $chain $index] setLocation [expr {round($start_x + $fraction * ($end_x - $start_x))}] \
+      [expr {round($start_y + $fraction * ($end_y - $start_y))}]
+  }
+}
+
 # Balance the top's registers with the lanes' registers
 # Buffers go in one at a time, ahead of the top's roots at the port or ahead
 # of the lanes' branch at the trunk's end, until the two are within 10 ps.
@@ -188,6 +220,7 @@ while {1} {
   insert_buffer -buffer_cell $delay_master -net [[[lindex $loads 0] getNet] getName] \
     -load_pins [lmap pin $loads { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }] \
     -location $location -buffer_name clock_delay$chain
+  spread_chain $port_net $roots
   detailed_placement
   set $pins [list [[[driver_of [[lindex $loads 0] getNet]] getInst] findITerm A]]
   incr chain

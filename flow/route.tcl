@@ -12,20 +12,12 @@ set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
 write_db $out/7_route.odb
 
-# Count violations and wire
+# Count the violations left
 set violations 0
 foreach category [$block getMarkerCategories] {
   incr violations [$category getMarkerCount]
 }
-set length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    incr length [$wire getLength]
-  }
-}
-puts [format "route: %d violations, %.0f um of signal wire" $violations [expr {$length / 1000.0}]]
+puts "route: $violations violations"
 
 report_utilization 7_route
 

@@ -143,6 +143,28 @@ run is in this folder.
      - 43
      -
      -
+   * - derived outline, frozen RTL
+     - ``262786a``
+     - lane
+     - detailed route, GDS, whole sign-off
+     - -11.1 (sign-off)
+     - -20.6
+     - met SS and FF
+     - 0
+     - 0 (routing), deck clean
+     - 35,601
+     - 4,080
+   * - derived outline, tree try 6
+     - ``262786a`` and later
+     - top
+     - clock tree
+     - -95.3
+     - -432.0
+     - +10.4 SS, +7.9 FF
+     -
+     -
+     - 34,434
+     - 3,649
 
 Records:
 
@@ -151,3 +173,4 @@ Records:
 * ``2026-12-22-placement.rst``: synthesis settings and the trial netlist at placement
 * ``2026-12-22-lane-route.rst``: the lane's clock tree, SRAM clock taps and global route
 * ``2026-12-22-mutants.rst``: mutants at both levels and what became of each survivor
+* ``2026-12-23-first-pass.rst``: the lane to GDS and whole sign-off on the derived outline, and the top's clock tree
