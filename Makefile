@@ -211,8 +211,8 @@ ci-flow: lane-place
 
 ci: model-check schedule ci-flow top-synth
 	$(MAKE) lane-views LANE_VIEW_STAGE=5_place
-	signoff run signoff/ste_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane_function -j $(THREADS)
-	signoff run signoff/ste_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function -j $(THREADS)
+	signoff run signoff/ste_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane_function -j $(THREADS)
+	signoff run signoff/ste_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function -j $(THREADS)
 	signoff run signoff/ste_lane.toml --early build/ste_lane/5_place.odb --out build/signoff/ci_lane_early -j $(THREADS)
 	signoff run signoff/ste_top.toml --early build/ste_top/1_synth.v --out build/signoff/ci_top_early -j $(THREADS)
 
