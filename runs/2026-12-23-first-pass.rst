@@ -112,3 +112,35 @@ Moving it to the middle of the west edge is left for the next floorplan
 change. The port registers are on the top's main tree, not on the early
 branch that the plan names; with the lanes' 317 ps insertion delay an early
 branch would put the whole skew on the 496 port-register paths.
+
+Second lane build and the top at global route
+---------------------------------------------
+
+The lane was rebuilt at ``fdb6653`` with M5 straps 2.7 um apart and with
+10 ps setup and 5 ps slew margins in the global-route repair. Global route
+ended at +9.6 ps setup, +12.6 ps hold at SS and +6.5 ps at FF, with no
+failing endpoint, and detailed routing reached 0 violations after twelve
+iterations (25 violations stood for four of them) at 35,633 instances and
+55.9%.
+
+On the first lane, the top's global route turned a clean tree into SS setup
+-595 ps and hold -263 ps SS and -285 ps FF before repair. The worst hold
+path shows why: with routed parasitics each 60 um stage of the lane trunk
+took 32, 45, 60 and 74 ps at FF, and the H's first stage 73 ps, against
+about 20 ps at the tree stage, so the lane pins moved by some 250 ps::
+
+     13.1    7.4   13.4   20.5 ^ lane_trunk0/Y (BUFx12f_ASAP7_75t_L)
+     16.9    8.3   32.5   53.0 ^ lane_trunk1/Y (BUFx12f_ASAP7_75t_L)
+     20.4    8.7   45.2   98.2 ^ lane_trunk2/Y (BUFx12f_ASAP7_75t_L)
+     28.6   10.8   60.1  158.4 ^ lane_trunk3/Y (BUFx12f_ASAP7_75t_L)
+     28.6   12.4   74.4  232.8 ^ lane_trunk4/Y (BUFx12f_ASAP7_75t_L)
+     73.6   19.7   72.8  305.5 ^ lane_clock/Y (BUFx12f_ASAP7_75t_L)
+
+The trunk was routed on the lower metals, whose resistance the tree stage's
+M5 estimate does not see. Keeping every top clock net on M4 to M7 left
+global routing with overflow that 50 iterations did not clear (GRT-0116),
+because M4 was already the most crowded layer next to the lanes' pins. The
+next try gives only the trunk, H and delay nets upper layers, by a
+non-default rule or a dedicated run, and looks at the lane abstract, whose
+fully blocked layers leave the gcells at the lanes' north pins with no
+capacity (the overflow report shows capacity 0 there on M2 and M4).

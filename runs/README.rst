@@ -165,6 +165,28 @@ run is in this folder.
      -
      - 34,434
      - 3,649
+   * - M5 straps at 2.7 um, repair margins
+     - ``fdb6653``
+     - lane
+     - detailed route, GDS, whole sign-off
+     - -57.9 (sign-off)
+     - -75.1
+     - +4.9
+     - 0
+     - 0 (routing), deck clean
+     - 35,633
+     - 4,085
+   * - final lane views, clock pin at the gate row
+     - ``63f1b5b``
+     - top
+     - clock tree
+     - -53.9
+     - -583.4
+     - -7.0 SS, -26.6 FF
+     -
+     -
+     - 34,552
+     - 3,659
 
 Records:
 

@@ -10,41 +10,50 @@ AXI4-Lite registers.
 
 ![Placed top: four lanes on the south edge, line buffers above lanes 1 and 2](doc/ste_top_placed.png)
 
-The placed top at commit `1d00467`: the four lanes (R0, south edge), the
+The placed top at commit `63f1b5b`: the four lanes (R0, south edge), the
 four line-buffer SRAMs in two facing pairs, and the top's cells (logic blue,
 flops red) between them and in the west strip.
 
 ## Status
 
-The design is not signed off. It has reached placement at both levels and
-global routing in the lane, at full size with all 20 SRAMs, and no whole
-`signoff run` has been made yet.
-`signoff/pending` lists every check that is still open with its reason.
+The design is not signed off. The RTL is frozen at `0f72706`, and both
+outlines are derived from it (lane core 104.544 x 110.16 um, die
+12,067.1 um2; top die 477.36 x 238.68 um, 113,936.3 um2). The lane has been
+taken to GDS and through a whole `signoff run` in both modes, which ends
+SIGNOFF OPEN with three checks open. The top has been taken through its
+clock tree on the final lane views; its global route is not yet usable, and
+it has no routed database, GDS or sign-off run. `signoff/pending` lists every
+open check with its figure, and `runs/` holds the run table and records.
+
+Lane figures come from the whole sign-off run of the lane built at commit
+`fdb6653` (`runs/signoff.csv`), unless a row says otherwise.
 
 | target | required | measured | run and commit | state |
 |---|---|---|---|---|
-| function | every winner bit-exact against the model | 10 of 10 bench runs pass at both levels | `signoff --only bench` in CI, `6fcf21d` | met on RTL |
-| samples a cycle | 3 to 5, nearest 24,000 instances a lane | 3 | bench workload in CI, `6fcf21d`; `runs/2026-12-22-samples.rst` | met |
-| cycles a candidate | at most 10 | 9 | bench workload in CI, `6fcf21d` | met |
-| cycles a pixel, row starts included | at most 50 | 48 | bench workload in CI, `6fcf21d` | met |
-| mutants | 26 of 30 and 14 of 20 caught | top 27 of 30 and 18 of 20, lane 27 of 30 and 19 of 20 | `signoff --only mutants` in CI, `6fcf21d`; `runs/2026-12-22-mutants.rst` | met, survivors open |
-| lane size | about 24,000 instances | 31,596 placed (1,792 taps) | placement, `1d00467` | 32% over the estimate |
-| top size | about 12,000 instances | 29,772 placed (9,376 taps) | placement, `1d00467` | over the estimate |
-| lane utilization | 53% | 51.7% scan-inserted, 52.5% placed | floorplan check, `1d00467` | met |
-| setup at placement, lane | WNS no worse than about -55 ps | +14.7 ps, TNS 0 | placement, `1d00467` | met |
-| setup at placement, top | WNS no worse than about -55 ps | +77.8 ps, TNS 0 | placement, `1d00467` | met |
-| lane after clock tree and global route | no negative slack | SS setup -10.8 ps at 13 endpoints, hold +18.4 ps SS and +7.3 ps FF, 0 overflow | `make lane-route` (global route), `4605598`; `runs/2026-12-22-lane-route.rst` | open; detailed route reached 43 violations and had not finished |
-| SLVT share | at most 32% | 0% at both levels | placement, `1d00467` | met at placement |
-| banned cells | none | synthesis and repair use the approved list only | `make cells` | script on final netlists not written |
-| setup and hold at sign-off, both modes | no negative slack | not run | | open |
-| idle power | at most 15% of the workload | not measured | | open |
-| static IR drop | 0.3% lane, 1.7% top | not measured | | open |
-| DRC and LVS | clean | not run | | open |
+| function | every winner bit-exact against the model | 12 of 12 bench runs pass at both levels, and on the lane's final netlist | lane sign-off, `fdb6653` | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | lane sign-off; top `--only coverage` in CI at `63f1b5b` | met |
+| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | lane sign-off; top in CI at `63f1b5b` | met, survivors in `runs/2026-12-22-mutants.rst` |
+| samples a cycle | 3 to 5 | 3 | bench workload | met |
+| cycles a candidate | at most 10 | 9 | bench workload | met |
+| cycles a pixel, row starts included | at most 50 | 48 | bench workload | met |
+| lane utilization | 53% with hold buffers | 52.97% derived; 49.2% placed, 55.9% routed | `runs/2026-12-23-first-pass.rst` | met |
+| lane setup and hold, both modes | no negative slack | setup -57.9 ps at 2 of 9,737 endpoints, hold +4.9 ps | lane sign-off, `fdb6653` | open, for an ECO |
+| lane slew | within Liberty | 351.2 ps and 323.1 ps against 320 ps on one net | lane sign-off, `fdb6653` | open, for an ECO |
+| lane static IR drop | at most 0.3% | VDD 0.384%, VSS 0.326% (0.445% and 0.357% with M5 straps at 5.4 um) | lane sign-off, `fdb6653` and `262786a` | open |
+| lane DRC, LVS, routing, equivalence, gate simulation, crossings, clocks, power | pass | pass; the kit has no antenna rules | lane sign-off, `fdb6653` | met |
+| scan shift | every chain shifts | lane 4 of 4 chains (1,158, 1,158, 1,158, 1,155 stages) | `make scan-shift-ste_lane` on the lane's final netlist | met in the lane, top not run |
+| x after reset | no control output unknown | none on both placed netlists; all unknown without reset | `make x-after-reset`, `fdb6653` | met on placed netlists |
+| SLVT share and banned cells | at most 32%, none | 0% and none in the lane's final netlist | `scripts/check_cells.py`, `fdb6653` | met in the lane |
+| top after the clock tree | no negative slack | SS setup -53.9 ps at 30 endpoints, hold -7.0 ps SS and -26.6 ps FF with both corners in one session | `make top-cts`, `63f1b5b` | open |
+| top routing, GDS and sign-off | whole run | not reached: global route moved the lane trunk by some 250 ps | `runs/2026-12-23-first-pass.rst` | open |
+| idle power | at most 15% of the workload | not measured | `make idle-power` needs the top's final netlist | open |
+| flat timing | no negative slack with both levels flat | not run on final netlists | `make flat-timing` | open |
 
-The lane and the top are both larger than the estimates. Most of the excess
-is flip-flops that the specification fixes (input buffers, pixel contexts,
-reference window and caches, plane output merge), and at the top also tap
-cells in a mostly empty core. Nothing was cut or added to move the figures.
+The lane and the top are both larger than the first estimates. Most of the
+excess is flip-flops that the specification fixes (input buffers, pixel
+contexts, reference window and caches, plane output merge), and at the top
+also tap cells in a mostly empty core. Nothing was cut or added to move the
+figures.
 
 ## Using the repository
 
@@ -55,10 +64,14 @@ cells in a mostly empty core. Nothing was cut or added to move the figures.
 | `make schedule` | simulates the pixel schedule at 3, 4 and 5 samples |
 | `make model-check` | reruns the model on every case and compares with the vectors |
 | `make lane-place`, `make top-place` | runs the flow through placement (synthesis, floorplan, power grid, scan, placement) |
-| `make lane-cts`, `make lane-route`, `make lane-final` | takes the lane through the clock tree, routing, fill and GDS |
+| `make lane-cts`, `make lane-grt`, `make lane-route`, `make lane-final` | takes the lane through the clock tree, global and detailed routing, fill, SPEF and GDS |
+| `make lane-views` | writes the lane's LEF and Liberty views for the top, one corner a session |
+| `make top-cts` ... `make top-final` | the same stages for the top, with the lanes as hardened blocks |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` whole at each level and the project's own checks |
+| `make scan-shift`, `make idle-power`, `make flat-timing` | the project's own checks on the final netlists, each with a `-self-test` target that must fail |
 | `make floorplan-check-ste_lane` | holds a placed level to its floorplan and scan targets, then shows the check failing on broken copies |
 | `make cells-check-ste_lane` | counts banned cells and the SLVT share of a placed level, then shows the check failing on two bad netlists |
-| `make x-after-reset` | simulates both placed netlists in Icarus and fails on an unknown control output after reset |
+| `make x-after-reset` | simulates both netlists (placed, or final with `XRESET_STAGE=8_final`) in Icarus and fails on an unknown control output after reset |
 | `make pictures` | redraws the layout pictures in `doc/` |
 
 `.ci/run` installs what is missing and calls `make ci`. Each flow stage saves
@@ -66,7 +79,8 @@ a database under `build/` and runs again only when the content of its inputs
 changes.
 
 The project needs these installed tools: `signoff` (the sign-off command),
-Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with NumPy, and the
+Yosys with `read_slang`, OpenROAD with OpenSTA (`sta`), KLayout, Verilator, Icarus
+Verilog, Python 3 with NumPy, and the
 ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 ## Documents
