@@ -26,12 +26,20 @@ proc add_clock_buffer {name master x y input} {
 # Drive a set of pins through a balanced tree of buffers
 # The pins are split in halves along their longer spread until each group is
 # small, and every group gets a buffer at its centre, so each pin sees the
-# same number of stages.
-proc drive_pins {name input pins} {
+# same number of stages. Runs longer than the repeater step get repeaters.
+proc drive_pins {name input from pins} {
   set xs [lmap pin $pins { lindex [$pin getAvgXY] 1 }]
   set ys [lmap pin $pins { lindex [$pin getAvgXY] 2 }]
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign $from from_x from_y
+  set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
+  set steps [expr {int(ceil($length / $::repeat_step))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set input [add_clock_buffer ${name}_repeat$step $::trunk_master \
+      [expr {$from_x + $fraction * ($x - $from_x)}] [expr {$from_y + $fraction * ($y - $from_y)}] $input]
+  }
   set net [add_clock_buffer $name $::trunk_master $x $y $input]
   if {[llength $pins] <= 1} {
     foreach pin $pins {
@@ -46,8 +54,8 @@ proc drive_pins {name input pins} {
     expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}
   }} $axis] $pins]
   set half [expr {[llength $sorted] / 2}]
-  drive_pins ${name}_0 $net [lrange $sorted 0 [expr {$half - 1}]]
-  drive_pins ${name}_1 $net [lrange $sorted $half end]
+  drive_pins ${name}_0 $net [list $x $y] [lrange $sorted 0 [expr {$half - 1}]]
+  drive_pins ${name}_1 $net [list $x $y] [lrange $sorted $half end]
 }
 
 # Size up the lane gates
@@ -70,9 +78,12 @@ set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) 
 set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 
 # Run a repeated trunk from the port to the centre of the gates
-# Repeaters stand about 60 um apart, along the port's row and then up or down.
+# Repeaters stand 30 um apart, along the port's row and then up or down.
+# At 60 um, routed on the lower metals, a stage took up to 74 ps at FF
+# against the 20 ps that the tree stage estimates.
 set length [expr {abs($centre_x - $port_x) + abs($centre_y - $port_y)}]
-set steps [expr {max(1, int(ceil($length / 60000.0)))}]
+set repeat_step 30000.0
+set steps [expr {max(1, int(ceil($length / $repeat_step)))}]
 set trunk $port_net
 for {set step 0} {$step < $steps} {incr step} {
   set along [expr {$length * $step / $steps}]
@@ -86,7 +97,7 @@ for {set step 0} {$step < $steps} {incr step} {
   }
   set trunk [add_clock_buffer lane_trunk$step $trunk_master [expr {max($x, $port_x + 1000)}] $y $trunk]
 }
-drive_pins lane_clock $trunk $gate_pins
+drive_pins lane_clock $trunk [list $centre_x $centre_y] $gate_pins
 
 # Collapse the placement's wire buffers ahead of the tree's roots
 # Placement buffered the long clock net before the tree existed. Without
@@ -120,7 +131,7 @@ while {[llength $loads]} {
 # has no SRAM left to hang.
 set sram_pins [lmap inst $srams { $inst findITerm clk }]
 set sram_net [add_clock_buffer sram_clock $trunk_master $centre_x [expr {$centre_y + 6000}] $trunk]
-drive_pins sram_clock_tree $sram_net $sram_pins
+drive_pins sram_clock_tree $sram_net [list $centre_x [expr {$centre_y + 6000}]] $sram_pins
 set srams {}
 
 # Keep the tree's roots on the port

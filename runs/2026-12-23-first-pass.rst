@@ -144,3 +144,17 @@ next try gives only the trunk, H and delay nets upper layers, by a
 non-default rule or a dedicated run, and looks at the lane abstract, whose
 fully blocked layers leave the gcells at the lanes' north pins with no
 capacity (the overflow report shows capacity 0 there on M2 and M4).
+
+With repeaters every 30 um on the trunk and on each run of the H (commit
+after ``8c34fbb``), a diagnostic global route of the top's tree gave trunk
+stages of 19 to 33 ps at FF in place of 32 to 74 ps, the lane pins arrived
+within 30 ps of the top's registers at FF, and the worst hold path into a
+lane read -11.6 ps before repair in place of -134 ps. The top's own tree
+still misbehaved there: one leaf buffer of the register tree took 463 ps on
+5.1 fF and one level-1 buffer 106 ps, so some of its nets are detoured
+around the crowded gcells, and setup read -675 ps. In the flow run before
+this change, the repair at global route stopped at its first step::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (356, 370) usage=65535 limit=3400
+
+so the top has no global-route database yet.
