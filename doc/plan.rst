@@ -546,7 +546,7 @@ insertion delay, which the lane's Liberty view gives as
 ``max_clock_tree_path`` (about 317 ps at SS). The top's tree is therefore
 built in three parts from the ``clk`` port:
 
-* a repeated trunk, about 60 um a stage, from the port to the middle of the
+* a repeated trunk, 30 um a stage, from the port to the middle of the
   lane gate row, and below it a balanced H of buffers to the four lane gates,
   which are ICGx5 cells (an ICGx1 gave the lane's clock pin 250 ps of slew);
 * a branch from the trunk's end to the four line-buffer SRAMs, delayed to
@@ -554,6 +554,12 @@ built in three parts from the ``clk`` port:
 * the tree builder's own tree for the top's registers and clock gates, whose
   roots are delayed until the top's registers and the lanes' registers are
   within 10 ps of each other at SS.
+
+The H's runs are repeated at the same 30 um step. The stream and register
+port registers stay on the tree builder's tree. A low-latency branch for
+them, as first planned, would put the skew that the lanes' insertion delay
+forces on the 496 paths from the port registers to the next stage, each of
+which would then need its own hold buffers.
 
 Between frames the lanes' clocks are stopped, and the top's clock runs only
 to its port registers, the register file and the sequencer. This idle state
