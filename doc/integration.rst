@@ -56,8 +56,9 @@ because the scan flops have only an inverted output.
 Physical views
 --------------
 
-The top is 459.864 x 230.04 um with the streams on the west edge, AXI4-Lite
+The top is 477.36 x 238.68 um with the streams on the west edge, AXI4-Lite
 on the north edge and the test ports on the east edge. Its signals route up
 to M7, and its power grid reaches M9, where the chip's bumps feed it. The
-hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are not built yet:
-the flow currently ends at placement.
+lane's views (GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF) are built
+by ``make lane-views``. The top's hand-off views are not built yet, because
+the top does not route yet.
