@@ -158,3 +158,11 @@ this change, the repair at global route stopped at its first step::
     [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (356, 370) usage=65535 limit=3400
 
 so the top has no global-route database yet.
+
+The flow run at ``628ea82`` repeated that result on the real top: after the
+tree (SS setup -68.0 ps, hold -8.1 ps SS and -27.7 ps FF), global route read
+hold -421.3 ps at FF and -400.6 ps at SS before repair, and the repair
+stopped again with GRT-0229 at its first step. The top's tree is not the
+only cause, so the next session starts from the congestion at the lanes'
+pins and the detoured nets of the top's own tree, and runs the repair
+outside incremental mode to get past GRT-0229.

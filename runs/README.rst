@@ -187,6 +187,17 @@ run is in this folder.
      -
      - 34,552
      - 3,659
+   * - trunk repeated every 30 um
+     - ``628ea82``
+     - top
+     - global route, stopped in repair (GRT-0229)
+     - -68.0 (tree), -674.9 (global route)
+     - -1,281.5 (tree)
+     - -421.3 FF at global route, before repair
+     - cleared after extra iterations
+     -
+     - 34,815
+     - 3,689
 
 Records:
 

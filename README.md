@@ -21,8 +21,9 @@ outlines are derived from it (lane core 104.544 x 110.16 um, die
 12,067.1 um2; top die 477.36 x 238.68 um, 113,936.3 um2). The lane has been
 taken to GDS and through a whole `signoff run` in both modes, which ends
 SIGNOFF OPEN with three checks open. The top has been taken through its
-clock tree on the final lane views; its global route is not yet usable, and
-it has no routed database, GDS or sign-off run. `signoff/pending` lists every
+clock tree on the final lane views; its global route is not yet usable (its
+repair stops with GRT-0229), and it has no routed database, GDS or sign-off
+run. `signoff/pending` lists every
 open check with its figure, and `runs/` holds the run table and records.
 
 Lane figures come from the whole sign-off run of the lane built at commit
@@ -45,7 +46,7 @@ Lane figures come from the whole sign-off run of the lane built at commit
 | x after reset | no control output unknown | none on both placed netlists; all unknown without reset | `make x-after-reset`, `fdb6653` | met on placed netlists |
 | SLVT share and banned cells | at most 32%, none | 0% and none in the lane's final netlist | `scripts/check_cells.py`, `fdb6653` | met in the lane |
 | top after the clock tree | no negative slack | SS setup -53.9 ps at 30 endpoints, hold -7.0 ps SS and -26.6 ps FF with both corners in one session | `make top-cts`, `63f1b5b` | open |
-| top routing, GDS and sign-off | whole run | not reached: global route moved the lane trunk by some 250 ps | `runs/2026-12-23-first-pass.rst` | open |
+| top routing, GDS and sign-off | whole run | not reached: global route reads hold -421 ps at FF before repair, and the repair stops with GRT-0229 | `make top-grt`, `628ea82`; `runs/2026-12-23-first-pass.rst` | open |
 | idle power | at most 15% of the workload | not measured | `make idle-power` needs the top's final netlist | open |
 | flat timing | no negative slack with both levels flat | not run on final netlists | `make flat-timing` | open |
 
