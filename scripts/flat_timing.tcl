@@ -3,44 +3,19 @@
 set corner $::env(CORNER)
 set top_netlist $::env(TOP_NETLIST)
 set lane_netlist $::env(LANE_NETLIST)
-set platform $::env(FLOW_HOME)/platforms/asap7
 sta::set_thread_count $::env(THREADS)
 puts "flat_timing: corner $corner, $top_netlist and $lane_netlist"
-
-# Read the cells of the corner
-# SRAM macros have a typical view only, which serves every corner.
-foreach vt {LVT RVT SLVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro {fakeram7_256x256 fakeram_256x128 fakeram_256x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file dirname [info script]]/flat_design.tcl
+read_corner_cells $corner
 
 # Link the lanes as netlists
-read_verilog $lane_netlist
-read_verilog $top_netlist
-link_design ste_top
-set lanes [lsort [lmap cell [get_cells -filter "ref_name == ste_lane" *] { get_full_name $cell }]]
+set lanes [link_flat $lane_netlist $top_netlist]
 if {[llength $lanes] != 4} {
   puts "flat_timing: FAIL found [llength $lanes] lane instances, not 4"
   exit 1
 }
 puts "flat_timing: linked, lanes $lanes"
-
-# Read parasitics, one lane file for every copy
-if {$::env(TOP_SPEF) eq "none"} {
-  puts "flat_timing: no parasitics read, wires have no load"
-} else {
-  read_spef $::env(TOP_SPEF)
-  foreach lane $lanes {
-    read_spef -path $lane $::env(LANE_SPEF)
-  }
-  puts "flat_timing: read $::env(TOP_SPEF) and $::env(LANE_SPEF) for each lane"
-}
+read_flat_parasitics flat_timing $lanes
 
 # Read the constraints of the functional mode
 set ::clock_tree_built $::env(TREE_BUILT)

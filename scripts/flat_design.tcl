@@ -1,0 +1,38 @@
+# Flat design of the top and its lanes
+
+# Read the cells of a corner
+# SRAM macros have a typical view only, which serves every corner.
+proc read_corner_cells {corner} {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  foreach vt {LVT RVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach macro {fakeram7_256x256 fakeram_256x128 fakeram_256x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+}
+
+# Link the top with its lanes as netlists and return the lane instances
+proc link_flat {lane_netlist top_netlist} {
+  read_verilog $lane_netlist
+  read_verilog $top_netlist
+  link_design ste_top
+  return [lsort [lmap cell [get_cells -filter "ref_name == ste_lane" *] { get_full_name $cell }]]
+}
+
+# Read parasitics, one lane file for every copy
+proc read_flat_parasitics {prefix lanes} {
+  if {$::env(TOP_SPEF) eq "none"} {
+    puts "$prefix: no parasitics read, wires have no load"
+    return
+  }
+  read_spef $::env(TOP_SPEF)
+  foreach lane $lanes {
+    read_spef -path $lane $::env(LANE_SPEF)
+  }
+  puts "$prefix: read $::env(TOP_SPEF) and $::env(LANE_SPEF) for each lane"
+}
