@@ -143,6 +143,39 @@ run is in this folder.
      - 43
      -
      -
+   * - first lane route after the split
+     - ``01f5da2``
+     - lane
+     - detailed route, stopped at once (DRT-0509, a deprecated layer option)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top, placement density 0.60, tree-stage lane views
+     - ``f5be8fc``
+     - top
+     - global route, stopped by hand in repair
+     - -1,094.6 (before repair)
+     - -231,142.1
+     - -385.3 SS, -391.8 FF
+     - cleared after 30 extra iterations
+     -
+     -
+     -
+   * - top, placement density 0.30, tree-stage lane views
+     - ``262786a``
+     - top
+     - global route, stopped by hand in repair
+     - -483.4 (before repair)
+     - -71,279.4
+     - -190.5 SS, -169.8 FF
+     - cleared after 18 extra iterations
+     -
+     -
+     -
    * - derived outline, frozen RTL
      - ``262786a``
      - lane
@@ -155,7 +188,7 @@ run is in this folder.
      - 35,601
      - 4,080
    * - derived outline, tree try 6
-     - ``262786a`` and later
+     - ``f5be8fc`` with the spread chain, committed in ``fdb6653``
      - top
      - clock tree
      - -95.3

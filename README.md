@@ -34,9 +34,9 @@ Lane figures come from the whole sign-off run of the lane built at commit
 | function | every winner bit-exact against the model | 12 of 12 bench runs pass at both levels, and on the lane's final netlist | lane sign-off, `fdb6653` | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | lane sign-off; top `--only coverage` in CI at `63f1b5b` | met |
 | mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | lane sign-off; top in CI at `63f1b5b` | met, survivors in `runs/2026-12-22-mutants.rst` |
-| samples a cycle | 3 to 5 | 3 | bench workload | met |
-| cycles a candidate | at most 10 | 9 | bench workload | met |
-| cycles a pixel, row starts included | at most 50 | 48 | bench workload | met |
+| samples a cycle | 3 to 5 | 3 | bench workload in the lane sign-off, `fdb6653` (`runs/signoff.csv`) | met |
+| cycles a candidate | at most 10 | 9 | bench workload in the lane sign-off, `fdb6653` (`runs/signoff.csv`) | met |
+| cycles a pixel, row starts included | at most 50 | 48 | bench workload in the lane sign-off, `fdb6653` (`runs/signoff.csv`) | met |
 | lane utilization | 53% with hold buffers | 52.97% derived; 49.2% placed, 55.9% routed | `runs/2026-12-23-first-pass.rst` | met |
 | lane setup and hold, both modes | no negative slack | setup -57.9 ps at 2 of 9,737 endpoints, hold +4.9 ps | lane sign-off, `fdb6653` | open, for an ECO |
 | lane slew | within Liberty | 351.2 ps and 323.1 ps against 320 ps on one net | lane sign-off, `fdb6653` | open, for an ECO |
