@@ -49,8 +49,8 @@ endef
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: cases model-check schedule pictures x-after-reset cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-grt lane-route lane-final lane-views \
-	top-synth top-floorplan top-pdn top-scan top-place top-cts top-grt top-route top-final ci ci-flow signoff clean-lane clean-top
+.PHONY: cases model-check schedule pictures x-after-reset cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-views \
+	top-synth top-floorplan top-pdn top-scan top-place top-cts top-grt top-route top-eco top-final ci ci-flow signoff clean-lane clean-top
 
 # Approved cells
 cells:
@@ -91,8 +91,14 @@ lane-route: lane-grt
 	$(call stage,ste_lane,7_route,build/ste_lane/7_grt.odb build/ste_lane/7_grt.guide flow/setup.tcl flow/route.tcl,\
 	  DESIGN=ste_lane BUILD_DIR=build/ste_lane THREADS=8 $(OPENROAD) flow/route.tcl)
 
-lane-final: lane-route
-	$(call stage,ste_lane,8_final,build/ste_lane/7_route.odb flow/setup.tcl flow/finish.tcl,\
+# Timing ECO on the routed lane: flavour swaps on extracted parasitics, no
+# cell moved and no wire changed
+lane-eco: lane-route
+	$(call stage,ste_lane,7_eco,build/ste_lane/7_route.odb flow/setup.tcl flow/corners.tcl flow/eco.tcl constraints/ste_lane.sdc,\
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane THREADS=8 $(OPENROAD) flow/eco.tcl)
+
+lane-final: lane-eco
+	$(call stage,ste_lane,8_final,build/ste_lane/7_eco.odb flow/setup.tcl flow/finish.tcl,\
 	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/finish.tcl)
 
 # Lane views for the top
@@ -144,8 +150,12 @@ top-route: top-grt
 	$(call stage,ste_top,7_route,build/ste_top/7_grt.odb build/ste_top/7_grt.guide flow/setup.tcl flow/route.tcl,\
 	  DESIGN=ste_top BUILD_DIR=build/ste_top THREADS=8 $(OPENROAD) flow/route.tcl)
 
-top-final: top-route lane-final
-	$(call stage,ste_top,8_final,build/ste_top/7_route.odb build/ste_lane/8_final.gds flow/setup.tcl flow/finish.tcl,\
+top-eco: top-route
+	$(call stage,ste_top,7_eco,build/ste_top/7_route.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/eco.tcl constraints/ste_top.sdc,\
+	  DESIGN=ste_top BUILD_DIR=build/ste_top THREADS=8 $(OPENROAD) flow/eco.tcl)
+
+top-final: top-eco lane-final
+	$(call stage,ste_top,8_final,build/ste_top/7_eco.odb build/ste_lane/8_final.gds flow/setup.tcl flow/finish.tcl,\
 	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/finish.tcl)
 
 # Model, vectors and schedule

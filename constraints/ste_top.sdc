@@ -52,6 +52,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Keep every pin to the cells' 320 ps slew
+# The lanes' timing views give their inputs scalar setup and hold checks and
+# no slew limit, so without a limit of the design's own a lane input was
+# left with 1,105 ps at the end of a 200 um wire.
+set_max_transition 320 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -555,7 +555,14 @@ built in three parts from the ``clk`` port:
   roots are delayed until the top's registers and the lanes' registers are
   within 10 ps of each other at SS.
 
-The H's runs are repeated at the same 30 um step. The stream and register
+The H's runs are repeated at the same 30 um step. The tree builder also put
+some 30 delay buffers ahead of the gate that makes ``lite_clk``, which left
+the ``lite_clk`` registers about 430 ps behind the ``clk`` registers that
+they exchange data with at FF. That chain is taken out, and the gate then
+gets delay buffers, or moves up the tree, until its registers are within
+10 ps of the top's other registers at SS. The router keeps the clock nets
+without a register pin on M4 to M7 at the top, near the M5 that the tree
+was estimated on. The stream and register
 port registers stay on the tree builder's tree. A low-latency branch for
 them, as first planned, would put the skew that the lanes' insertion delay
 forces on the 496 paths from the port registers to the next stage, each of
@@ -631,10 +638,29 @@ The top is a 2:1 rectangle. The four lanes stand in a row on the south edge,
 all R0, with 12 um channels that hold the lane-to-lane FIFOs, and a strip of
 about 20 um west of lane 0 holds the plane distribution and its link. The
 four line-buffer SRAMs stand above lanes 1 and 2 in two facing pairs, pins
-inward, one of each pair mirrored, with their control between them. The
-streams are on the west edge, AXI4-Lite on the north edge and the test ports
-on the east edge. Signals route up to M7, and power runs on M8 and M9, down
-to the lanes' M6 pins through M7.
+inward, one of each pair mirrored, with their control between them. They
+stand under the north core edge, which leaves a band of about 34 um between
+them and the lane row for the lanes' north pins and the logic that feeds
+them; 12 um above the lanes, that band was where global routing needed 33
+rounds to clear its overflow, and the clock and data nets there took
+detours. The streams are on the west edge, AXI4-Lite on the north edge and
+the test ports on the east edge. Signals route up to M7, and power runs on
+M8 and M9, down to the lanes' M6 pins through M7.
+
+Power grid
+~~~~~~~~~~
+
+Both levels have M1 and M2 rails on every row boundary, joined to vertical
+M5 straps (0.12 um, pairs 0.192 um apart) and horizontal M6 straps (0.288 um
+on a 5.4 um pitch). In the lane the M5 straps stand 1.35 um apart. The worst
+static drop of a lane sat at a clock buffer at the end of a row beside an
+SRAM, which its rails fed from one side only: 0.445% at a 5.4 um pitch and
+0.384% at 2.7 um, against 0.3%. On that placement, with the sign-off's own
+drop analysis and power, 1.35 um read 0.18% to 0.19% for every offset of the
+straps tried, 1.8 um 0.18% to 0.28%, and 0.216 um straps at 2.7 um 0.18% to
+0.38%; the rest of the drop then sits under the plane-row SRAMs. The top
+keeps the 2.7 um pitch under its M7, M8 and M9 straps. Each SRAM has M5
+straps of its own over it, joined to its M4 supply bars.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~

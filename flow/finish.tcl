@@ -1,7 +1,7 @@
 # Fill and stream out
 
 source [file dirname [info script]]/setup.tcl
-read_db $out/7_route.odb
+read_db $out/7_eco.odb
 set block [ord::get_db_block]
 
 # Fill the rows

@@ -100,8 +100,14 @@ if {$design eq "ste_lane"} {
 
   # Place the line buffers above lanes 1 and 2
   # Each image's pair faces inward, so the west SRAM of a pair is mirrored.
+  # The SRAMs stand under the north core edge, on the 2.16 um step, which
+  # leaves a band of about 34 um between them and the lanes for the lanes'
+  # north pins and the logic that feeds them. With the SRAMs 12 um above the
+  # lanes, global routing needed 33 rounds to clear that band, and the clock
+  # and data nets there took detours.
   set buffers [macros_of fakeram7_256x256]
-  set buffer_y [expr {$margin_y + [on_grid [expr {$lane_height + 12.0}] 2.16]}]
+  set buffer_height [expr {[[[$block findInst [lindex $buffers 0]] getMaster] getHeight] / 1000.0}]
+  set buffer_y [expr {$margin_y + floor(($core_height - $buffer_height) / 2.16 + 1e-6) * 2.16}]
   foreach {west east} $buffers index {1 2} {
     set x [expr {$margin_x + $west_strip + $index * $lane_step}]
     place_macro -macro_name $west -location [list $x $buffer_y] -orientation MY -exact

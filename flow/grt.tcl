@@ -16,8 +16,13 @@ set_wire_rc -clock -layer M5
 
 # Set the routing layers
 # The lane keeps to M6 so that the top can cross it on M7.
+# The router gives the clock range only to clock nets without a register
+# pin. At the top those keep to M4 and above, near the M5 that the tree was
+# built for: on M2 and M3 the root net of its register tree ran 150 um at
+# twice M5's resistance.
 set top_layer [dict get {ste_lane M6 ste_top M7} $design]
-set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set clock_layers [dict get {ste_lane M2-M6 ste_top M4-M7} $design]
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # Route globally
@@ -29,14 +34,24 @@ estimate_parasitics -global_routing
 report_slack global_route
 
 # Repair on global route parasitics
-global_route -start_incremental
 # The margins cover the few ps between these parasitics and sign-off's
 # extraction, where a lane missed setup by 11 ps and slew by 1.6 ps.
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 8
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
+proc repair_on_global_route {} {
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_timing -hold -hold_margin 8
+  detailed_placement
+}
+# The top repairs outside incremental routing, in which repair_timing stopped
+# with GRT-0229 (an edge usage of 65535), and then routes again in full.
+if {$design eq "ste_top"} {
+  repair_on_global_route
+  global_route -congestion_iterations 50 -congestion_report_file $reports/7_route_congestion_repair.rpt -verbose
+} else {
+  global_route -start_incremental
+  repair_on_global_route
+  global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 report_slack global_route_repaired

@@ -262,3 +262,84 @@ while {1} {
   set sram_loads [list [[[driver_of [[lindex $sram_loads 0] getNet]] getInst] findITerm A]]
   incr sram_chain
 }
+
+# Hang the register interface's clock gate level with the top's registers
+# The tree builder put some 30 delay buffers ahead of the gate that makes
+# lite_clk, which left the lite_clk registers about 430 ps behind the clk
+# registers that they exchange data with (hold -322 ps at FF in a session of
+# that corner alone). The chain goes, and the gate then moves up the tree, or
+# gets delay buffers, until its registers are within 10 ps of the others.
+set lite_gate [$block findInst u_lite_gate.u_icg]
+set lite_pin [$lite_gate findITerm CLK]
+set lite_chain {}
+set net [$lite_pin getNet]
+while {1} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} break
+  set inst [$driver getInst]
+  if {![string match delaybuf* [$inst getName]]} break
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads != 1} break
+  lappend lite_chain $inst
+  set net [[$inst findITerm A] getNet]
+}
+if {[llength $lite_chain]} {
+  $lite_pin disconnect
+  $lite_pin connect $net
+  foreach inst $lite_chain {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+puts "cts: [llength $lite_chain] delay buffers taken from ahead of the lite_clk gate"
+
+proc lite_register_arrival {} {
+  set arrivals {}
+  foreach path [find_timing_paths -path_delay max -scenes ss -to [all_registers -clock lite_clk -data_pins] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    lappend arrivals [sta::time_sta_ui [$path target_clk_delay]]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+proc clk_register_arrival {} {
+  set arrivals {}
+  foreach path [find_timing_paths -path_delay max -scenes ss -to [all_registers -clock clk -data_pins] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set inst [get_full_name [get_cells -of_objects [$path pin]]]
+    if {[string match u_lane? $inst] || [string match *fakeram* [get_property [get_cells $inst] ref_name]]} continue
+    lappend arrivals [sta::time_sta_ui [$path target_clk_delay]]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set lite_delay 0
+set lite_moves 0
+while {1} {
+  estimate_parasitics -placement
+  set gap [expr {[lite_register_arrival] - [clk_register_arrival]}]
+  puts [format "cts: lite_clk gate %d levels up, %d delay buffers, lite_clk registers %.1f ps behind the clk registers" \
+    $lite_moves $lite_delay $gap]
+  if {abs($gap) <= 10.0 || $lite_delay >= 30} break
+  if {$gap > 10.0} {
+    if {$lite_delay} break
+    set driver [driver_of [$lite_pin getNet]]
+    if {$driver eq "NULL"} break
+    set up [[[$driver getInst] findITerm A] getNet]
+    if {[llength [$up getBTerms]]} break
+    $lite_pin disconnect
+    $lite_pin connect $up
+    incr lite_moves
+  } else {
+    lassign [$lite_gate getLocation] gate_x gate_y
+    insert_buffer -buffer_cell $delay_master -net [[$lite_pin getNet] getName] -load_pins [list u_lite_gate.u_icg/CLK] \
+      -location [list [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0}]] -buffer_name lite_delay$lite_delay
+    detailed_placement
+    incr lite_delay
+  }
+}

@@ -1,0 +1,137 @@
+# Timing ECO on the routed database
+#
+# Repairs setup and slew on extracted parasitics of the routed wires by
+# swapping cells between the L and R flavours alone. The flavours share
+# their footprint and pins, so no cell moves and no wire changes. A repair
+# that inserted buffers and routed their nets again in detail was tried: the
+# router, run on the routed database, started from 1,208 violations where 58
+# nets had been torn up and still had 63 after six rounds.
+
+source [file dirname [info script]]/setup.tcl
+set reports $out/reports
+set script [info script]
+
+# Extract a routed database in a session of its own
+# The extractor reorders the wires of the database that it reads, and a
+# detailed route on such wires reported about a million violations. So this
+# script runs itself again with EXTRACT_DB and EXTRACT_SPEF set, and that
+# session only extracts.
+if {[info exists ::env(EXTRACT_DB)]} {
+  read_db $::env(EXTRACT_DB)
+  # The kit gives one set of extraction rules, which serves every corner.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(EXTRACT_SPEF)
+  puts "eco: wrote $::env(EXTRACT_SPEF) from $::env(EXTRACT_DB)"
+  exit
+}
+proc extract_apart {odb spef} {
+  set ::env(EXTRACT_DB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit $::script >@ stdout 2>@ stderr
+  unset ::env(EXTRACT_DB) ::env(EXTRACT_SPEF)
+}
+extract_apart $out/7_route.odb $reports/7_eco_before.spef
+
+source [file dirname [info script]]/corners.tcl
+read_db $out/7_route.odb
+set block [ord::get_db_block]
+
+# Load both corners and the built tree's constraints
+define_slow_and_fast_scenes
+keep_to_approved_cells
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+set_wire_parasitics
+
+# Read the extracted parasitics into both scenes
+# One read of a SPEF serves only one scene.
+proc read_both {file} {
+  foreach scene {ss ff} {
+    read_spef -corner $scene $file
+  }
+}
+read_both $reports/7_eco_before.spef
+report_slack eco_before
+report_check_types -max_slew -max_capacitance -violators > $reports/7_eco_electrical_before.txt
+
+# Note each cell's master
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Swap flavours on the failing setup paths
+# The resizer's master swaps call back into the router, which must be
+# listening.
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -sequence vt_swap -match_cell_footprint
+
+# Give the drivers of nets over the slew limit the faster flavour
+# Only an R cell with an L twin is swapped; any other stays and is reported.
+proc slew_violators {file} {
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+set fast_tag [lindex $vt_tags 0]
+foreach pin [slew_violators $reports/7_eco_slew.txt] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} {
+    puts "eco: no cell drives $pin"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set name [[$inst getMaster] getName]
+  set twin [regsub {_ASAP7_75t_R$} $name "_ASAP7_75t_$fast_tag"]
+  set master [[ord::get_db] findMaster $twin]
+  if {$twin eq $name || $master eq "NULL" || [get_lib_cells */$twin] eq ""} {
+    puts "eco: $pin is over the slew limit and its driver [$inst getName] ($name) has no faster twin"
+    continue
+  }
+  $inst swapMaster $master
+  puts "eco: [$inst getName] $name -> $twin for the slew at $pin"
+}
+global_route -end_incremental
+
+# Count the swaps and check that every cell kept its place and footprint
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    error "eco: [$inst getName] is new, but this ECO only swaps flavours"
+  }
+  set before [[ord::get_db] findMaster [dict get $masters $name]]
+  set after [$inst getMaster]
+  if {$before ne $after} {
+    if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
+      error "eco: [$inst getName] changed footprint from [$before getName] to [$after getName]"
+    }
+    incr swapped
+  }
+}
+if {[dict size $masters] != [llength [$block getInsts]]} {
+  error "eco: the number of cells changed"
+}
+puts "eco: $swapped cells swapped to the other flavour, none moved"
+write_db $out/7_eco.odb
+
+# Report timing on a fresh extraction, in a session of its own
+extract_apart $out/7_eco.odb $reports/7_eco_after.spef
+read_both $reports/7_eco_after.spef
+report_slack eco_after
+report_tns > $reports/7_eco_tns.txt
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $reports/7_eco_paths_setup.txt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $reports/7_eco_paths_hold.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/7_eco_electrical.txt
+report_utilization 7_eco

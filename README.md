@@ -65,7 +65,7 @@ figures.
 | `make schedule` | simulates the pixel schedule at 3, 4 and 5 samples |
 | `make model-check` | reruns the model on every case and compares with the vectors |
 | `make lane-place`, `make top-place` | runs the flow through placement (synthesis, floorplan, power grid, scan, placement) |
-| `make lane-cts`, `make lane-grt`, `make lane-route`, `make lane-final` | takes the lane through the clock tree, global and detailed routing, fill, SPEF and GDS |
+| `make lane-cts`, `make lane-grt`, `make lane-route`, `make lane-eco`, `make lane-final` | takes the lane through the clock tree, global and detailed routing, a timing ECO that swaps cell flavours on extracted parasitics, fill, SPEF and GDS |
 | `make lane-views` | writes the lane's LEF and Liberty views for the top, one corner a session |
 | `make top-cts` ... `make top-final` | the same stages for the top, with the lanes as hardened blocks |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` whole at each level and the project's own checks |
