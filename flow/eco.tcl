@@ -1,6 +1,6 @@
 # Timing ECO on the routed database
 #
-# Repairs setup and slew on extracted parasitics of the routed wires by
+# Repairs setup, slew and hold on extracted parasitics of the routed wires by
 # swapping cells between the L and R flavours alone. The flavours share
 # their footprint and pins, so no cell moves and no wire changes. A repair
 # that inserted buffers and routed their nets again in detail was tried: the
@@ -99,6 +99,49 @@ foreach pin [slew_violators $reports/7_eco_slew.txt] {
   }
   $inst swapMaster $master
   puts "eco: [$inst getName] $name -> $twin for the slew at $pin"
+}
+
+# Give the cells on failing hold paths the slower flavour
+# An L cell with an R twin on the data path of a hold miss at FF is swapped
+# when its output keeps 30 ps of setup slack. Rounds repeat while a miss is
+# left and a round swaps something.
+proc hold_round {} {
+  # Paths go stale once timing updates, so their output pins are listed
+  # first, then judged, then swapped.
+  set pins {}
+  foreach end [find_timing_paths -path_delay min -scenes ff -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set path [$end path]
+    if {$path eq "NULL"} continue
+    foreach pin [$path pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set ref [get_property [get_cells -of_objects $pin] ref_name]
+      if {[regexp {^(SDF|DFF|ICG|fakeram|ste_lane)} $ref]} break
+      lappend pins [get_full_name $pin]
+    }
+  }
+  set twins {}
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
+    set ref [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_L $ref] || [get_property $pin slack_max] < 30.0} continue
+    set twin [regsub {_ASAP7_75t_L$} $ref _ASAP7_75t_R]
+    if {[[ord::get_db] findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} continue
+    dict set twins [get_full_name $cell] $twin
+  }
+  dict for {name twin} $twins {
+    [sta::sta_to_db_inst [get_cells $name]] swapMaster [[ord::get_db] findMaster $twin]
+  }
+  return [dict size $twins]
+}
+if {"R" in $vt_tags} {
+  for {set round 1} {$round <= 5} {incr round} {
+    set misses [sta::endpoint_violation_count min]
+    if {!$misses} break
+    set swapped [hold_round]
+    puts "eco: hold round $round, $misses hold misses, $swapped cells to the slower flavour"
+    if {!$swapped} break
+  }
 }
 global_route -end_incremental
 
