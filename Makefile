@@ -49,7 +49,7 @@ endef
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: cases model-check schedule pictures x-after-reset cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-views \
+.PHONY: cases model-check schedule pictures bump-sources x-after-reset cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-views \
 	top-synth top-floorplan top-pdn top-scan top-place top-cts top-grt top-route top-eco top-final ci ci-flow signoff clean-lane clean-top
 
 # Approved cells
@@ -204,6 +204,14 @@ x-after-reset: $(if $(filter 8_final,$(XRESET_STAGE)),top-final,lane-place top-p
 	grep -q "x_after_reset: PASS" build/xreset/run.log
 	vvp -n build/xreset/gate.out +no_reset | tee build/xreset/no_reset.log
 	grep -q "x_after_reset: FAIL" build/xreset/no_reset.log
+
+# Bump feed points of the top's drop analysis
+# The generated section at the end of signoff/ste_top.toml must equal what
+# the script writes from the top's power grid.
+bump-sources: top-pdn
+	mkdir -p build/power
+	ODB=build/ste_top/3_pdn.odb OUT=build/power/bumps.toml openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+	sed -n '/^# Written by scripts\/bump_sources.tcl/,$$p' signoff/ste_top.toml | diff -q - build/power/bumps.toml
 
 # Layout pictures from the placed levels
 pictures: lane-place top-place
