@@ -159,3 +159,41 @@ printed +2.3 ps beside 33 failing hold endpoints. The counts of failing
 endpoints cover every group, and the sign-off times every group.
 The script is shared with the lane's stages, so it was left as it is while
 the lane was being rebuilt.
+
+Lane rebuild with M5 straps 1.35 um apart
+-----------------------------------------
+
+The lane was rebuilt from its floorplan at ``4132f2f`` with the denser M5
+grid. Placement and the tree came out as before (placement +30.3 ps,
+49.2%; after the tree -25.1 ps, hold +9.6 ps SS and +5.6 ps FF); global
+route repaired to +6.9 ps with hold +12.1 ps SS and +8.0 ps FF, 35,643
+instances, 55.9%. Detailed routing did not converge: 19,321 violations
+after its first round against 15,112 at the 2.7 um pitch, 7 after about
+two hours, then a single M2 short from round 30 on through round 53, with
+the later rounds taking up to 20 minutes each beside the top's runs. It was
+stopped after 3 h 50 min without a database, so the lane in ``build/`` and
+in every figure below is still the ``fdb6653`` build, and the ECO and the
+new grid have not reached a routed lane.
+
+So the drop stays open after three attempts: 0.445% at a 5.4 um pitch and
+0.384% at 2.7 um, both signed off, and 0.18% to 0.19% for a 1.35 um pitch
+in the what-if above, which this lane could not route. The 1.8 um pitch
+(0.18% to 0.28% in the what-if, half the extra via stacks of 1.35 um) is
+the next candidate; it has not been routed.
+
+Idle power, first run end to end
+--------------------------------
+
+``scripts/idle_power.py`` ran end to end for the first time on the placed
+netlists of ``628ea82`` (no tree, no parasitics), as a trial of the script.
+Both windows annotated no pin at all (``Annotated 0 pin activities``), so
+both read 30.70 mW and the ratio was 1.00: Verilator inlines the cells, its
+SAIF lists each module's nets, and ``read_saif`` takes a net entry as a pin
+of the instance that holds it. ``scripts/saif_pins.py`` now moves each net's
+durations onto the output pin of the cell that drives it (29,895 of 30,714
+nets of each lane); with it 119,580 pins were annotated and the trial read
+idle 11.96 mW against a workload of 19.85 mW (ratio 0.60). That figure is
+not the design's: the SAIF holds no nets of the top module itself, even
+with the top and the lane kept out of inlining, so the top's cells sat at
+default activity in both windows. ``saif_pins.py`` now fails on such a file,
+so the check fails until the top's nets are traced.

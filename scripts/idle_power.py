@@ -114,7 +114,11 @@ def write_models(netlists, folder, corner):
                                       'tracing_off -file "*cells.v"\n'
                                       'tracing_off -file "*extra_cells.sv"\n'
                                       'tracing_off -file "*power_window.sv"\n'
-                                      'tracing_off -file "*fakeram*"\n')
+                                      'tracing_off -file "*fakeram*"\n'
+                                      # Inlined into the bench, the top's nets would be traced under
+                                      # the bench's own scope, which is not traced.
+                                      'no_inline -module "ste_top"\n'
+                                      'no_inline -module "ste_lane"\n')
     say(f"models of {len(names)} cells written, flavours {' '.join(flavours)}")
 
 
@@ -167,6 +171,21 @@ def trim_activity(path, start_ps):
     path.write_text(text)
 
 
+# Move an activity file's net activity onto the driving cells' output pins
+# Verilator inlines the cells, so its file lists nets, which read_saif takes
+# as pins of the instance that holds them (scripts/saif_pins.py).
+def pin_activity(args, activity):
+    pins = activity.with_name(activity.stem + "_pins.saif")
+    result = subprocess.run(["python3", "scripts/saif_pins.py", str(activity), str(pins), "--netlist", args.lane_netlist,
+                             "--netlist", args.top_netlist, "--scope", "ste_tb/dut", "--top", "ste_top"],
+                            capture_output=True, text=True)
+    for line in result.stdout.splitlines():
+        say(line.replace("saif_pins: ", "pins: "))
+    if result.returncode != 0:
+        stop(f"the activity of {activity} could not be moved onto pins: {result.stdout.strip()} {result.stderr.strip()}")
+    return pins
+
+
 # Measure one window's standard-cell power
 def measure(args, activity, log_path):
     env = dict(os.environ, CORNER=args.corner, ACTIVITY=str(activity), TOP_NETLIST=args.top_netlist,
@@ -180,6 +199,9 @@ def measure(args, activity, log_path):
     if not result:
         stop(f"no power figure in {log_path}")
     share = re.findall(r"^Annotated\s.*$|^\s*\S+\s+\d+\s+\d+\s+\d+\s*$", text, re.M)
+    annotated = re.search(r"^Annotated (\d+) pin activities", text, re.M)
+    if not annotated or int(annotated[1]) == 0:
+        stop(f"no pin activity was annotated from {activity}, see {log_path}")
     return float(result[1]), float(result[2]), share
 
 
@@ -245,6 +267,8 @@ def main():
     say(f"workload frame {cycles} cycles")
 
     # Measure both windows
+    idle_activity = pin_activity(args, idle_activity)
+    workload_activity = pin_activity(args, workload_activity)
     idle_mw, idle_clock_mw, idle_share = measure(args, idle_activity, folder / "idle_power.log")
     say(f"idle {idle_mw:.4f} mW, clock network {idle_clock_mw:.4f} mW")
     for line in idle_share:
