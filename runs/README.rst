@@ -232,6 +232,29 @@ run is in this folder.
      - 34,815
      - 3,689
 
+   * - line buffers under the north edge, lite_clk rebalanced, clock M4-M7
+     - ``ef9df0b`` on the ``fdb6653`` lane
+     - top
+     - global route, repaired
+     - -8.8 (global route); -25.7 (tree)
+     - -8.8
+     - -20.7 SS, -22.3 FF (57 endpoints)
+     - cleared
+     -
+     - 35,895
+     - 3,776
+   * - lane grid with M5 straps 1.35 um apart
+     - ``4132f2f``
+     - lane
+     - detailed route, stopped after 3 h 50 min with 1 violation
+     - +6.9 (global route)
+     - 0
+     - +12.1 SS, +8.0 FF (global route)
+     - 0
+     - 1 (router, M2 short)
+     - 35,643
+     -
+
 Records:
 
 * ``2026-12-22-schedule.rst``: the pixel schedule at 3, 4 and 5 samples
@@ -240,3 +263,4 @@ Records:
 * ``2026-12-22-lane-route.rst``: the lane's clock tree, SRAM clock taps and global route
 * ``2026-12-22-mutants.rst``: mutants at both levels and what became of each survivor
 * ``2026-12-23-first-pass.rst``: the lane to GDS and whole sign-off on the derived outline, and the top's clock tree
+* ``2026-12-23-closure.rst``: the lane's drop study, the ECO trials, the top's floorplan and tree fixes, and the lane rebuild that did not route

@@ -19,12 +19,17 @@ flops red) between them and in the west strip.
 The design is not signed off. The RTL is frozen at `0f72706`, and both
 outlines are derived from it (lane core 104.544 x 110.16 um, die
 12,067.1 um2; top die 477.36 x 238.68 um, 113,936.3 um2). The lane has been
-taken to GDS and through a whole `signoff run` in both modes, which ends
-SIGNOFF OPEN with three checks open. The top has been taken through its
-clock tree on the final lane views; its global route is not yet usable (its
-repair stops with GRT-0229), and it has no routed database, GDS or sign-off
-run. `signoff/pending` lists every
-open check with its figure, and `runs/` holds the run table and records.
+taken to GDS and through a whole `signoff run` in both modes at the
+`fdb6653` build, which ends SIGNOFF OPEN with three checks open. The flow
+has since gained a timing ECO stage (cell flavour swaps on extracted
+parasitics, which closed that lane's setup and slew misses in a trial) and
+a denser M5 grid for the lane's drop; a lane rebuilt with that grid did not
+finish detailed routing (one M2 short left after 53 rounds), so the lane in
+the build is still the `fdb6653` one. The top is being taken to GDS on that
+lane at `ef9df0b` with its line buffers under the north edge; it has no
+sign-off run yet. `signoff/pending` lists every open check with its figure,
+and `runs/` holds the run table and records
+(`runs/2026-12-23-closure.rst` for this round).
 
 Lane figures come from the whole sign-off run of the lane built at commit
 `fdb6653` (`runs/signoff.csv`), unless a row says otherwise.
@@ -38,16 +43,16 @@ Lane figures come from the whole sign-off run of the lane built at commit
 | cycles a candidate | at most 10 | 9 | bench workload in the lane sign-off, `fdb6653` (`runs/signoff.csv`) | met |
 | cycles a pixel, row starts included | at most 50 | 48 | bench workload in the lane sign-off, `fdb6653` (`runs/signoff.csv`) | met |
 | lane utilization | 53% with hold buffers | 52.97% derived; 49.2% placed, 55.9% routed | `runs/2026-12-23-first-pass.rst` | met |
-| lane setup and hold, both modes | no negative slack | setup -57.9 ps at 2 of 9,737 endpoints, hold +4.9 ps | lane sign-off, `fdb6653` | open, for an ECO |
-| lane slew | within Liberty | 351.2 ps and 323.1 ps against 320 ps on one net | lane sign-off, `fdb6653` | open, for an ECO |
-| lane static IR drop | at most 0.3% | VDD 0.384%, VSS 0.326% (0.445% and 0.357% with M5 straps at 5.4 um) | lane sign-off, `fdb6653` and `262786a` | open |
+| lane setup and hold, both modes | no negative slack | setup -57.9 ps at 2 of 9,737 endpoints, hold +4.9 ps; +28.7 ps after the ECO stage in a trial on that database | lane sign-off, `fdb6653`; ECO trial in `runs/2026-12-23-closure.rst` | open until a lane is built with the ECO |
+| lane slew | within Liberty | 351.2 ps and 323.1 ps against 320 ps on one net; none after the ECO trial | lane sign-off, `fdb6653`; ECO trial | open until a lane is built with the ECO |
+| lane static IR drop | at most 0.3% | VDD 0.384%, VSS 0.326% (0.445% and 0.357% with M5 straps at 5.4 um); 0.18% to 0.19% with straps at 1.35 um in a what-if on the same placement, whose lane did not route | lane sign-off, `fdb6653` and `262786a`; `runs/2026-12-23-closure.rst` | open after three attempts |
 | lane DRC, LVS, routing, equivalence, gate simulation, crossings, clocks, power | pass | pass; the kit has no antenna rules | lane sign-off, `fdb6653` | met |
 | scan shift | every chain shifts | lane 4 of 4 chains (1,158, 1,158, 1,158, 1,155 stages) | `make scan-shift-ste_lane` on the lane's final netlist | met in the lane, top not run |
 | x after reset | no control output unknown | none on both placed netlists; all unknown without reset | `make x-after-reset`, `fdb6653` | met on placed netlists |
 | SLVT share and banned cells | at most 32%, none | 0% and none in the lane's final netlist | `scripts/check_cells.py`, `fdb6653` | met in the lane |
-| top after the clock tree | no negative slack | SS setup -53.9 ps at 30 endpoints, hold -7.0 ps SS and -26.6 ps FF with both corners in one session | `make top-cts`, `63f1b5b` | open |
-| top routing, GDS and sign-off | whole run | not reached: global route reads hold -421 ps at FF before repair, and the repair stops with GRT-0229 | `make top-grt`, `628ea82`; `runs/2026-12-23-first-pass.rst` | open |
-| idle power | at most 15% of the workload | not measured | `make idle-power` needs the top's final netlist | open |
+| top after the clock tree | no negative slack | SS setup -25.7 ps at 4 endpoints, hold +8.1 ps SS and +4.2 ps FF, 53 failing hold endpoints (the flow's worst-slack line shows one path group only) | `make top-cts`, `ef9df0b` | open |
+| top routing, GDS and sign-off | whole run | global route repaired: setup -8.8 ps at 1 endpoint, hold -20.7 ps SS and -22.3 ps FF (57 endpoints); detailed route running | `make top-grt`, `ef9df0b` on the `fdb6653` lane | open |
+| idle power | at most 15% of the workload | not measured: the gate-level SAIF holds no nets of the top module, so the check fails (a trial on placed netlists annotated only the lanes' 119,580 pins) | `scripts/idle_power.py`, `runs/2026-12-23-closure.rst` | open |
 | flat timing | no negative slack with both levels flat | not run on final netlists | `make flat-timing` | open |
 
 The lane and the top are both larger than the first estimates. Most of the
@@ -72,6 +77,7 @@ figures.
 | `make scan-shift`, `make idle-power`, `make flat-timing` | the project's own checks on the final netlists, each with a `-self-test` target that must fail |
 | `make floorplan-check-ste_lane` | holds a placed level to its floorplan and scan targets, then shows the check failing on broken copies |
 | `make cells-check-ste_lane` | counts banned cells and the SLVT share of a placed level, then shows the check failing on two bad netlists |
+| `make bump-sources` | writes the top's bump feed points from its power grid and fails unless they equal the ones in `signoff/ste_top.toml` |
 | `make x-after-reset` | simulates both netlists (placed, or final with `XRESET_STAGE=8_final`) in Icarus and fails on an unknown control output after reset |
 | `make pictures` | redraws the layout pictures in `doc/` |
 
