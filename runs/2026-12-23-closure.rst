@@ -195,5 +195,6 @@ nets of each lane); with it 119,580 pins were annotated and the trial read
 idle 11.96 mW against a workload of 19.85 mW (ratio 0.60). That figure is
 not the design's: the SAIF holds no nets of the top module itself, even
 with the top and the lane kept out of inlining, so the top's cells sat at
-default activity in both windows. ``saif_pins.py`` now fails on such a file,
+default activity in both windows; a trial with ``$dumpvars`` over the whole
+bench, not only ``ste_tb.dut``, gave the same file. ``saif_pins.py`` now fails on such a file,
 so the check fails until the top's nets are traced.

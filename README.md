@@ -25,9 +25,9 @@ has since gained a timing ECO stage (cell flavour swaps on extracted
 parasitics, which closed that lane's setup and slew misses in a trial) and
 a denser M5 grid for the lane's drop; a lane rebuilt with that grid did not
 finish detailed routing (one M2 short left after 53 rounds), so the lane in
-the build is still the `fdb6653` one. The top is being taken to GDS on that
-lane at `ef9df0b` with its line buffers under the north edge; it has no
-sign-off run yet. `signoff/pending` lists every open check with its figure,
+the build is still the `fdb6653` one. The top has been taken to GDS on that
+lane at `ef9df0b` with its line buffers under the north edge; its whole
+sign-off run had not finished when these figures were written. `signoff/pending` lists every open check with its figure,
 and `runs/` holds the run table and records
 (`runs/2026-12-23-closure.rst` for this round).
 
@@ -49,9 +49,9 @@ Lane figures come from the whole sign-off run of the lane built at commit
 | lane DRC, LVS, routing, equivalence, gate simulation, crossings, clocks, power | pass | pass; the kit has no antenna rules | lane sign-off, `fdb6653` | met |
 | scan shift | every chain shifts | lane 4 of 4 chains (1,158, 1,158, 1,158, 1,155 stages) | `make scan-shift-ste_lane` on the lane's final netlist | met in the lane, top not run |
 | x after reset | no control output unknown | none on both placed netlists; all unknown without reset | `make x-after-reset`, `fdb6653` | met on placed netlists |
-| SLVT share and banned cells | at most 32%, none | 0% and none in the lane's final netlist | `scripts/check_cells.py`, `fdb6653` | met in the lane |
+| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (top 214,846 cells with the lanes) | `scripts/check_cells.py`, `fdb6653` lane, `ef9df0b` top | met |
 | top after the clock tree | no negative slack | SS setup -25.7 ps at 4 endpoints, hold +8.1 ps SS and +4.2 ps FF, 53 failing hold endpoints (the flow's worst-slack line shows one path group only) | `make top-cts`, `ef9df0b` | open |
-| top routing, GDS and sign-off | whole run | global route repaired: setup -8.8 ps at 1 endpoint, hold -20.7 ps SS and -22.3 ps FF (57 endpoints); detailed route running | `make top-grt`, `ef9df0b` on the `fdb6653` lane | open |
+| top routing, GDS and sign-off | whole run | routed (the router's last round reported 0 violations, the database keeps 122 markers), ECO of 81 flavour swaps: setup +17.3 ps, hold -32.5 ps SS and -52.8 ps FF at 177 endpoints; GDS written; whole sign-off running | `make top-final`, `ef9df0b` on the `fdb6653` lane | open |
 | idle power | at most 15% of the workload | not measured: the gate-level SAIF holds no nets of the top module, so the check fails (a trial on placed netlists annotated only the lanes' 119,580 pins) | `scripts/idle_power.py`, `runs/2026-12-23-closure.rst` | open |
 | flat timing | no negative slack with both levels flat | not run on final netlists | `make flat-timing` | open |
 
