@@ -55,17 +55,59 @@ read_both $reports/7_eco_before.spef
 report_slack eco_before
 report_check_types -max_slew -max_capacitance -violators > $reports/7_eco_electrical_before.txt
 
-# Note each cell's master
+# Note each cell's master, and each net that has wires
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set wired {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set wired [$net getName] 1
+  }
+}
 
 # Swap flavours on the failing setup paths
-# The resizer's master swaps call back into the router, which must be
-# listening.
+# An R cell with an L twin on the data path of an endpoint with less than
+# 10 ps of setup slack at SS gets the L flavour; rounds repeat while such an
+# endpoint is left and a round swaps something. The resizer's own flavour
+# swap was tried first: it destroyed the wires of the nets it touched.
+# Master swaps call back into the router, which must be listening.
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -sequence vt_swap -match_cell_footprint
+proc setup_round {} {
+  set pins {}
+  foreach end [find_timing_paths -path_delay max -scenes ss -slack_max 10 -group_path_count 100000 -endpoint_path_count 1] {
+    set path [$end path]
+    if {$path eq "NULL"} continue
+    foreach pin [$path pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set ref [get_property [get_cells -of_objects $pin] ref_name]
+      if {[regexp {^(SDF|DFF|ICG|fakeram|ste_lane)} $ref]} break
+      lappend pins [get_full_name $pin]
+    }
+  }
+  set twins {}
+  foreach name [lsort -unique $pins] {
+    set cell [get_cells -of_objects [get_pins $name]]
+    set ref [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_R $ref]} continue
+    set twin [regsub {_ASAP7_75t_R$} $ref "_ASAP7_75t_$::fast_tag"]
+    if {[[ord::get_db] findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} continue
+    dict set twins [get_full_name $cell] $twin
+  }
+  dict for {name twin} $twins {
+    [sta::sta_to_db_inst [get_cells $name]] swapMaster [[ord::get_db] findMaster $twin]
+  }
+  return [dict size $twins]
+}
+set fast_tag [lindex $vt_tags 0]
+for {set round 1} {$round <= 5} {incr round} {
+  set ends [llength [find_timing_paths -path_delay max -scenes ss -slack_max 10 -group_path_count 100000 -endpoint_path_count 1]]
+  if {!$ends} break
+  set swapped [setup_round]
+  puts "eco: setup round $round, $ends endpoints under 10 ps, $swapped cells to the faster flavour"
+  if {!$swapped} break
+}
 
 # Give the drivers of nets over the slew limit the faster flavour
 # Only an R cell with an L twin is swapped; any other stays and is reported.
@@ -81,7 +123,6 @@ proc slew_violators {file} {
   close $channel
   return [lsort -unique $pins]
 }
-set fast_tag [lindex $vt_tags 0]
 foreach pin [slew_violators $reports/7_eco_slew.txt] {
   set net [get_nets -of_objects [get_pins $pin]]
   set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -143,7 +184,17 @@ if {"R" in $vt_tags} {
     if {!$swapped} break
   }
 }
-global_route -end_incremental
+# The router's incremental session is left open: ending it routes the
+# changed nets again in the global router and destroys their wires, which
+# left 163 nets of the top open at the first ECO.
+
+# Check that every net with wires kept them
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[dict exists $wired [$net getName]] && [$net getWire] eq "NULL"} {
+    error "eco: net [$net getName] lost its wires"
+  }
+}
 
 # Count the swaps and check that every cell kept its place and footprint
 set swapped 0

@@ -198,3 +198,47 @@ with the top and the lane kept out of inlining, so the top's cells sat at
 default activity in both windows; a trial with ``$dumpvars`` over the whole
 bench, not only ``ste_tb.dut``, gave the same file. ``saif_pins.py`` now fails on such a file,
 so the check fails until the top's nets are traced.
+
+Top to GDS and its first whole sign-off run
+-------------------------------------------
+
+The top was built from its floorplan at ``ef9df0b`` on the lane of the
+``fdb6653`` build (the lane files in ``build/`` were still that build's).
+After the tree: SS setup -25.7 ps at 4 endpoints. Global route repaired
+(outside incremental mode, no GRT-0229): setup -8.8 ps, 57 failing hold
+endpoints. Detailed route: 10,248 violations after the first round, 0 after
+the last, about 45 minutes at 8 threads beside other runs.
+
+The first ECO used the resizer's flavour swap and ended the router's
+incremental session; the sign-off then found 163 open nets, all on swapped
+cells: both steps destroy the wires of the nets they touch (shown on a lane
+net: wires present after the swap, gone after ``-end_incremental``). The
+ECO now swaps with its own rounds, leaves the session open and stops if any
+net loses its wires; rerun on the same route it swapped 87 cells, setup
++13.6 ps, 180 hold misses left (the hold round swapped 1 cell).
+
+The whole sign-off run (``build/signoff/ste_top``, both modes) passed
+lock, size, design, bench, coverage, mutants, constrained, exceptions, sdc,
+goals and, once the stale pending rows were dropped, routing, DRC, LVS,
+equivalence, RTL, crossings, placement, macros, grid, antenna, power,
+corners and parasitics. Open:
+
+* gatesim: ``min_resets`` seed 1 on the final netlist, AXI4-Lite outputs
+  changed on a clk edge that is not a ``lite_clk`` edge;
+* ir: VDD 8.70% at ``lane_clock_1_1`` and VSS 5.15% inside ``u_lane2``,
+  against 1.7%, fed from the bumps;
+* slack: setup -279.4 ps from ``scan_in[6]`` into ``u_lane0`` and output
+  setup -157.4 ps at ``scan_out[6]`` in func mode; hold -171.7 ps SS and
+  -117.4 ps FF, worst ``seed[5]`` to ``config_weights[65]/SI``;
+* clocks: slew 159.6 ps against 60 ps at TT on 3 clock pins;
+* electrical: 76 pins over the slew limit at SS, worst ``scan_out[0]``; 70
+  ports with no buffer;
+* structure: 14 constant outputs and 13 unread inputs not yet allowed;
+* levels (the lane is open) and record (no ``--record`` run yet).
+
+Own checks on the final netlists: banned cells and SLVT share pass on both;
+x after reset passes and fails without reset; flat timing fails (SS setup
+-427.8 ps, hold -171.7 ps SS and -117.4 ps FF); scan shift passes on 18 of
+20 chains, and chains 0 and 2, which run from ``clk`` into ``lite_clk``
+registers without a lock-up latch, lose 3 and 44 bits, in line with the
+sign-off's hold misses on those SI pins.

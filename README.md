@@ -26,8 +26,11 @@ parasitics, which closed that lane's setup and slew misses in a trial) and
 a denser M5 grid for the lane's drop; a lane rebuilt with that grid did not
 finish detailed routing (one M2 short left after 53 rounds), so the lane in
 the build is still the `fdb6653` one. The top has been taken to GDS on that
-lane at `ef9df0b` with its line buffers under the north edge; its whole
-sign-off run had not finished when these figures were written. `signoff/pending` lists every open check with its figure,
+lane at `ef9df0b` with its line buffers under the north edge and through
+one whole `signoff run` in both modes (`build/signoff/ste_top`), which ends
+with routing, DRC, LVS, equivalence, crossings, power, bench, coverage and
+mutants passing and gate simulation, drop, slack, clocks, electrical,
+structure, levels and record open. `signoff/pending` lists every open check with its figure,
 and `runs/` holds the run table and records
 (`runs/2026-12-23-closure.rst` for this round).
 
@@ -47,13 +50,13 @@ Lane figures come from the whole sign-off run of the lane built at commit
 | lane slew | within Liberty | 351.2 ps and 323.1 ps against 320 ps on one net; none after the ECO trial | lane sign-off, `fdb6653`; ECO trial | open until a lane is built with the ECO |
 | lane static IR drop | at most 0.3% | VDD 0.384%, VSS 0.326% (0.445% and 0.357% with M5 straps at 5.4 um); 0.18% to 0.19% with straps at 1.35 um in a what-if on the same placement, whose lane did not route | lane sign-off, `fdb6653` and `262786a`; `runs/2026-12-23-closure.rst` | open after three attempts |
 | lane DRC, LVS, routing, equivalence, gate simulation, crossings, clocks, power | pass | pass; the kit has no antenna rules | lane sign-off, `fdb6653` | met |
-| scan shift | every chain shifts | lane 4 of 4 chains (1,158, 1,158, 1,158, 1,155 stages) | `make scan-shift-ste_lane` on the lane's final netlist | met in the lane, top not run |
-| x after reset | no control output unknown | none on both placed netlists; all unknown without reset | `make x-after-reset`, `fdb6653` | met on placed netlists |
+| scan shift | every chain shifts | lane 4 of 4; top 18 of 20 (chains 0 and 2, which run from clk into lite_clk registers, lose bits) | `make scan-shift-ste_top` on both final netlists | open |
+| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final` | met |
 | SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (top 214,846 cells with the lanes) | `scripts/check_cells.py`, `fdb6653` lane, `ef9df0b` top | met |
 | top after the clock tree | no negative slack | SS setup -25.7 ps at 4 endpoints, hold +8.1 ps SS and +4.2 ps FF, 53 failing hold endpoints (the flow's worst-slack line shows one path group only) | `make top-cts`, `ef9df0b` | open |
-| top routing, GDS and sign-off | whole run | routed (the router's last round reported 0 violations, the database keeps 122 markers), ECO of 81 flavour swaps: setup +17.3 ps, hold -32.5 ps SS and -52.8 ps FF at 177 endpoints; GDS written; whole sign-off running | `make top-final`, `ef9df0b` on the `fdb6653` lane | open |
+| top routing, GDS and sign-off | whole run | routed clean, GDS written, whole sign-off run: open on gatesim (min_resets on the final netlist), drop (VDD 8.70%, VSS 5.15% against 1.7%), slack (setup -279.4 ps at the test ports, hold -171.7 ps SS and -117.4 ps FF into lite_clk registers' SI), clock slew, electrical, structure | whole `signoff run`, `ef9df0b` top on the `fdb6653` lane, ECO as in `HEAD` | open |
 | idle power | at most 15% of the workload | not measured: the gate-level SAIF holds no nets of the top module, so the check fails (a trial on placed netlists annotated only the lanes' 119,580 pins) | `scripts/idle_power.py`, `runs/2026-12-23-closure.rst` | open |
-| flat timing | no negative slack with both levels flat | not run on final netlists | `make flat-timing` | open |
+| flat timing | no negative slack with both levels flat | SS setup -427.8 ps (99 endpoints), hold -171.7 ps SS and -117.4 ps FF | `make flat-timing` on both final netlists and sign-off SPEF | open |
 
 The lane and the top are both larger than the first estimates. Most of the
 excess is flip-flops that the specification fixes (input buffers, pixel
