@@ -74,9 +74,15 @@ foreach net [$block getNets] {
 # swap was tried first: it destroyed the wires of the nets it touched.
 # Master swaps call back into the router, which must be listening.
 global_route -start_incremental
-proc setup_round {} {
+
+# One round of flavour swaps on the data paths of failing endpoints
+# Paths go stale once timing updates, so their output pins are listed first,
+# then judged, then swapped. A cell of flavour FROM with a twin of flavour TO
+# is swapped; with a SETUP_FLOOR its output must also keep that much setup
+# slack. Returns the number of cells swapped.
+proc flavour_round {side scene slack from to {setup_floor ""}} {
   set pins {}
-  foreach end [find_timing_paths -path_delay max -scenes ss -slack_max 10 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach end [find_timing_paths -path_delay $side -scenes $scene -slack_max $slack -group_path_count 100000 -endpoint_path_count 1] {
     set path [$end path]
     if {$path eq "NULL"} continue
     foreach pin [$path pins] {
@@ -88,10 +94,12 @@ proc setup_round {} {
   }
   set twins {}
   foreach name [lsort -unique $pins] {
-    set cell [get_cells -of_objects [get_pins $name]]
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
     set ref [get_property $cell ref_name]
-    if {![string match *_ASAP7_75t_R $ref]} continue
-    set twin [regsub {_ASAP7_75t_R$} $ref "_ASAP7_75t_$::fast_tag"]
+    if {![string match *_ASAP7_75t_$from $ref]} continue
+    if {$setup_floor ne "" && [get_property $pin slack_max] < $setup_floor} continue
+    set twin [regsub "_ASAP7_75t_$from\$" $ref "_ASAP7_75t_$to"]
     if {[[ord::get_db] findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} continue
     dict set twins [get_full_name $cell] $twin
   }
@@ -104,7 +112,7 @@ set fast_tag [lindex $vt_tags 0]
 for {set round 1} {$round <= 5} {incr round} {
   set ends [llength [find_timing_paths -path_delay max -scenes ss -slack_max 10 -group_path_count 100000 -endpoint_path_count 1]]
   if {!$ends} break
-  set swapped [setup_round]
+  set swapped [flavour_round max ss 10 R $fast_tag]
   puts "eco: setup round $round, $ends endpoints under 10 ps, $swapped cells to the faster flavour"
   if {!$swapped} break
 }
@@ -146,40 +154,11 @@ foreach pin [slew_violators $reports/7_eco_slew.txt] {
 # An L cell with an R twin on the data path of a hold miss at FF is swapped
 # when its output keeps 30 ps of setup slack. Rounds repeat while a miss is
 # left and a round swaps something.
-proc hold_round {} {
-  # Paths go stale once timing updates, so their output pins are listed
-  # first, then judged, then swapped.
-  set pins {}
-  foreach end [find_timing_paths -path_delay min -scenes ff -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    set path [$end path]
-    if {$path eq "NULL"} continue
-    foreach pin [$path pins] {
-      if {[get_property $pin direction] ne "output"} continue
-      set ref [get_property [get_cells -of_objects $pin] ref_name]
-      if {[regexp {^(SDF|DFF|ICG|fakeram|ste_lane)} $ref]} break
-      lappend pins [get_full_name $pin]
-    }
-  }
-  set twins {}
-  foreach name [lsort -unique $pins] {
-    set pin [get_pins $name]
-    set cell [get_cells -of_objects $pin]
-    set ref [get_property $cell ref_name]
-    if {![string match *_ASAP7_75t_L $ref] || [get_property $pin slack_max] < 30.0} continue
-    set twin [regsub {_ASAP7_75t_L$} $ref _ASAP7_75t_R]
-    if {[[ord::get_db] findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} continue
-    dict set twins [get_full_name $cell] $twin
-  }
-  dict for {name twin} $twins {
-    [sta::sta_to_db_inst [get_cells $name]] swapMaster [[ord::get_db] findMaster $twin]
-  }
-  return [dict size $twins]
-}
 if {"R" in $vt_tags} {
   for {set round 1} {$round <= 5} {incr round} {
     set misses [sta::endpoint_violation_count min]
     if {!$misses} break
-    set swapped [hold_round]
+    set swapped [flavour_round min ff 0 $fast_tag R 30.0]
     puts "eco: hold round $round, $misses hold misses, $swapped cells to the slower flavour"
     if {!$swapped} break
   }
