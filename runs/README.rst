@@ -233,14 +233,14 @@ run is in this folder.
      - 3,689
 
    * - line buffers under the north edge, lite_clk rebalanced, clock M4-M7
-     - ``ef9df0b`` on the ``fdb6653`` lane
+     - ``ef9df0b`` on the ``fdb6653`` lane, ECO of ``4bb602c``
      - top
-     - global route, repaired
-     - -8.8 (global route); -25.7 (tree)
-     - -8.8
-     - -20.7 SS, -22.3 FF (57 endpoints)
+     - detailed route, ECO, GDS, whole sign-off
+     - -279.4 (sign-off, test ports); -8.8 (global route)
+     - -774.5 (sign-off, 12 endpoints)
+     - -171.7 SS, -117.4 FF (sign-off, 51 and 171 endpoints)
      - cleared
-     -
+     - 0 (routing), deck clean
      - 35,895
      - 3,776
    * - lane grid with M5 straps 1.35 um apart
