@@ -30,11 +30,21 @@ proc define_slow_and_fast_scenes {} {
 }
 
 # Report the worst slack of each scene
+# Each path group gives its worst path, and the figure is the worst over all
+# of them, not the first group's.
 proc report_slack {stage} {
   foreach scene {ss ff} {
     foreach side {max min} {
-      set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] 0]
-      set slack [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
+      set slack none
+      foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+        set value [sta::time_sta_ui [$path slack]]
+        if {$slack eq "none" || $value < $slack} {
+          set slack $value
+        }
+      }
+      if {$slack ne "none"} {
+        set slack [format %.1f $slack]
+      }
       puts "$stage: $scene $side worst slack $slack ps"
     }
   }

@@ -16,14 +16,16 @@ set top_layer [dict get {ste_lane M6 ste_top M9} $design]
 define_pdn_grid -name core -voltage_domains CORE -pins $top_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The lane's M5 straps stand 1.35 um apart. Its static drop was 0.445% at a
-# 5.4 um pitch and 0.384% at 2.7 um, against 0.3%, worst at a clock buffer at
-# the end of a row beside an SRAM, which its rails fed from one side only
-# over 1.4 um. On that placement 1.35 um gave 0.18% to 0.19% whatever the
-# straps' offset, 1.8 um 0.18% to 0.28%, and wider 0.216 um straps at 2.7 um
-# 0.18% to 0.38%. The top keeps 2.7 um under its M7 to M9 straps.
-set m5_pitch [dict get {ste_lane 1.35 ste_top 2.7} $design]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
+# M5 straps stand 2.7 um apart at both levels. The lane's static drop was
+# 0.445% at a 5.4 um pitch and 0.384% at 2.7 um with the straps offset
+# 0.3 um, against 0.3%, worst at a clock buffer at the end of a row beside an
+# SRAM, which its rails fed from one side only over 1.4 um. On that placement
+# the straps' offset decided it: 0.31% at 0.75 um, 0.23% at 1.2 um, 0.19% at
+# 1.65 um and 0.21% at 2.1 um; 1.35 um straps read 0.18% but that lane did
+# not finish detailed routing. The lane takes 1.65 um. The top keeps 0.3 um
+# under its M7 to M9 straps.
+set m5_offset [dict get {ste_lane 1.65 ste_top 0.3} $design]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -56,6 +56,16 @@ for {set stripe 0} {$stripe < 4} {incr stripe} {
 stitch_chains $block $chains
 puts "place: [llength $flops] scan flops in four chains"
 
+# Buffer the top's ports
+# Each port of the top gets a buffer of its own next to its pin, so that a
+# port meets no logic directly and the long runs from the die edge to the
+# lanes are the buffers' to drive and repair's to repeat. Without them the
+# first sign-off run found 70 ports wired straight into logic and scan_out[0]
+# at 513 ps of slew. The clock port keeps its tree.
+if {$design eq "ste_top"} {
+  buffer_ports -inputs -outputs -buffer_cell [string cat BUFx4_ASAP7_75t_ [lindex $vt_tags 0]]
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
