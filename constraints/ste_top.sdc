@@ -14,9 +14,21 @@ create_clock -name clk -period $period [get_ports clk]
 # lite_clk is clk through the gate that lite_clk_en opens in every other
 # cycle (edges 1 2 5). In shift, test_mode holds the gate open and lite_clk
 # follows clk.
+#
+# The flow times both corners in one session, and there OpenSTA gives a
+# generated clock the slow corner's latency up to its gate at the fast corner
+# too: at the clock tree stage a lite_clk register read 1,142 ps of clock
+# latency at FF with both corners loaded and 751 ps with FF alone, so the
+# flow saw hold misses of -555 ps that sign-off, one corner at a time, puts
+# at -123 ps, and gave up repairing them. The flow therefore leaves lite_clk
+# out: clk reaches the lite_clk registers through the gate, at each corner's
+# own latency, and the two-cycle paths of the lite_clk registers get their
+# cycle back by multicycle paths below. Sign-off creates the clock.
 set lite_edges [dict get {func {1 2 5} shift {1 2 3}} $mode]
 set lite_gate [get_pins -hierarchical *lite*/GCLK]
-create_generated_clock -name lite_clk -source [get_ports clk] -edges $lite_edges $lite_gate
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  create_generated_clock -name lite_clk -source [get_ports clk] -edges $lite_edges $lite_gate
+}
 
 # Uncertainty and propagation
 set_clock_uncertainty -setup 33 [all_clocks]
@@ -42,10 +54,51 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set test_inputs [get_ports {test_mode scan_en scan_in*}]
   set_multicycle_path -setup -end 9 -from $test_inputs -to [get_clocks clk]
   set_multicycle_path -hold -end 8 -from $test_inputs -to [get_clocks clk]
-  set_multicycle_path -setup -end 5 -from $test_inputs -to [get_clocks lite_clk]
-  set_multicycle_path -hold -end 4 -from $test_inputs -to [get_clocks lite_clk]
   set_multicycle_path -setup -end 9 -to [get_ports scan_out*]
   set_multicycle_path -hold -end 8 -to [get_ports scan_out*]
+
+  # The lite_clk registers in the flow
+  # They are the registers whose clock comes through the lite_clk gate, by
+  # way of clock buffers and the register interface's own clock gates, and
+  # those gates' enable checks end the same paths.
+  # lite_clk rises on every other clk edge (edges 1 2 5), so paths between
+  # these registers, and between them and the register interface's ports,
+  # which sign-off times against lite_clk, have two clk cycles. Paths between
+  # them and clk registers keep one cycle, as sign-off's edges give them.
+  # Sign-off checks these paths on the generated clock, without these
+  # multicycle paths.
+  set lite_registers {}
+  set lite_gates {}
+  set pending [list $lite_gate]
+  while {[llength $pending]} {
+    set pin [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set ref [get_property $cell ref_name]
+      if {[string match ICG* $ref] && [get_property $load lib_pin_name] eq "CLK"} {
+        lappend lite_gates $cell
+        lappend pending [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
+      } elseif {[regexp {^(BUF|HB|CKINV|INV)} $ref]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend pending $output
+        }
+      } elseif {[get_property $load lib_pin_name] eq "CLK"} {
+        lappend lite_registers $cell
+      }
+    }
+  }
+  if {![llength $lite_registers]} {
+    error "no register found behind the lite_clk gate"
+  }
+  set lite_ports [get_ports {s_axil_* irq}]
+  set lite_ends [concat $lite_registers $lite_gates]
+  set_multicycle_path -setup 2 -from $lite_registers -to $lite_ends
+  set_multicycle_path -hold 1 -from $lite_registers -to $lite_ends
+  set_multicycle_path -setup 2 -from [get_ports -filter "direction == input" $lite_ports] -to $lite_ends
+  set_multicycle_path -hold 1 -from [get_ports -filter "direction == input" $lite_ports] -to $lite_ends
+  set_multicycle_path -setup 2 -from $lite_registers -to [get_ports -filter "direction == output" $lite_ports]
+  set_multicycle_path -hold 1 -from $lite_registers -to [get_ports -filter "direction == output" $lite_ports]
 }
 
 # Port drivers and loads
@@ -87,7 +140,11 @@ proc set_port_budget {patterns clock_words budget} {
 }
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set outside_lite [at_mean_arrival lite_clk]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set outside_lite [at_mean_arrival lite_clk]
+} else {
+  set outside_lite $outside
+}
 set image [dict get {func 444 shift 3000} $mode]
 set plane [dict get {func 555 shift 3000} $mode]
 set lite [dict get {func 1000 shift 3000} $mode]

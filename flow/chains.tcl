@@ -7,6 +7,10 @@ proc stitch_chains {block chains} {
   for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set members [lindex $chains $chain]
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port_buffer [port_buffer $previous A]
+    if {$port_buffer ne "NULL"} {
+      set previous [[$port_buffer findITerm Y] getNet]
+    }
     foreach flop $members {
       set si [$flop findITerm SI]
       if {[$si getNet] ne "NULL" && [$si getNet] ne $previous} {
@@ -22,7 +26,13 @@ proc stitch_chains {block chains} {
     }
 
     # Drive scan_out from the last flop
-    set port [$block findBTerm "scan_out\[$chain\]"]
+    # A port buffer stays between the chain and the port.
+    set port_name "scan_out\[$chain\]"
+    set port [$block findBTerm $port_name]
+    set port_buffer [port_buffer [$port getNet] Y]
+    if {$port_buffer ne "NULL"} {
+      set port [$port_buffer findITerm A]
+    }
     # A net that placement buffered can keep the port's name after the port
     # leaves it, and the written netlist would then give the port two
     # drivers, so that net is renamed.
@@ -31,12 +41,30 @@ proc stitch_chains {block chains} {
       lappend tie_nets $old
       $port disconnect
       $port connect $previous
-      if {$old ne "NULL" && [$old getName] eq [$port getName]} {
+      if {$old ne "NULL" && [$old getName] eq $port_name} {
         $old rename "scan_out_left_$chain"
       }
     }
   }
   remove_dead_ties $block [lsort -unique $tie_nets]
+}
+
+# Find the buffer that a port's net has on its other end
+# Returns the buffer whose given pin is the net's only cell pin, or NULL.
+proc port_buffer {net pin} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return NULL
+  }
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne $pin} {
+    return NULL
+  }
+  return $inst
 }
 
 # Remove tie cells and nets that drive nothing any more

@@ -152,14 +152,50 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 set reports $out/reports
 
+# The lite_clk registers
+# They are the flops whose clock comes through the lite_clk gate, by way of
+# clock buffers and the register interface's own clock gates. The flow's
+# constraints time them on clk through the gate (see the top's SDC), so they
+# are found here in the netlist.
+proc lite_register_names {} {
+  set names {}
+  set pending [list [[$::block findInst u_lite_gate.u_icg] findITerm GCLK]]
+  while {[llength $pending]} {
+    set output [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [[$output getNet] getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match ICG* $master] && $pin eq "CLK"} {
+        lappend pending [$inst findITerm GCLK]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend pending [$inst findITerm Y]
+      } elseif {$pin eq "CLK"} {
+        dict set names [string map {\\\[ \[ \\\] \]} [$inst getName]] 1
+      }
+    }
+  }
+  if {![dict size $names]} {
+    error "no register found behind the lite_clk gate"
+  }
+  return $names
+}
+# Names as the timer gives them, without the database's escapes
+set lite_names [lite_register_names]
+puts "cts: [dict size $lite_names] registers behind the lite_clk gate"
+
 # Both arrivals come from setup paths at the slow corner. A path into a lane
-# ends at its clock pin, so the lane's own insertion delay is added.
+# ends at its clock pin, so the lane's own insertion delay is added. The
+# lite_clk registers are left out of the top's registers.
 proc mean_register_arrival {} {
   set arrivals {}
   foreach path [find_timing_paths -path_delay max -scenes ss -to [all_registers -data_pins] \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set inst [get_full_name [get_cells -of_objects [$path pin]]]
     if {[string match u_lane? $inst] || [string match *fakeram* [get_property [get_cells $inst] ref_name]]} continue
+    if {[dict exists $::lite_names $inst]} continue
     lappend arrivals [sta::time_sta_ui [$path target_clk_delay]]
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -299,23 +335,27 @@ if {[llength $lite_chain]} {
 }
 puts "cts: [llength $lite_chain] delay buffers taken from ahead of the lite_clk gate"
 
+# Both are read from clk through the gate at the slow corner alone, with no
+# generated clock, whose latency the two-corner session would mix.
 proc lite_register_arrival {} {
   set arrivals {}
-  foreach path [find_timing_paths -path_delay max -scenes ss -to [all_registers -clock lite_clk -data_pins] \
+  set pins {}
+  foreach pin [all_registers -data_pins] {
+    if {[dict exists $::lite_names [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "the timer finds none of the [dict size $::lite_names] lite_clk registers"
+  }
+  foreach path [find_timing_paths -path_delay max -scenes ss -to $pins \
                   -group_path_count 100000 -endpoint_path_count 1] {
     lappend arrivals [sta::time_sta_ui [$path target_clk_delay]]
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 proc clk_register_arrival {} {
-  set arrivals {}
-  foreach path [find_timing_paths -path_delay max -scenes ss -to [all_registers -clock clk -data_pins] \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    set inst [get_full_name [get_cells -of_objects [$path pin]]]
-    if {[string match u_lane? $inst] || [string match *fakeram* [get_property [get_cells $inst] ref_name]]} continue
-    lappend arrivals [sta::time_sta_ui [$path target_clk_delay]]
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [mean_register_arrival]
 }
 
 set lite_delay 0

@@ -34,9 +34,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Upper straps of the top
 # Vias from M6 to M7 and from M8 to M9 are spread to keep the cut spacing
 # that the deck wants; pdngen's default arrays are too dense there.
+# The signoff drop analysis gives M7 to M9 0.4 ohm a square and each cut
+# 6 to 8 ohm, so the lanes' current needs M7 straps every 5.4 um and M8 at
+# its widest, 2 um, every 8 um. M8 and M9 carry no signals. With M7 at
+# 10.8 um and M8 1.6 um wide at 25 um the top read 8.7% on VDD and 5.2% on
+# VSS, and on its placement this grid reads 1.42% and 1.59%.
 if {$design eq "ste_top"} {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 8.0 -offset 6.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
@@ -53,8 +58,12 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 # Lane grids at the top
+# The halo above and below a lane is 0.27 um, so that the core's M5 straps
+# reach the first row outside the lane. With 1 um that row's rails were fed
+# only from the channels, and a clock buffer above the east lane read 61 mV
+# of drop.
 if {$design eq "ste_top"} {
-  define_pdn_grid -name lane -voltage_domains CORE -macro -cells ste_lane -halo {1.0 1.0 1.0 1.0}
+  define_pdn_grid -name lane -voltage_domains CORE -macro -cells ste_lane -halo {1.0 0.27 1.0 0.27}
   add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 }
 

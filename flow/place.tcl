@@ -18,6 +18,19 @@ if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $messages warning]} {
 # Set wire parasitics
 set_wire_parasitics
 
+# Buffer the top's ports
+# Each port of the top gets a buffer of its own, so that a port meets no
+# logic directly and the long runs from the die edge to the lanes are the
+# buffers' to drive. Without them the first sign-off run found 70 ports wired
+# straight into logic and scan_out[0] at 513 ps of slew. The buffers go in
+# ahead of global placement, which then places each one between its port and
+# its loads; put at the pins, a buffer at the west edge drove 150 um of wire
+# to the plane distribution and missed setup by 99 ps at global route. The
+# clock port keeps its tree.
+if {$design eq "ste_top"} {
+  buffer_ports -inputs -outputs -buffer_cell [string cat BUFx4_ASAP7_75t_ [lindex $vt_tags 0]]
+}
+
 # Place globally
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
@@ -55,16 +68,6 @@ for {set stripe 0} {$stripe < 4} {incr stripe} {
 }
 stitch_chains $block $chains
 puts "place: [llength $flops] scan flops in four chains"
-
-# Buffer the top's ports
-# Each port of the top gets a buffer of its own next to its pin, so that a
-# port meets no logic directly and the long runs from the die edge to the
-# lanes are the buffers' to drive and repair's to repeat. Without them the
-# first sign-off run found 70 ports wired straight into logic and scan_out[0]
-# at 513 ps of slew. The clock port keeps its tree.
-if {$design eq "ste_top"} {
-  buffer_ports -inputs -outputs -buffer_cell [string cat BUFx4_ASAP7_75t_ [lindex $vt_tags 0]]
-}
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -45,6 +45,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# Ports held constant by the interface
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every register access completes with OKAY, so both responses are tied to 00"
+
+[[allow]]
+what = "constant_output"
+names = ["m_plane_tdata[55]", "m_plane_tdata[56]", "m_plane_tdata[57]", "m_plane_tdata[58]", "m_plane_tdata[59]", "m_plane_tdata[60]", "m_plane_tdata[61]", "m_plane_tdata[62]", "m_plane_tdata[63]", "m_plane_tdest[2]"]
+reason = "the plane output beat fills bits 54:0 of tdata, and tdest names one of the four lanes, so its top bit is 0"
+
+# Inputs that the interface does not use
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the registers are 32-bit words, so the byte address within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awprot", "s_axil_arprot"]
+reason = "the register interface gives every access the same rights"
+
+[[allow]]
+what = "unread_input"
+names = ["s_left_tlast", "s_right_tlast", "s_plane_tlast"]
+reason = "row ends are counted from the configured width, so the last-beat flag is not checked"
+
 # Bump feed points for the drop analysis: 16 um bumps on a 50 um pitch for
 # each rail, fed at points along the M9 strap under each pad.
 # Written by scripts/bump_sources.tcl from the top's power grid; do not edit.
