@@ -496,7 +496,11 @@ the master's clock.
 
 The constraints define ``lite_clk`` as a clock generated from ``clk`` with
 edges 1, 2 and 5 and time the AXI4-Lite ports against it, which holds only in
-this phase. An enable one cycle later puts ``lite_clk`` in antiphase to the
+this phase. The flow leaves the generated clock out, because its sessions
+hold both corners and OpenSTA then gives a generated clock the slow corner's
+latency up to its gate at the fast corner too. It times the ``lite_clk``
+registers on ``clk`` through the gate instead, with two-cycle paths among
+them and to their ports, and sign-off times the generated clock. An enable one cycle later puts ``lite_clk`` in antiphase to the
 master. Inputs with 1,000 ps of outside delay then have 1,111 ps from the
 master's edge to the capturing edge in place of 2,222 ps, and the two sides
 sample each handshake on different edges, so the master can repeat a write
@@ -651,15 +655,27 @@ Power grid
 ~~~~~~~~~~
 
 Both levels have M1 and M2 rails on every row boundary, joined to vertical
-M5 straps (0.12 um, pairs 0.192 um apart) and horizontal M6 straps (0.288 um
-on a 5.4 um pitch). In the lane the M5 straps stand 1.35 um apart. The worst
-static drop of a lane sat at a clock buffer at the end of a row beside an
-SRAM, which its rails fed from one side only: 0.445% at a 5.4 um pitch and
-0.384% at 2.7 um, against 0.3%. On that placement, with the sign-off's own
-drop analysis and power, 1.35 um read 0.18% to 0.19% for every offset of the
-straps tried, 1.8 um 0.18% to 0.28%, and 0.216 um straps at 2.7 um 0.18% to
-0.38%; the rest of the drop then sits under the plane-row SRAMs. The top
-keeps the 2.7 um pitch under its M7, M8 and M9 straps. Each SRAM has M5
+M5 straps (0.12 um, pairs 0.192 um apart, on a 2.7 um pitch) and horizontal
+M6 straps (0.288 um on a 5.4 um pitch). The worst static drop of a lane sat
+at a clock buffer at the end of a row beside an SRAM, which its rails fed
+from one side only: 0.445% at a 5.4 um pitch and 0.384% at 2.7 um with the
+straps 0.3 um from the core edge, against 0.3%. On that placement, with the
+sign-off's own drop analysis and power, the straps' offset decided the
+figure: 0.31% at 0.75 um, 0.23% at 1.2 um, 0.19% at 1.65 um and 0.21% at
+2.1 um. A 1.35 um pitch read 0.18%, but that lane did not finish detailed
+routing. The lane's straps therefore start 1.65 um from its core edge.
+
+The top adds vertical M7 straps (0.544 um on a 5.4 um pitch), horizontal M8
+straps (2 um, the layer's widest, on an 8 um pitch) and vertical M9 straps
+(1.6 um on a 25 um pitch), which the bumps feed. M8 and M9 carry no signals.
+The drop analysis gives M7 to M9 0.4 ohm a square and each cut 6 to 8 ohm,
+so the lanes' current needs that much metal: with M7 on a 10.8 um pitch and
+M8 1.6 um wide on a 25 um pitch, the top read 8.7% on VDD and 5.2% on VSS.
+The lanes' power halo at the top is 1 um at the sides and 0.27 um above and
+below, so that the core's M5 straps reach the first row outside a lane; with
+1 um all round, that row's rails were fed only from the channels, and a
+clock buffer above the east lane read 61 mV. On the routed top's placement
+the grid as built reads 1.42% on VDD and 1.59% on VSS. Each SRAM has M5
 straps of its own over it, joined to its M4 supply bars.
 
 Sizes and margins
