@@ -126,3 +126,35 @@ violations, on the same 4 nets and a neighbour. An earlier run of the same
 grid without the 20-round stop was still at 2 violations after 40 rounds, at
 9 minutes a round, and was stopped. The ECO stage took setup from -11.3 ps
 to +16.2 ps with 19 flavour swaps.
+
+The whole sign-off run of that lane (``build/signoff/ste_lane_offset``,
+recorded in ``runs/signoff.csv``) ends with the drop and slew met and two
+checks missing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``fdb6653`` lane
+     - lane with the 1.65 um offset
+   * - static drop, VDD and VSS
+     - 0.384%, 0.326%
+     - 0.192%, 0.189%
+   * - setup, SS
+     - -57.9 ps
+     - +1.1 ps
+   * - hold, FF
+     - +4.9 ps
+     - -0.4 ps at one endpoint
+   * - slew, SS
+     - 351.2 ps against 320 ps
+     - 317.1 ps
+   * - routing rules
+     - none
+     - 4 M2 end-of-line markers at (34.29, 16.58) um
+   * - DRC deck
+     - clean
+     - clean
+
+The top in this round is built on the ``fdb6653`` lane's views, since the
+lane above was not ready when the top had to start.

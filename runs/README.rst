@@ -254,6 +254,17 @@ run is in this folder.
      - 1 (router, M2 short)
      - 35,643
      -
+   * - lane M5 straps at a 1.65 um offset, router stopped at 20 rounds, ECO
+     - ``0a86115``
+     - lane
+     - detailed route, ECO, GDS, whole sign-off
+     - +1.1 (sign-off); +7.5 (global route)
+     - 0
+     - +19.8 SS, -0.4 FF (sign-off, 1 endpoint)
+     - 0
+     - 4 (sign-off, M2 end of line); 12 (router); deck clean
+     - 35,671
+     - 4,088
 
 Records:
 
@@ -264,3 +275,4 @@ Records:
 * ``2026-12-22-mutants.rst``: mutants at both levels and what became of each survivor
 * ``2026-12-23-first-pass.rst``: the lane to GDS and whole sign-off on the derived outline, and the top's clock tree
 * ``2026-12-23-closure.rst``: the lane's drop study, the ECO trials, the top's floorplan and tree fixes, and the lane rebuild that did not route
+* ``2026-12-23-lite-clock-and-grid.rst``: the register clock in two-corner sessions, port buffers, the top's drop and the lane's strap offset

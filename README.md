@@ -19,38 +19,39 @@ the band between them and the lanes.
 
 The design is not signed off. The RTL is frozen at `0f72706`, and both
 outlines are derived from it (lane core 104.544 x 110.16 um, die
-12,067.1 um2; top die 477.36 x 238.68 um, 113,936.3 um2). The lane has been
-taken to GDS and through a whole `signoff run` in both modes at the
-`fdb6653` build, which ends SIGNOFF OPEN with three checks open. The flow
-has since gained a timing ECO stage (cell flavour swaps on extracted
-parasitics, which closed that lane's setup and slew misses in a trial) and
-a denser M5 grid for the lane's drop; a lane rebuilt with that grid did not
-finish detailed routing (one M2 short left after 53 rounds), so the lane in
-the build is still the `fdb6653` one. The top has been taken to GDS on that
-lane at `ef9df0b` with its line buffers under the north edge and through
-one whole `signoff run` in both modes (`build/signoff/ste_top`), which ends
-with routing, DRC, LVS, equivalence, crossings, power, bench, coverage and
-mutants passing and gate simulation, drop, slack, clocks, electrical,
-structure, levels and record open. `signoff/pending` lists every open check with its figure,
-and `runs/` holds the run table and records
-(`runs/2026-12-23-closure.rst` for this round).
+12,067.1 um2; top die 477.36 x 238.68 um, 113,936.3 um2).
 
-Lane figures come from the whole sign-off run of the lane built at commit
-`fdb6653` (`runs/signoff.csv`), unless a row says otherwise.
+The lane that the flow builds at `0a86115` (M5 straps at a 1.65 um offset,
+a timing ECO stage) went to GDS and through a whole `signoff run` in both
+modes (`build/signoff/ste_lane_offset`, recorded in `runs/signoff.csv`).
+Its drop, slew and setup are now met. It misses on two checks: four M2
+end-of-line markers on one pair of nets, and hold by 0.4 ps at one endpoint
+at FF. The top in this round is built on the views of the earlier lane
+(`fdb6653` build, open on drop, setup and slew), because that lane was
+ready first.
+
+The top was first taken to GDS and through a whole sign-off run at
+`ef9df0b`. Its flow now times the register clock correctly at both corners,
+buffers every port, and has a denser upper grid. `signoff/pending` lists
+every open check with its figure. The run table and records are in `runs/`
+(`runs/2026-12-23-lite-clock-and-grid.rst` for this round).
+
+Lane figures come from the whole sign-off run of the lane built at `0a86115`
+unless a row says otherwise.
 
 | target | required | measured | run and commit | state |
 |---|---|---|---|---|
-| function | every winner bit-exact against the model | 12 of 12 bench runs pass at both levels, and on the lane's final netlist | lane sign-off, `fdb6653` | met |
+| function | every winner bit-exact against the model | every bench run passes at both levels, and gate simulation passes 24 of 24 runs on the lane's netlists | lane sign-off, `0a86115` | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | lane sign-off; top `--only coverage` in CI at `63f1b5b` | met |
 | mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | lane sign-off; top in CI at `63f1b5b` | met, survivors in `runs/2026-12-22-mutants.rst` |
-| samples a cycle | 3 to 5 | 3 | bench workload in the lane sign-off, `fdb6653` (`runs/signoff.csv`) | met |
-| cycles a candidate | at most 10 | 9 | bench workload in the lane sign-off, `fdb6653` (`runs/signoff.csv`) | met |
-| cycles a pixel, row starts included | at most 50 | 48 | bench workload in the lane sign-off, `fdb6653` (`runs/signoff.csv`) | met |
+| samples a cycle | 3 to 5 | 3 | bench workload in the lane sign-off, `0a86115` (`runs/signoff.csv`) | met |
+| cycles a candidate | at most 10 | 9 | bench workload in the lane sign-off, `0a86115` (`runs/signoff.csv`) | met |
+| cycles a pixel, row starts included | at most 50 | 48 | bench workload in the lane sign-off, `0a86115` (`runs/signoff.csv`) | met |
 | lane utilization | 53% with hold buffers | 52.97% derived; 49.2% placed, 55.9% routed | `runs/2026-12-23-first-pass.rst` | met |
-| lane setup and hold, both modes | no negative slack | setup -57.9 ps at 2 of 9,737 endpoints, hold +4.9 ps; +28.7 ps after the ECO stage in a trial on that database | lane sign-off, `fdb6653`; ECO trial in `runs/2026-12-23-closure.rst` | open until a lane is built with the ECO |
-| lane slew | within Liberty | 351.2 ps and 323.1 ps against 320 ps on one net; none after the ECO trial | lane sign-off, `fdb6653`; ECO trial | open until a lane is built with the ECO |
-| lane static IR drop | at most 0.3% | VDD 0.384%, VSS 0.326% (0.445% and 0.357% with M5 straps at 5.4 um); 0.18% to 0.19% with straps at 1.35 um in a what-if on the same placement, whose lane did not route | lane sign-off, `fdb6653` and `262786a`; `runs/2026-12-23-closure.rst` | open after three attempts |
-| lane DRC, LVS, routing, equivalence, gate simulation, crossings, clocks, power | pass | pass; the kit has no antenna rules | lane sign-off, `fdb6653` | met |
+| lane setup and hold, both modes | no negative slack | setup +1.1 ps; hold -0.4 ps at 1 of 9,737 endpoints at FF (-57.9 ps setup on the `fdb6653` lane) | lane sign-off, `0a86115` | open (hold) |
+| lane slew | within Liberty | 317.1 ps worst against 320 ps | lane sign-off, `0a86115` | met |
+| lane static IR drop | at most 0.3% | VDD 0.192%, VSS 0.189% (0.384% and 0.326% with the straps at a 0.3 um offset) | lane sign-off, `0a86115` | met |
+| lane DRC, LVS, routing, equivalence, gate simulation, crossings, clocks, power | pass | all pass except routing: 4 M2 end-of-line markers between two nets at (34.29, 16.58) um; the kit has no antenna rules | lane sign-off, `0a86115` | open (routing) |
 | scan shift | every chain shifts | lane 4 of 4; top 18 of 20 (chains 0 and 2, which run from clk into lite_clk registers, lose bits) | `make scan-shift-ste_top` on both final netlists | open |
 | x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final` | met |
 | SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (top 214,846 cells with the lanes) | `scripts/check_cells.py`, `fdb6653` lane, `ef9df0b` top | met |
