@@ -8,12 +8,13 @@ set reports $out/reports
 set top_layer [dict get {ste_lane M6 ste_top M7} $design]
 
 # Count the violations that the router left
+# They are read from the router's report, since the database's markers also
+# hold the global router's congestion markers.
 proc count_violations {} {
-  set violations 0
-  foreach category [$::block getMarkerCategories] {
-    incr violations [$category getMarkerCount]
-  }
-  return $violations
+  set file [open $::reports/7_route_drc.rpt]
+  set text [read $file]
+  close $file
+  return [regexp -all -line {^violation type:} $text]
 }
 
 # Route in detail

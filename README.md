@@ -10,7 +10,7 @@ AXI4-Lite registers.
 
 ![Placed top: four lanes on the south edge, line buffers above lanes 1 and 2](doc/ste_top_placed.png)
 
-The placed top at commit `ef9df0b` (on the lane of the `fdb6653` build):
+The placed top at commit `0a86115` (on the lane of the `fdb6653` build):
 the four lanes (R0, south edge), the four line-buffer SRAMs in two facing
 pairs under the north edge, and the top's cells (logic blue, flops red) in
 the band between them and the lanes.
