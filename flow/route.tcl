@@ -8,8 +8,8 @@ set reports $out/reports
 set top_layer [dict get {ste_lane M6 ste_top M7} $design]
 
 # Count the violations that the router left
-# They are read from the router's report, since the database's markers also
-# hold the global router's congestion markers.
+# They are read from the router's report. The database's markers are not
+# the router's alone: the top's held 122 where the report listed none.
 proc count_violations {} {
   set file [open $::reports/7_route_drc.rpt]
   set text [read $file]
