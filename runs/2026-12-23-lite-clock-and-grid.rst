@@ -158,3 +158,49 @@ checks missing:
 
 The top in this round is built on the ``fdb6653`` lane's views, since the
 lane above was not ready when the top had to start.
+
+The top at ``0a86115``
+----------------------
+
+The top was rebuilt from its power grid with the changes above, on the
+``fdb6653`` lane's views. Detailed routing needed 20 rounds to reach no
+violation. The ECO stage swapped 223 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``ef9df0b``
+     - ``0a86115``
+   * - global route, repaired: setup, SS
+     - -8.8 ps
+     - -60.2 ps (33 endpoints)
+   * - global route, repaired: hold, FF
+     - -22.3 ps (57 endpoints)
+     - -1.3 ps (1 endpoint)
+   * - ECO: setup, SS
+     - +13.6 ps
+     - -19.4 ps (1 endpoint)
+   * - sign-off: setup, SS
+     - -279.4 ps (test ports)
+     - -266.4 ps (test ports)
+   * - sign-off: hold, SS and FF
+     - -171.7 ps and -117.4 ps
+     - -10.4 ps and -21.1 ps
+   * - sign-off: drop, VDD and VSS
+     - 8.70% and 5.15%
+     - 1.42% and 1.59%
+   * - sign-off: ports without a buffer
+     - 70
+     - 0
+   * - sign-off: slew pins over at SS
+     - 76 (513.5 ps)
+     - 72 (433.2 ps)
+
+The setup misses left at sign-off are the test ports in func mode, whose
+budget of 555 ps is that of every port: ``scan_in[6]`` on the east edge feeds
+lane 0 at the west end, 400 um away. The setup at global route is worse than
+before because a hold buffer now sits at the start of a lane's credit-count
+path (117 ps), and the ECO left one endpoint at -19.4 ps. Gate simulation
+still fails ``min_resets`` on the final netlist, now at cycle 461, and has
+not been traced.

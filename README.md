@@ -55,8 +55,8 @@ unless a row says otherwise.
 | scan shift | every chain shifts | lane 4 of 4; top 18 of 20 (chains 0 and 2, which run from clk into lite_clk registers, lose bits) | `make scan-shift-ste_top` on both final netlists | open |
 | x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final` | met |
 | SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (top 214,846 cells with the lanes) | `scripts/check_cells.py`, `fdb6653` lane, `ef9df0b` top | met |
-| top after the clock tree | no negative slack | SS setup -25.7 ps at 4 endpoints, hold +8.1 ps SS and +4.2 ps FF, 53 failing hold endpoints (the flow's worst-slack line shows one path group only) | `make top-cts`, `ef9df0b` | open |
-| top routing, GDS and sign-off | whole run | routed clean, GDS written, whole sign-off run: open on gatesim (min_resets on the final netlist), drop (VDD 8.70%, VSS 5.15% against 1.7%), slack (setup -279.4 ps at the test ports, hold -171.7 ps SS and -117.4 ps FF into lite_clk registers' SI), clock slew, electrical, structure | whole `signoff run`, `ef9df0b` top on the `fdb6653` lane, ECO as in `HEAD` | open |
+| top at global route | no negative slack | SS setup -60.2 ps at 33 endpoints, hold +16.8 ps SS and -1.3 ps FF at 1 endpoint, after 1,490 hold buffers | `0a86115` on the `fdb6653` lane, `runs/2026-12-23-lite-clock-and-grid.rst` | open |
+| top routing, GDS and sign-off | whole run | routed clean, ECO (223 flavour swaps), GDS, whole sign-off run (`build/signoff/ste_top`, recorded): drop VDD 1.42% and VSS 1.59% (8.70% and 5.15% at `ef9df0b`), routing, LVS, equivalence, crossings, structure and port buffers pass; open on setup -266.4 ps and output setup -205.2 ps at the test ports in func mode, hold -10.4 ps SS and -21.1 ps FF (12 endpoints), 72 slew pins (433.2 ps), clock slew 108.4 ps at 4 pins, gate simulation (min_resets), levels | `0a86115` on the `fdb6653` lane | open |
 | idle power | at most 15% of the workload | not measured: the gate-level SAIF holds no nets of the top module, so the check fails (a trial on placed netlists annotated only the lanes' 119,580 pins) | `scripts/idle_power.py`, `runs/2026-12-23-closure.rst` | open |
 | flat timing | no negative slack with both levels flat | SS setup -427.8 ps (99 endpoints), hold -171.7 ps SS and -117.4 ps FF | `make flat-timing` on both final netlists and sign-off SPEF | open |
 
