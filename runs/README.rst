@@ -265,6 +265,17 @@ run is in this folder.
      - 4 (sign-off, M2 end of line); 12 (router); deck clean
      - 35,671
      - 4,088
+   * - register clock on clk in the flow, port buffers, denser upper grid
+     - ``0a86115`` on the ``fdb6653`` lane
+     - top
+     - detailed route, ECO, GDS, whole sign-off
+     - -266.4 (sign-off, test ports); -60.2 (global route)
+     - -1,125 (sign-off, 8 endpoints)
+     - -10.4 SS, -21.1 FF (sign-off, 1 and 12 endpoints)
+     - cleared
+     - 0 (routing), deck clean
+     - 37,020
+     - 3,882
 
 Records:
 

@@ -17,3 +17,23 @@ ste_lane,setup_slack_ns,0.001092
 ste_lane,synth_cells,29428
 ste_lane,timed_endpoints,19666
 ste_lane,wire_length_um,186750
+ste_top,bench_cycles,152074
+ste_top,bench_cycles_per_candidate,9
+ste_top,bench_cycles_per_pixel,48
+ste_top,bench_idle_end_ns,28781
+ste_top,bench_idle_start_ns,24333
+ste_top,bench_samples_per_cycle,3
+ste_top,candidate_cycles_headroom,1
+ste_top,cell_area_um2,3596.48
+ste_top,core_area_um2,111672
+ste_top,die_area_um2,113936
+ste_top,excepted_endpoints,0
+ste_top,exceptions,2
+ste_top,hold_slack_ns,-0.021081
+ste_top,period_ns,1.111
+ste_top,pixel_cycles_headroom,2
+ste_top,power_mw,156.369
+ste_top,setup_slack_ns,-0.266435
+ste_top,synth_cells,18140
+ste_top,timed_endpoints,23182
+ste_top,wire_length_um,484443

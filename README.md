@@ -30,9 +30,13 @@ at FF. The top in this round is built on the views of the earlier lane
 (`fdb6653` build, open on drop, setup and slew), because that lane was
 ready first.
 
-The top was first taken to GDS and through a whole sign-off run at
-`ef9df0b`. Its flow now times the register clock correctly at both corners,
-buffers every port, and has a denser upper grid. `signoff/pending` lists
+The top, built at `0a86115` on that earlier lane, went to GDS and through a
+whole `signoff run` in both modes (`build/signoff/ste_top`, recorded). Its
+flow now times the register clock correctly at both corners, buffers every
+port and has a denser upper grid, so its drop (1.42% and 1.59%), structure,
+port buffers, routing, DRC and LVS pass. It is open on setup at the test
+ports in func mode, on hold (-10.4 ps SS, -21.1 ps FF), slew, clock slew,
+gate simulation of one test, and the lane level. `signoff/pending` lists
 every open check with its figure. The run table and records are in `runs/`
 (`runs/2026-12-23-lite-clock-and-grid.rst` for this round).
 
@@ -52,13 +56,13 @@ unless a row says otherwise.
 | lane slew | within Liberty | 317.1 ps worst against 320 ps | lane sign-off, `0a86115` | met |
 | lane static IR drop | at most 0.3% | VDD 0.192%, VSS 0.189% (0.384% and 0.326% with the straps at a 0.3 um offset) | lane sign-off, `0a86115` | met |
 | lane DRC, LVS, routing, equivalence, gate simulation, crossings, clocks, power | pass | all pass except routing: 4 M2 end-of-line markers between two nets at (34.29, 16.58) um; the kit has no antenna rules | lane sign-off, `0a86115` | open (routing) |
-| scan shift | every chain shifts | lane 4 of 4; top 18 of 20 (chains 0 and 2, which run from clk into lite_clk registers, lose bits) | `make scan-shift-ste_top` on both final netlists | open |
-| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final` | met |
-| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (top 214,846 cells with the lanes) | `scripts/check_cells.py`, `fdb6653` lane, `ef9df0b` top | met |
+| scan shift | every chain shifts | lane 4 of 4; top 19 of 20 (chain 2, which runs from clk into lite_clk registers, reads 191 mismatches in 380 bits) | `make scan-shift-ste_top` on the `0a86115` top and `fdb6653` lane | open |
+| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final` on the `ef9df0b` top and `fdb6653` lane; not rerun on the `0a86115` top | met at `ef9df0b` |
+| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (top 216,718 cells with the lanes) | `scripts/check_cells.py`, `fdb6653` lane, `0a86115` top | met |
 | top at global route | no negative slack | SS setup -60.2 ps at 33 endpoints, hold +16.8 ps SS and -1.3 ps FF at 1 endpoint, after 1,490 hold buffers | `0a86115` on the `fdb6653` lane, `runs/2026-12-23-lite-clock-and-grid.rst` | open |
 | top routing, GDS and sign-off | whole run | routed clean, ECO (223 flavour swaps), GDS, whole sign-off run (`build/signoff/ste_top`, recorded): drop VDD 1.42% and VSS 1.59% (8.70% and 5.15% at `ef9df0b`), routing, LVS, equivalence, crossings, structure and port buffers pass; open on setup -266.4 ps and output setup -205.2 ps at the test ports in func mode, hold -10.4 ps SS and -21.1 ps FF (12 endpoints), 72 slew pins (433.2 ps), clock slew 108.4 ps at 4 pins, gate simulation (min_resets), levels | `0a86115` on the `fdb6653` lane | open |
 | idle power | at most 15% of the workload | not measured: the gate-level SAIF holds no nets of the top module, so the check fails (a trial on placed netlists annotated only the lanes' 119,580 pins) | `scripts/idle_power.py`, `runs/2026-12-23-closure.rst` | open |
-| flat timing | no negative slack with both levels flat | SS setup -427.8 ps (99 endpoints), hold -171.7 ps SS and -117.4 ps FF | `make flat-timing` on both final netlists and sign-off SPEF | open |
+| flat timing | no negative slack with both levels flat | SS setup -401.9 ps (33 endpoints), hold -10.4 ps SS and -18.4 ps FF (23 endpoints) | `make flat-timing` on the `0a86115` top and `fdb6653` lane with sign-off SPEF | open |
 
 The lane and the top are both larger than the first estimates. Most of the
 excess is flip-flops that the specification fixes (input buffers, pixel
