@@ -20,7 +20,9 @@ proc count_violations {} {
 # Route in detail
 # The router stops after 20 rounds. A lane got to 2 or 3 violations by round
 # 16 and then spent the next 25 rounds, up to 9 minutes each, without
-# clearing them, so the last few are cleared below instead.
+# clearing them, so the last few are tried below instead. On the lane at a
+# 1.65 um strap offset those rounds left more than they cleared (3, then 5,
+# 7 and 12), so they are not yet a fix.
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 20 -verbose 1
 set violations [count_violations]
