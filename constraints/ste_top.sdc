@@ -91,14 +91,15 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   if {![llength $lite_registers]} {
     error "no register found behind the lite_clk gate"
   }
-  set lite_ports [get_ports {s_axil_* irq}]
+  set lite_inputs [get_ports -filter "direction == input" {s_axil_* irq}]
+  set lite_outputs [get_ports -filter "direction == output" {s_axil_* irq}]
   set lite_ends [concat $lite_registers $lite_gates]
   set_multicycle_path -setup 2 -from $lite_registers -to $lite_ends
   set_multicycle_path -hold 1 -from $lite_registers -to $lite_ends
-  set_multicycle_path -setup 2 -from [get_ports -filter "direction == input" $lite_ports] -to $lite_ends
-  set_multicycle_path -hold 1 -from [get_ports -filter "direction == input" $lite_ports] -to $lite_ends
-  set_multicycle_path -setup 2 -from $lite_registers -to [get_ports -filter "direction == output" $lite_ports]
-  set_multicycle_path -hold 1 -from $lite_registers -to [get_ports -filter "direction == output" $lite_ports]
+  set_multicycle_path -setup 2 -from $lite_inputs -to $lite_ends
+  set_multicycle_path -hold 1 -from $lite_inputs -to $lite_ends
+  set_multicycle_path -setup 2 -from $lite_registers -to $lite_outputs
+  set_multicycle_path -hold 1 -from $lite_registers -to $lite_outputs
 }
 
 # Port drivers and loads

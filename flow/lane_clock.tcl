@@ -354,15 +354,12 @@ proc lite_register_arrival {} {
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-proc clk_register_arrival {} {
-  return [mean_register_arrival]
-}
 
 set lite_delay 0
 set lite_moves 0
 while {1} {
   estimate_parasitics -placement
-  set gap [expr {[lite_register_arrival] - [clk_register_arrival]}]
+  set gap [expr {[lite_register_arrival] - [mean_register_arrival]}]
   puts [format "cts: lite_clk gate %d levels up, %d delay buffers, lite_clk registers %.1f ps behind the clk registers" \
     $lite_moves $lite_delay $gap]
   if {abs($gap) <= 10.0 || $lite_delay >= 30} break

@@ -10,11 +10,14 @@ set top_layer [dict get {ste_lane M6 ste_top M7} $design]
 # Count the violations that the router left
 # They are read from the router's report. The database's markers are not
 # the router's alone: the top's held 122 where the report listed none.
-proc count_violations {} {
+proc router_report {} {
   set file [open $::reports/7_route_drc.rpt]
   set text [read $file]
   close $file
-  return [regexp -all -line {^violation type:} $text]
+  return $text
+}
+proc count_violations {} {
+  return [regexp -all -line {^violation type:} [router_report]]
 }
 
 # Route in detail
@@ -33,10 +36,7 @@ puts "route: $violations violations after the first pass"
 # their wires and routes them again along their guides, with every other wire
 # kept.
 for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
-  set file [open $reports/7_route_drc.rpt]
-  set text [read $file]
-  close $file
-  set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} $text]]
+  set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [router_report]]]
   set nets {}
   foreach name $names {
     set net [$block findNet [string range $name 4 end]]
