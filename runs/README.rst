@@ -254,6 +254,28 @@ run is in this folder.
      - 1 (router, M2 short)
      - 35,643
      -
+   * - lane M5 straps at a 1.65 um offset, router without a round limit
+     - ``7d9807b``
+     - lane
+     - detailed route, stopped after 40 rounds with 2 violations
+     - +7.5 (global route)
+     - 0
+     - +11.6 SS, +8.0 FF (global route)
+     - 0
+     - 2 (router, M2 and M3 spacing)
+     - 35,671
+     - 4,088
+   * - port buffers at the pins after global placement, flow without lite_clk
+     - ``7d9807b`` with the new constraints, ``fdb6653`` lane
+     - top
+     - global route, for judging only
+     - -99.1 (global route, s_plane_tvalid to a clock gate)
+     - -253.9
+     - +12.0 SS, -14.6 FF (global route)
+     - cleared
+     -
+     -
+     -
    * - lane M5 straps at a 1.65 um offset, router stopped at 20 rounds, ECO
      - ``0a86115``
      - lane
