@@ -139,7 +139,7 @@ top-place: top-scan
 	  DESIGN=ste_top BUILD_DIR=build/ste_top PLACE_DENSITY=$(TOP_PLACE_DENSITY) $(OPENROAD) flow/place.tcl)
 
 top-cts: top-place
-	$(call stage,ste_top,6_cts,build/ste_top/5_place.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/lane_clock.tcl constraints/ste_top.sdc,\
+	$(call stage,ste_top,6_cts,build/ste_top/5_place.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/lane_clock.tcl flow/chains.tcl constraints/ste_top.sdc,\
 	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/cts.tcl)
 
 top-grt: top-cts

@@ -86,3 +86,31 @@ proc remove_dead_ties {block nets} {
     odb::dbNet_destroy $net
   }
 }
+
+# Find the registers behind a clock gate
+# Walks from the gate's output through clock buffers, delay buffers,
+# inverters and further clock gates, and returns a dict from each register's
+# database name to its instance. A register behind any other kind of cell is
+# not found.
+proc registers_behind {gate} {
+  set found {}
+  set pending [list [$gate findITerm GCLK]]
+  while {[llength $pending]} {
+    set output [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [[$output getNet] getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match ICG* $master] && $pin eq "CLK"} {
+        lappend pending [$inst findITerm GCLK]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend pending [$inst findITerm Y]
+      } elseif {$pin eq "CLK"} {
+        dict set found [$inst getName] $inst
+      }
+    }
+  }
+  return $found
+}

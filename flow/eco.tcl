@@ -88,6 +88,13 @@ proc flavour_round {side scene slack from to {setup_floor ""}} {
     foreach pin [$path pins] {
       if {[get_property $pin direction] ne "output"} continue
       set ref [get_property [get_cells -of_objects $pin] ref_name]
+      # A path's pins run from its end back to its start. A hold path may
+      # also slow the register that launches it: a lane's last hold miss ran
+      # straight from one register's output to the next one's input, with no
+      # cell between them to swap.
+      if {$side eq "min" && [regexp {^(SDF|DFF)} $ref]} {
+        lappend pins [get_full_name $pin]
+      }
       if {[regexp {^(SDF|DFF|ICG|fakeram|ste_lane)} $ref]} break
       lappend pins [get_full_name $pin]
     }
@@ -151,7 +158,8 @@ foreach pin [slew_violators $reports/7_eco_slew.txt] {
 }
 
 # Give the cells on failing hold paths the slower flavour
-# An L cell with an R twin on the data path of a hold miss at FF is swapped
+# An L cell with an R twin on the data path of a hold miss at FF, or the
+# register that launches it, is swapped
 # when its output keeps 30 ps of setup slack. Rounds repeat while a miss is
 # left and a round swaps something.
 if {"R" in $vt_tags} {

@@ -1,5 +1,7 @@
 # Lane clock trunk
 
+source [file dirname [info script]]/chains.tcl
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -159,23 +161,8 @@ set reports $out/reports
 # are found here in the netlist.
 proc lite_register_names {} {
   set names {}
-  set pending [list [[$::block findInst u_lite_gate.u_icg] findITerm GCLK]]
-  while {[llength $pending]} {
-    set output [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [[$output getNet] getITerms] {
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match ICG* $master] && $pin eq "CLK"} {
-        lappend pending [$inst findITerm GCLK]
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-        lappend pending [$inst findITerm Y]
-      } elseif {$pin eq "CLK"} {
-        dict set names [string map {\\\[ \[ \\\] \]} [$inst getName]] 1
-      }
-    }
+  foreach name [dict keys [registers_behind [$::block findInst u_lite_gate.u_icg]]] {
+    dict set names [string map {\\\[ \[ \\\] \]} $name] 1
   }
   if {![dict size $names]} {
     error "no register found behind the lite_clk gate"

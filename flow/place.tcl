@@ -66,6 +66,33 @@ for {set stripe 0} {$stripe < 4} {incr stripe} {
   }
   lappend chains [lmap flop $walk { lindex $flop 4 }]
 }
+
+# Put each chain's lite_clk registers first
+# lite_clk comes from clk through a clock gate, so a bit that passes from a
+# clk register into a lite_clk register must outlast the later edge. In the
+# shift simulation of the final netlist, which has no delays, the lite_clk
+# registers took the new bit there, and chain 2 read 191 mismatches in 380
+# bits. With the lite_clk registers ahead of the clk registers in a chain,
+# the one crossing goes from the later clock to the earlier, which captures
+# first.
+if {$design eq "ste_top"} {
+  set lite [registers_behind [$block findInst u_lite_gate.u_icg]]
+  set ordered {}
+  foreach chain $chains {
+    set first {}
+    set rest {}
+    foreach inst $chain {
+      if {[dict exists $lite [$inst getName]]} {
+        lappend first $inst
+      } else {
+        lappend rest $inst
+      }
+    }
+    puts "place: chain [llength $ordered] has [llength $first] lite_clk registers first, then [llength $rest]"
+    lappend ordered [concat $first $rest]
+  }
+  set chains $ordered
+}
 stitch_chains $block $chains
 puts "place: [llength $flops] scan flops in four chains"
 
