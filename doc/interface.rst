@@ -156,7 +156,9 @@ and ``irq`` change, and they fall on the master's rising edges when
      - in, out
      - 20
      - ``clk``
-     - bits 3:0 the top's chains, bits 4k+7:4k+4 lane k's
+     - bits 3:0 the top's chains, bits 4k+7:4k+4 lane k's; while
+       ``test_mode`` is low the lanes' scan inputs are ignored and
+       ``scan_out[19:4]`` reads 0
 
 The plane output carries one winner a beat.
 

@@ -584,7 +584,11 @@ and the top four, stitched by placement. ``scan_in[3:0]`` and
 ``scan_out[3:0]`` are the top's own chains, and ``scan_in[4k+7:4k+4]`` and
 ``scan_out[4k+7:4k+4]`` are lane ``k``'s. The modes are ``func``
 (``test_mode`` and ``scan_en`` low) and ``shift`` (both high, ``clk`` at
-10 ns, every clock gate open).
+10 ns, every clock gate open). The lanes' chains reach the test ports only
+while ``test_mode`` is high: in func mode the top holds the lanes' scan
+inputs and ``scan_out[19:4]`` at 0, so no func path runs from the east edge
+to a lane. Within each of the top's chains the registers on ``lite_clk``
+come first: the one crossing then runs from the later clock to the earlier.
 
 Approved cell list
 ------------------
@@ -736,6 +740,23 @@ RTL freeze
 The RTL is frozen as of commit ``0f72706``, and both outlines above are built
 from it. A later RTL change needs a reason from a report, a review finding or
 a failing test, and the change's commit names it.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The top passes the lanes' scan inputs and ``scan_out[19:4]`` only
+       while ``test_mode`` is high; otherwise they are 0 (``ste_top``). The
+       bench checks that ``scan_out[19:4]`` reads 0 outside test mode.
+     - The top's sign-off in func mode (``0a86115``) read setup -266.4 ps
+       from ``scan_in[6]`` into ``u_lane0/scan_in[2]`` and output setup
+       -205.2 ps at ``scan_out[5]``: the test ports stand on the east edge,
+       up to 440 um from lane 0, and have the 555 ps budget of every port.
+       Neither outline changes: the lane RTL is untouched and the top's
+       outline comes from the lane row.
 
 Timing budgets
 ~~~~~~~~~~~~~~

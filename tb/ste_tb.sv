@@ -369,6 +369,10 @@ module ste_tb;
     lite_changes = lite_changes + int'(check_enable && outputs != lite_outputs);
     lite_outputs = outputs;
 
+    // The lanes' scan outputs read 0 outside test mode
+    if (check_enable && !test_mode && scan_out[19:4] !== 16'd0)
+      fail($sformatf("scan_out[19:4] reads %h outside test mode", scan_out[19:4]));
+
     // Check that a response holds until the master takes it
     if (check_enable && lite_edge && functional_edges >= 3 && !lite_reset_near) begin
       if (rvalid_seen && !rready_at_edge && (!s_axil_rvalid || s_axil_rdata !== rdata_seen))

@@ -693,14 +693,25 @@ module ste_top (
     .gated_clk   (lane_clk[3])
   );
 
+  // Scan data at the lanes
+  // The lanes' chains pass to and from the test ports only in test mode. In
+  // func mode their scan inputs and scan_out[19:4] are held at 0, so no func
+  // path runs between the test ports on the east edge and a lane up to
+  // 440 um away; in the first sign-off runs such paths missed the 555 ps
+  // port budget by up to 266 ps.
+  logic [19:4] lane_scan_in;
+  logic [19:4] lane_scan_out;
+  assign lane_scan_in = scan_in[19:4] & {16{test_mode}};
+  assign scan_out[19:4] = lane_scan_out & {16{test_mode}};
+
   // Lanes
   ste_lane u_lane0 (
     .clk            (lane_clk[0]),
     .rst_n          (lane_reset_n[0]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:4]),
-    .scan_out       (scan_out[7:4]),
+    .scan_in        (lane_scan_in[7:4]),
+    .scan_out       (lane_scan_out[7:4]),
     .cfg_valid      (cfg_valid[0]),
     .cfg_lane       (2'd0),
     .cfg_width      (width),
@@ -741,8 +752,8 @@ module ste_top (
     .rst_n          (lane_reset_n[1]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[11:8]),
-    .scan_out       (scan_out[11:8]),
+    .scan_in        (lane_scan_in[11:8]),
+    .scan_out       (lane_scan_out[11:8]),
     .cfg_valid      (cfg_valid[1]),
     .cfg_lane       (2'd1),
     .cfg_width      (width),
@@ -783,8 +794,8 @@ module ste_top (
     .rst_n          (lane_reset_n[2]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:12]),
-    .scan_out       (scan_out[15:12]),
+    .scan_in        (lane_scan_in[15:12]),
+    .scan_out       (lane_scan_out[15:12]),
     .cfg_valid      (cfg_valid[2]),
     .cfg_lane       (2'd2),
     .cfg_width      (width),
@@ -825,8 +836,8 @@ module ste_top (
     .rst_n          (lane_reset_n[3]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[19:16]),
-    .scan_out       (scan_out[19:16]),
+    .scan_in        (lane_scan_in[19:16]),
+    .scan_out       (lane_scan_out[19:16]),
     .cfg_valid      (cfg_valid[3]),
     .cfg_lane       (2'd3),
     .cfg_width      (width),
