@@ -60,6 +60,17 @@ proc drive_pins {name input from pins} {
   drive_pins ${name}_1 $net [list $x $y] [lrange $sorted $half end]
 }
 
+# Buffer the tree builder's long clock wires
+# Its own repair allows wires of about 200 um. At the top it hung three
+# registers of the plane distribution's input hold register on leaf buffers
+# 95 and 127 um away, which gave them 95 to 145 ps of clock slew at SS at
+# this stage and 108.4 ps at TT in sign-off, against a limit of 60 ps. With
+# wires of at most 50 um their slew was 32 ps at SS. This runs before the
+# lane gates and the SRAMs join the tree, so it touches only the tree
+# builder's nets, and the balancing below sees its buffers.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 50
+
 # Size up the lane gates
 # An ICGx1 gives the lane's clock pin a slew of about 250 ps, so each gate
 # becomes an ICGx5 where it stands.

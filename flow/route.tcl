@@ -109,11 +109,12 @@ proc nets_near_markers {block} {
 }
 
 # Clear the last violations
-# Each round removes the wires of the nets near the markers and routes them
+# A round removes the wires of the nets near the markers and routes them
 # again along their guides, with every other wire kept. The database with the
 # fewest violations is the one written, so a round that leaves more than it
-# cleared costs only its time.
-for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+# cleared costs only its time. On the lane a round took about 25 minutes
+# (265 nets around 20 markers), so only one is run.
+for {set round 1} {$violations > 0 && $round <= 1} {incr round} {
   set nets [nets_near_markers $block]
   if {![llength $nets]} {
     puts "route: no signal net lies near the markers, so none is routed again"

@@ -161,6 +161,12 @@ module ste_tb;
   longint cycle = 0;
   bit lite_enable_q = 1'b0;
   bit lite_edge = 1'b0;
+  // The lite_clk_en register is on a scan chain, so in a netlist it takes
+  // scan data at an edge where scan_en is high, and at the next edge the
+  // gate follows that bit, not lite_clk_en, unless test_mode holds it open.
+  // Such an edge may or may not be a lite_clk edge, and is not judged.
+  bit enable_scanned = 1'b0;
+  bit lite_edge_known = 1'b1;
   bit lite_random = 1'b0;
   bit master_mode = 1'b0;
   int master_phase = 0;
@@ -305,12 +311,19 @@ module ste_tb;
     cycle = cycle + 1;
     master_high = master_mode && cycle % 2 == master_phase;
     lite_edge = master_mode ? master_high : lite_enable_q || test_mode;
+    lite_edge_known = master_mode || test_mode || !enable_scanned;
+    enable_scanned = scan_en;
     lite_enable_q = lite_clk_en;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
     core_run_edges = rst_n ? core_run_edges + 1 : 0;
     functional_edges = (test_mode || scan_en) ? 0 : functional_edges + 1;
-    if (lite_edge) begin
-      lite_reset_edges = s_axil_aresetn ? 0 : lite_reset_edges + 1;
+    // An edge with scan_en high loads a netlist's registers from their
+    // chains in place of the reset, so the reset's edges count again from
+    // the next edge with scan_en low.
+    if (scan_en)
+      lite_reset_edges = 0;
+    if (lite_edge && lite_edge_known) begin
+      lite_reset_edges = (s_axil_aresetn || scan_en) ? 0 : lite_reset_edges + 1;
       lite_reset_near = !s_axil_aresetn || !aresetn_at_edge;
       aresetn_at_edge = s_axil_aresetn;
       rready_at_edge = s_axil_rready;
@@ -363,7 +376,7 @@ module ste_tb;
 
     outputs = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
                s_axil_rvalid, s_axil_rdata, s_axil_rresp, irq};
-    if (check_enable && !lite_edge && outputs != lite_outputs)
+    if (check_enable && lite_edge_known && !lite_edge && outputs != lite_outputs)
       fail($sformatf("AXI-Lite outputs changed on a clk edge that is not a %s edge (%h to %h)",
                      master_mode ? "rising master clock" : "lite_clk", lite_outputs, outputs));
     lite_changes = lite_changes + int'(check_enable && outputs != lite_outputs);
