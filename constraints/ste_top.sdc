@@ -33,6 +33,17 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Uncertainty and propagation
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold into the lanes in the flow
+# Paths that end on a lane's pins get 25 ps more hold uncertainty in the
+# flow. The first whole sign-off run of the top read hold at FF 20 ps worse
+# than the flow at these pins (-21.1 ps against -1.3 ps at global route), and
+# the flow's hold margin did not reach them: global route's repair left
+# 2,283 endpoints under its 15 ps margin, with 11 buffers, while it does
+# repair to zero slack. Sign-off keeps the 8 ps of the limits.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_clock_uncertainty -hold 33 [get_pins u_lane*/clk]
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -312,6 +312,13 @@ module ste_tb;
     master_high = master_mode && cycle % 2 == master_phase;
     lite_edge = master_mode ? master_high : lite_enable_q || test_mode;
     lite_edge_known = master_mode || test_mode || !enable_scanned;
+
+    // The lanes' scan outputs read 0 outside test mode
+    // Judged at the rising edge, where test_mode has stood since the falling
+    // edge; at the falling edge that changes it, the output may not have
+    // followed yet.
+    if (check_enable && !test_mode && scan_out[19:4] !== 16'd0)
+      fail($sformatf("scan_out[19:4] reads %h outside test mode", scan_out[19:4]));
     enable_scanned = scan_en;
     lite_enable_q = lite_clk_en;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
@@ -382,9 +389,6 @@ module ste_tb;
     lite_changes = lite_changes + int'(check_enable && outputs != lite_outputs);
     lite_outputs = outputs;
 
-    // The lanes' scan outputs read 0 outside test mode
-    if (check_enable && !test_mode && scan_out[19:4] !== 16'd0)
-      fail($sformatf("scan_out[19:4] reads %h outside test mode", scan_out[19:4]));
 
     // Check that a response holds until the master takes it
     if (check_enable && lite_edge && functional_edges >= 3 && !lite_reset_near) begin
