@@ -500,7 +500,10 @@ this phase. The flow leaves the generated clock out, because its sessions
 hold both corners and OpenSTA then gives a generated clock the slow corner's
 latency up to its gate at the fast corner too. It times the ``lite_clk``
 registers on ``clk`` through the gate instead, with two-cycle paths among
-them and to their ports, and sign-off times the generated clock. An enable one cycle later puts ``lite_clk`` in antiphase to the
+them and to their ports, and sign-off times the generated clock. The
+flow's constraints also give paths into the lanes' pins 25 ps more hold
+uncertainty than sign-off's 8 ps, since sign-off read hold there about
+20 ps worse than the flow. An enable one cycle later puts ``lite_clk`` in antiphase to the
 master. Inputs with 1,000 ps of outside delay then have 1,111 ps from the
 master's edge to the capturing edge in place of 2,222 ps, and the two sides
 sample each handshake on different edges, so the master can repeat a write
@@ -557,7 +560,10 @@ built in three parts from the ``clk`` port:
   30 to 55 ps ahead of the top's registers;
 * the tree builder's own tree for the top's registers and clock gates, whose
   roots are delayed until the top's registers and the lanes' registers are
-  within 10 ps of each other at SS.
+  within 10 ps of each other at SS. Its wires are repeated to at most 50 um
+  before the lanes and SRAMs join, since the tree builder's own repair
+  allows about 200 um and left three registers of the plane distribution
+  at 108 ps of clock slew at TT, against 60 ps.
 
 The H's runs are repeated at the same 30 um step. The tree builder also put
 some 30 delay buffers ahead of the gate that makes ``lite_clk``, which left
