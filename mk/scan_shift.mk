@@ -75,4 +75,10 @@ scan-shift-self-test: $(LANE_NETLIST) $(SCAN_DIR)/cells.stamp
 	  | tee $(SCAN_DIR)/self_test/enable_shift.log
 	grep -Eq "^scan_shift: ste_lane chain 1: .*([1-9][0-9]* mismatches|[1-9][0-9]* unknown)" $(SCAN_DIR)/self_test/enable_shift.log
 	grep -q "^scan_shift: ste_lane FAIL" $(SCAN_DIR)/self_test/enable_shift.log
-	@echo "scan_shift: self-test PASS, both damaged netlists fail"
+	$(SCAN_TRACE) --top ste_top --table $(SCAN_DIR)/self_test/gate_good.txt tests/cases/scan_gate/good.v \
+	  | tee $(SCAN_DIR)/self_test/gate_good.log
+	$(SCAN_TRACE) --top ste_top --table $(SCAN_DIR)/self_test/gate_bad.txt tests/cases/scan_gate/bad.v \
+	  | tee $(SCAN_DIR)/self_test/gate_bad.log || true
+	grep -q "^scan_chains: ste_top chain 0: broken, .*u_gate_in is an AND gate without test_mode" $(SCAN_DIR)/self_test/gate_bad.log
+	grep -q "^scan_chains: ste_top FAIL" $(SCAN_DIR)/self_test/gate_bad.log
+	@echo "scan_shift: self-test PASS, both damaged netlists fail, and a chain gated on scan_en in place of test_mode breaks"

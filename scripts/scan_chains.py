@@ -301,8 +301,20 @@ class Design:
         if base.startswith("INV") and pin == "Y":
             chain["inversions"] += 1
             return find(self.pin_bit(source, "A"))
+        if base.startswith("AND2") and pin == "Y":
+            # A gate that passes the chain while test_mode is high: one input
+            # comes from the test_mode port through buffers, the other is the
+            # chain.
+            inputs = [find(self.pin_bit(source, name)) for name in ("A", "B")]
+            gated = [self.from_port(net, "test_mode", find) for net in inputs]
+            if gated.count(True) != 1:
+                raise NetlistError(f"{source.name} is an AND gate without test_mode on exactly one input")
+            chain["gates"].append(source.name)
+            return inputs[gated.index(False)]
         if source.master in self.modules:
+            outer = self.nets_of_current
             inner = self.trace(source.master, pin)
+            self.nets_of_current = outer
             if inner["error"]:
                 raise NetlistError(f"{source.name}/{pin}: {inner['error']}")
             chain["stages"] += inner["stages"]
@@ -311,6 +323,24 @@ class Design:
             return find(self.pin_bit(source, inner["start"]))
         raise NetlistError(f"net {net} driven by {source.master} {source.name}/{pin}")
 
+    def from_port(self, net, port, find):
+        # Whether a net is the named input port, directly or through buffers
+        drivers = self.nets_of_current[1]
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            sources = drivers.get(net, [])
+            if len(sources) != 1:
+                return False
+            source, pin = sources[0]
+            if source == "port":
+                return pin == port
+            if re.match(r"(BUF|HB)", FLAVOUR.sub("", source.master)) and pin == "Y":
+                net = find(self.pin_bit(source, "A"))
+                continue
+            return False
+        return False
+
     def trace(self, module_name, output):
         # Walk from an output port back to the input port that feeds it
         key = (module_name, output)
@@ -318,7 +348,8 @@ class Design:
             return self.traced[key]
         module = self.modules[module_name]
         find, drivers = self.connectivity(module)
-        chain = {"stages": 0, "inversions": 0, "flops": [], "blocks": [], "start": None, "error": None}
+        self.nets_of_current = (find, drivers)
+        chain = {"stages": 0, "inversions": 0, "flops": [], "blocks": [], "gates": [], "start": None, "error": None}
         net = find(output)
         seen = set()
         while chain["start"] is None and chain["error"] is None:
