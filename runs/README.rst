@@ -299,6 +299,52 @@ run is in this folder.
      - 37,020
      - 3,882
 
+   * - lane rebuilt from an empty build folder; one clean-up round near the router's markers, flop swaps in the ECO's hold round
+     - ``b01371a``
+     - lane
+     - detailed route, ECO, GDS, whole sign-off
+     - +27.2 (sign-off); +9.7 (global route)
+     - 0
+     - +12.5 SS, +2.9 FF (sign-off)
+     - 0
+     - 17 (sign-off routing, 2 shorts); 20 (router); deck 2 (M4 bend)
+     - 35,453
+     - 4,057
+   * - top with the test-port gating and clock wires of at most 50 um, on lane views from the clock tree stage
+     - ``b01371a``
+     - top
+     - global route, for judging only
+     - -43.2 (global route)
+     - -210.0
+     - +19.4 SS, +0.0 FF (global route)
+     - cleared
+     -
+     -
+     -
+   * - and 25 ps more hold uncertainty at the lanes' clock pins, at global route only
+     - ``b01371a`` with ``1302ea6``'s constraints
+     - top
+     - global route, for judging only
+     - -30.7 (global route)
+     - -169.9
+     - +18.3 SS, -7.5 FF (global route, 3 endpoints)
+     - cleared
+     -
+     -
+     -
+
+   * - top on the rebuilt lane: test-port gating, lite_clk registers first in their chains, clock wires of at most 50 um, lane-pin hold uncertainty in the flow
+     - ``1302ea6`` on the ``b01371a`` lane
+     - top
+     - detailed route, ECO, GDS, whole sign-off
+     - -154.3 (sign-off, 1 endpoint); +11.0 (ECO); -51.3 (global route)
+     - -154.3 (sign-off)
+     - met SS, -8.4 FF (sign-off, 1 endpoint)
+     - cleared
+     - 0 (routing); deck 2 (lane 2's M4 short)
+     - 37,150
+     - 3,901
+
 Records:
 
 * ``2026-12-22-schedule.rst``: the pixel schedule at 3, 4 and 5 samples
@@ -309,3 +355,4 @@ Records:
 * ``2026-12-23-first-pass.rst``: the lane to GDS and whole sign-off on the derived outline, and the top's clock tree
 * ``2026-12-23-closure.rst``: the lane's drop study, the ECO trials, the top's floorplan and tree fixes, and the lane rebuild that did not route
 * ``2026-12-23-lite-clock-and-grid.rst``: the register clock in two-corner sessions, port buffers, the top's drop and the lane's strap offset
+* ``2026-12-23-rebuild-and-test-ports.rst``: both levels rebuilt, the test ports' gating, the register interface's chain, clock slew, gate simulation of ``min_resets`` and hold into the lanes

@@ -10,59 +10,72 @@ AXI4-Lite registers.
 
 ![Placed top: four lanes on the south edge, line buffers above lanes 1 and 2](doc/ste_top_placed.png)
 
-The placed top at commit `0a86115` (on the lane of the `fdb6653` build):
+The placed top built with the flow at `1302ea6` (on the lane built at `b01371a`):
 the four lanes (R0, south edge), the four line-buffer SRAMs in two facing
 pairs under the north edge, and the top's cells (logic blue, flops red) in
 the band between them and the lanes.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at `0f72706`, and both
-outlines are derived from it (lane core 104.544 x 110.16 um, die
+The design is not signed off. The RTL is frozen at `0f72706`, with one
+later change (`05a0955`: the top passes the lanes' scan data only in test
+mode, for the test ports' func-mode setup; reason in `doc/plan.rst`), and
+both outlines are derived from it (lane core 104.544 x 110.16 um, die
 12,067.1 um2; top die 477.36 x 238.68 um, 113,936.3 um2).
 
-The lane that the flow builds at `0a86115` (M5 straps at a 1.65 um offset,
-a timing ECO stage) went to GDS and through a whole `signoff run` in both
-modes (`build/signoff/ste_lane_offset`, recorded in `runs/signoff.csv`).
-Its drop, slew and setup are now met. It misses on two checks: four M2
-end-of-line markers on one pair of nets, and hold by 0.4 ps at one endpoint
-at FF. The top in this round is built on the views of the earlier lane
-(`fdb6653` build, open on drop, setup and slew), because that lane was
-ready first.
+Both levels were built again from an empty build folder in this round: the
+lane with the flow at `b01371a`, the top with the flow at `1302ea6` on that
+lane. The record is `runs/2026-12-23-rebuild-and-test-ports.rst`.
 
-The top, built at `0a86115` on that earlier lane, went to GDS and through a
-whole `signoff run` in both modes (`build/signoff/ste_top`, recorded). Its
-flow now times the register clock correctly at both corners, buffers every
-port and has a denser upper grid, so its drop (1.42% and 1.59%), structure,
-port buffers, routing, DRC and LVS pass. It is open on setup at the test
-ports in func mode, on hold (-10.4 ps SS, -21.1 ps FF), slew, clock slew,
-gate simulation of one test, and the lane level. `signoff/pending` lists
-every open check with its figure. The run table and records are in `runs/`
-(`runs/2026-12-23-lite-clock-and-grid.rst` for this round).
+The lane went to GDS and through a whole `signoff run` in both modes
+(`build/signoff/ste_lane`, recorded in `runs/signoff.csv`). Setup (+27.2 ps),
+hold (+2.9 ps at FF), drop (0.183%), gate simulation (24 of 24), equivalence
+and mutants pass. It is open on routing: the router left 20 markers in the
+datapath column between the two `fakeram_256x128`, two of them shorts,
+which LVS and the DRC deck also report; and on slew at 39 pins (346.2 ps)
+of one select net. The previous build of the same flow ended that column
+with 3 router violations; the router's result there varies from build to
+build.
 
-Lane figures come from the whole sign-off run of the lane built at `0a86115`
-unless a row says otherwise.
+The top, built on that lane, went to GDS and through a whole `signoff run`
+in both modes (`build/signoff/ste_top`, recorded). Routing (no violation),
+LVS, equivalence, structure, crossings, drop, gate simulation (24 of 24 runs on
+the synthesis and final netlists) and mutants pass, and the clock slew
+of the earlier build is within its limit. The test ports' func-mode setup of
+the earlier build (-266.4 ps) is gone with the RTL change above. It is open
+on setup at one endpoint (-154.3 ps, `scan_in[1]` into the first register of
+the top's own chain 1, 430 um from its port), hold at one SRAM input
+(-8.4 ps at FF), slew at 117 pins (426.2 ps on the configuration nets to the
+lanes), port skew at the plane distribution's hold register (99.6 ps
+against 55.6 ps), the DRC deck (lane 2's copy of the lane's M4 short) and
+the lane level.
+
+`signoff/pending` lists every open check with its figure. The run table and
+records are in `runs/`.
+
+Lane figures come from the whole sign-off run of the lane built at
+`b01371a` unless a row says otherwise.
 
 | target | required | measured | run and commit | state |
 |---|---|---|---|---|
-| function | every winner bit-exact against the model | every bench run passes at both levels, and gate simulation passes 24 of 24 runs on the lane's netlists | lane sign-off, `0a86115` | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | lane sign-off; top `--only coverage` in CI at `63f1b5b` | met |
-| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | lane sign-off; top in CI at `63f1b5b` | met, survivors in `runs/2026-12-22-mutants.rst` |
-| samples a cycle | 3 to 5 | 3 | bench workload in the lane sign-off, `0a86115` (`runs/signoff.csv`) | met |
-| cycles a candidate | at most 10 | 9 | bench workload in the lane sign-off, `0a86115` (`runs/signoff.csv`) | met |
-| cycles a pixel, row starts included | at most 50 | 48 | bench workload in the lane sign-off, `0a86115` (`runs/signoff.csv`) | met |
+| function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | lane sign-off, `b01371a`; top sign-off, `1302ea6` | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | lane sign-off, `b01371a`; top sign-off, `1302ea6` | met |
+| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | lane sign-off, `b01371a`; top sign-off, `1302ea6` | met, survivors in `runs/2026-12-22-mutants.rst` |
+| samples a cycle | 3 to 5 | 3 | bench workload in the lane sign-off at `b01371a` (`runs/signoff.csv`) | met |
+| cycles a candidate | at most 10 | 9 | bench workload in the lane sign-off at `b01371a` (`runs/signoff.csv`) | met |
+| cycles a pixel, row starts included | at most 50 | 48 | bench workload in the lane sign-off at `b01371a` (`runs/signoff.csv`) | met |
 | lane utilization | 53% with hold buffers | 52.97% derived; 49.2% placed, 55.9% routed | `runs/2026-12-23-first-pass.rst` | met |
-| lane setup and hold, both modes | no negative slack | setup +1.1 ps; hold -0.4 ps at 1 of 9,737 endpoints at FF (-57.9 ps setup on the `fdb6653` lane) | lane sign-off, `0a86115` | open (hold) |
-| lane slew | within Liberty | 317.1 ps worst against 320 ps | lane sign-off, `0a86115` | met |
-| lane static IR drop | at most 0.3% | VDD 0.192%, VSS 0.189% (0.384% and 0.326% with the straps at a 0.3 um offset) | lane sign-off, `0a86115` | met |
-| lane DRC, LVS, routing, equivalence, gate simulation, crossings, clocks, power | pass | all pass except routing: 4 M2 end-of-line markers between two nets at (34.29, 16.58) um; the kit has no antenna rules | lane sign-off, `0a86115` | open (routing) |
-| scan shift | every chain shifts | lane 4 of 4; top 19 of 20 (chain 2, which runs from clk into lite_clk registers, reads 191 mismatches in 380 bits) | `make scan-shift-ste_top` on the `0a86115` top and `fdb6653` lane | open |
-| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final` on the `ef9df0b` top and `fdb6653` lane; not rerun on the `0a86115` top | met at `ef9df0b` |
-| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (top 216,718 cells with the lanes) | `scripts/check_cells.py`, `fdb6653` lane, `0a86115` top | met |
-| top at global route | no negative slack | SS setup -60.2 ps at 33 endpoints, hold +16.8 ps SS and -1.3 ps FF at 1 endpoint, after 1,490 hold buffers | `0a86115` on the `fdb6653` lane, `runs/2026-12-23-lite-clock-and-grid.rst` | open |
-| top routing, GDS and sign-off | whole run | routed clean, ECO (223 flavour swaps), GDS, whole sign-off run (`build/signoff/ste_top`, recorded): drop VDD 1.42% and VSS 1.59% (8.70% and 5.15% at `ef9df0b`), routing, LVS, equivalence, crossings, structure and port buffers pass; open on setup -266.4 ps and output setup -205.2 ps at the test ports in func mode, hold -10.4 ps SS and -21.1 ps FF (12 endpoints), 72 slew pins (433.2 ps), clock slew 108.4 ps at 4 pins, gate simulation (min_resets), levels | `0a86115` on the `fdb6653` lane | open |
+| lane setup and hold, both modes | no negative slack | setup +27.2 ps; hold +12.5 ps SS, +2.9 ps FF | lane sign-off, `b01371a` | met |
+| lane slew | within Liberty | 39 pins over at SS, worst 346.2 ps against 320 ps, on one select net of 115 loads (317.1 ps at `0a86115`) | lane sign-off, `b01371a` | open |
+| lane static IR drop | at most 0.3% | 0.183% | lane sign-off, `b01371a` | met |
+| lane DRC, LVS, routing, equivalence, gate simulation, crossings, clocks, power | pass | all pass except routing (17 markers in the datapath column, 2 of them shorts), LVS (the 2 shorts) and the DRC deck (2 M4 bends at the M4 short); the kit has no antenna rules | lane sign-off, `b01371a` | open |
+| scan shift | every chain shifts | lane 4 of 4; top 20 of 20 (chain 2, with its lite_clk registers now first, shifts clean) | `make scan-shift-ste_lane` and `make scan-shift-ste_top` on the `1302ea6` top and `b01371a` lane | met |
+| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final` on the `1302ea6` top and `b01371a` lane | met |
+| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 67,618 cells, top 217,191) | `scripts/check_cells.py`, `b01371a` lane, `1302ea6` top | met |
+| top at global route | no negative slack | SS setup -51.3 ps at 16 endpoints (an input into a clock gate's enable), hold +6.2 ps SS and -2.7 ps FF at 1 endpoint, the lanes' pins with 25 ps more hold uncertainty in the flow | `1302ea6` on the `b01371a` lane | open |
+| top routing, GDS and sign-off | whole run | routed clean in 7 rounds, ECO (437 flavour swaps, setup +11.0 ps in the flow), GDS, whole sign-off run (`build/signoff/ste_top`, recorded): drop, routing, LVS, equivalence, gate simulation, crossings, structure and port buffers pass; open on setup -154.3 ps at 1 endpoint (`scan_in[1]` into the top's chain 1), hold -8.4 ps at 1 SRAM input at FF, 117 slew pins (426.2 ps), port skew 99.6 ps, the DRC deck (lane 2's copy of the lane's M4 short), levels | `1302ea6` on the `b01371a` lane | open |
 | idle power | at most 15% of the workload | not measured: the gate-level SAIF holds no nets of the top module, so the check fails (a trial on placed netlists annotated only the lanes' 119,580 pins) | `scripts/idle_power.py`, `runs/2026-12-23-closure.rst` | open |
-| flat timing | no negative slack with both levels flat | SS setup -401.9 ps (33 endpoints), hold -10.4 ps SS and -18.4 ps FF (23 endpoints) | `make flat-timing` on the `0a86115` top and `fdb6653` lane with sign-off SPEF | open |
+| flat timing | no negative slack with both levels flat | SS setup -206.9 ps (36 endpoints; worst the same `scan_in[1]` path, inside lanes 0 and 3 -40.2 and -48.8 ps), hold +9.6 ps SS and -8.4 ps FF (5 endpoints) | `make flat-timing` on the `1302ea6` top and `b01371a` lane with sign-off SPEF | open |
 
 The lane and the top are both larger than the first estimates. Most of the
 excess is flip-flops that the specification fixes (input buffers, pixel
