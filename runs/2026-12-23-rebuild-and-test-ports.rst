@@ -228,7 +228,9 @@ change of this round.
      - -21.6 (154 endpoints)
      - hold with the lanes' 25 ps; sign-off reads the worst hold at -8.4 ps
 
-The whole sign-off run (``build/signoff/ste_top``, recorded) passes drop,
+The whole sign-off run (``build/signoff/ste_top``, recorded) ends SIGNOFF
+OPEN, with every miss on the pending list. A first whole run, before the
+pending list was brought to this build, gave the same figures. It passes drop,
 routing, LVS, equivalence, RTL comparison, gate simulation (24 of 24),
 structure, crossings, port buffers, mutants and the goals, and is open on:
 

@@ -28,9 +28,10 @@ lane with the flow at `b01371a`, the top with the flow at `1302ea6` on that
 lane. The record is `runs/2026-12-23-rebuild-and-test-ports.rst`.
 
 The lane went to GDS and through a whole `signoff run` in both modes
-(`build/signoff/ste_lane`, recorded in `runs/signoff.csv`). Setup (+27.2 ps),
+(`build/signoff/ste_lane`, recorded in `runs/signoff.csv`), which ends
+SIGNOFF OPEN: every miss is on `signoff/pending`. Setup (+27.2 ps),
 hold (+2.9 ps at FF), drop (0.183%), gate simulation (24 of 24), equivalence
-and mutants pass. It is open on routing: the router left 20 markers in the
+and mutants pass. It is open on routing: 17 markers (20 in the router's report) in the
 datapath column between the two `fakeram_256x128`, two of them shorts,
 which LVS and the DRC deck also report; and on slew at 39 pins (346.2 ps)
 of one select net. The previous build of the same flow ended that column
@@ -38,10 +39,11 @@ with 3 router violations; the router's result there varies from build to
 build.
 
 The top, built on that lane, went to GDS and through a whole `signoff run`
-in both modes (`build/signoff/ste_top`, recorded). Routing (no violation),
+in both modes (`build/signoff/ste_top`, recorded), which ends SIGNOFF OPEN.
+Routing (no violation),
 LVS, equivalence, structure, crossings, drop, gate simulation (24 of 24 runs on
 the synthesis and final netlists) and mutants pass, and the clock slew
-of the earlier build is within its limit. The test ports' func-mode setup of
+that the earlier build missed is now within its limit. The test ports' func-mode setup of
 the earlier build (-266.4 ps) is gone with the RTL change above. It is open
 on setup at one endpoint (-154.3 ps, `scan_in[1]` into the first register of
 the top's own chain 1, 430 um from its port), hold at one SRAM input
