@@ -153,7 +153,9 @@ with ``scan_en`` high it takes scan data, and the gate's next edge follows
 that bit. An edge with ``scan_en`` high also loads the registers in place
 of a reset. The bench now leaves the edge after a scan edge unjudged as a
 ``lite_clk`` edge or not, and counts reset edges again after a scan edge.
-With both changes the global-route netlist passed 24 of 24 runs.
+With both changes the global-route netlist passed 24 of 24 runs. This narrows the
+bench: a fault that shows only at the first edge after a scan edge is not
+judged there.
 
 The lane's gate simulation inside the top then read ``scan_out[19:4]`` =
 4146 outside test mode at cycle 46: the new check ran at the falling edge
