@@ -288,7 +288,7 @@ class Design:
             raise NetlistError(f"{instance.name} has no connection on {pin_bit}")
         return bits[names.index(pin_bit)]
 
-    def step(self, chain, source, pin, net, find):
+    def step(self, chain, source, pin, net, find, drivers):
         # Cross one cell or block and return the net that feeds it
         base = FLAVOUR.sub("", source.master)
         if base.startswith("SDFH") and pin == "QN":
@@ -306,15 +306,12 @@ class Design:
             # comes from the test_mode port through buffers, the other is the
             # chain.
             inputs = [find(self.pin_bit(source, name)) for name in ("A", "B")]
-            gated = [self.from_port(net, "test_mode", find) for net in inputs]
+            gated = [self.from_port(net, "test_mode", find, drivers) for net in inputs]
             if gated.count(True) != 1:
                 raise NetlistError(f"{source.name} is an AND gate without test_mode on exactly one input")
-            chain["gates"].append(source.name)
             return inputs[gated.index(False)]
         if source.master in self.modules:
-            outer = self.nets_of_current
             inner = self.trace(source.master, pin)
-            self.nets_of_current = outer
             if inner["error"]:
                 raise NetlistError(f"{source.name}/{pin}: {inner['error']}")
             chain["stages"] += inner["stages"]
@@ -323,9 +320,8 @@ class Design:
             return find(self.pin_bit(source, inner["start"]))
         raise NetlistError(f"net {net} driven by {source.master} {source.name}/{pin}")
 
-    def from_port(self, net, port, find):
+    def from_port(self, net, port, find, drivers):
         # Whether a net is the named input port, directly or through buffers
-        drivers = self.nets_of_current[1]
         seen = set()
         while net not in seen:
             seen.add(net)
@@ -348,8 +344,7 @@ class Design:
             return self.traced[key]
         module = self.modules[module_name]
         find, drivers = self.connectivity(module)
-        self.nets_of_current = (find, drivers)
-        chain = {"stages": 0, "inversions": 0, "flops": [], "blocks": [], "gates": [], "start": None, "error": None}
+        chain = {"stages": 0, "inversions": 0, "flops": [], "blocks": [], "start": None, "error": None}
         net = find(output)
         seen = set()
         while chain["start"] is None and chain["error"] is None:
@@ -372,7 +367,7 @@ class Design:
                 break
             seen.add(visit)
             try:
-                net = self.step(chain, source, pin, net, find)
+                net = self.step(chain, source, pin, net, find, drivers)
             except NetlistError as error:
                 chain["error"] = str(error)
         chain["flops"].reverse()

@@ -324,13 +324,8 @@ module ste_tb;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
     core_run_edges = rst_n ? core_run_edges + 1 : 0;
     functional_edges = (test_mode || scan_en) ? 0 : functional_edges + 1;
-    // An edge with scan_en high loads a netlist's registers from their
-    // chains in place of the reset, so the reset's edges count again from
-    // the next edge with scan_en low.
-    if (scan_en)
-      lite_reset_edges = 0;
     if (lite_edge && lite_edge_known) begin
-      lite_reset_edges = (s_axil_aresetn || scan_en) ? 0 : lite_reset_edges + 1;
+      lite_reset_edges = s_axil_aresetn ? 0 : lite_reset_edges + 1;
       lite_reset_near = !s_axil_aresetn || !aresetn_at_edge;
       aresetn_at_edge = s_axil_aresetn;
       rready_at_edge = s_axil_rready;
@@ -340,6 +335,11 @@ module ste_tb;
       write_responses = write_responses + int'(s_axil_aresetn && s_axil_bvalid && s_axil_bready);
       read_responses = read_responses + int'(s_axil_aresetn && s_axil_rvalid && s_axil_rready);
     end
+    // An edge with scan_en high loads a netlist's registers from their
+    // chains in place of the reset, so the reset's edges count again from
+    // the next edge with scan_en low.
+    if (scan_en)
+      lite_reset_edges = 0;
   end
 
   // Drive and check the streams between clk edges
@@ -388,7 +388,6 @@ module ste_tb;
                      master_mode ? "rising master clock" : "lite_clk", lite_outputs, outputs));
     lite_changes = lite_changes + int'(check_enable && outputs != lite_outputs);
     lite_outputs = outputs;
-
 
     // Check that a response holds until the master takes it
     if (check_enable && lite_edge && functional_edges >= 3 && !lite_reset_near) begin
