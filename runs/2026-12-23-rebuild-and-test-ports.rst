@@ -287,3 +287,113 @@ netlists and fails without reset; ``check_cells.py`` 0 banned and 0% SLVT
 levels; ``flat_timing`` fails: SS setup -206.9 ps at 36 endpoints (worst the
 same ``scan_in[1]`` path; inside lanes 0 and 3, -40.2 and -48.8 ps) and FF
 hold -8.4 ps at 5 endpoints. ``idle_power_ratio`` was not run.
+
+Sign-off excerpts
+-----------------
+
+The tool's lines from the two recorded runs, each fail line cut at 150
+characters and without its pending text; the lane's per-rule routing lines
+are left out (its ``shorts`` line stays).
+
+Lane, ``build/signoff/ste_lane``:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 19 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  structure    6 of 6 items passed, 22 s
+   PASS  grid         7 of 7 items passed, 24 s
+   PASS  design       14 of 14 items passed, 36 s
+   PASS  equiv        6 of 6 items passed, 51 s
+   OPEN  lvs          6 of 7 items passed, 72 s
+           fail shorts: 2 shorts: VDD to _15099_, clknet_0__27616_ to image_even_data[19]
+   PASS  crossings    2 of 2 items passed, 224 s
+   PASS  macros       11 of 11 items passed, 244 s
+   PASS  parasitics   3 of 3 items passed, 528 s
+   OPEN  electrical   7 of 13 items passed, 528 s
+           fail slew/func/SS: 39 pins over; worst _38327_/A1 0.3462 ns (at most 0.32), _38321_/A1 0.3462 ns (at most 0.32)
+           fail slew/func/TT: 39 pins over; worst _38327_/A1 0.349 ns (at most 0.32), _38321_/A1 0.349 ns (at most 0.32)
+           fail slew/func/FF: 48 pins over; worst _38327_/A1 0.3711 ns (at most 0.32), _38321_/A1 0.3711 ns (at most 0.32)
+           fail slew/shift/SS: 39 pins over; worst _38327_/A1 0.3462 ns (at most 0.32), _38321_/A1 0.3462 ns (at most 0.32)
+           fail slew/shift/TT: 39 pins over; worst _38327_/A1 0.349 ns (at most 0.32), _38321_/A1 0.349 ns (at most 0.32)
+           fail slew/shift/FF: 48 pins over; worst _38327_/A1 0.3711 ns (at most 0.32), _38321_/A1 0.3711 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 528 s
+   PASS  corners      11 of 11 items passed, 528 s
+   OPEN  routing      4 of 11 items passed, 604 s
+           fail shorts: 2 shorts: clknet_0__27616_ to image_even_data[19] on M2 at 29.097 16.929 um, VDD to _15099_ on M4 at 34.674 16.473 um
+   PASS  power        3 of 3 items passed, 775 s
+   PASS  constrained  19 of 19 items passed, 778 s
+   PASS  clocks       10 of 10 items passed, 778 s
+   PASS  exceptions   3 of 3 items passed, 778 s
+   PASS  sdc          20 of 20 items passed, 778 s
+   PASS  coverage     3 of 3 items passed, 787 s
+   PASS  ir           2 of 2 items passed, 869 s
+   PASS  bench        15 of 15 items passed, 874 s
+   OPEN  drc          3 of 4 items passed, 1100 s
+           fail rule/M4.AUX.3: 2 of 'M4 may not bend' at (34.62, 16.46) in ste_lane, (34.73, 16.46) in ste_lane; stock blocks have none
+   PASS  rtl          6 of 6 items passed, 1213 s
+   PASS  gatesim      24 of 24 items passed, 1274 s
+   PASS  mutants      2 of 2 items passed, 1415 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ste_lane (not signed off): 23 passed; open: routing, drc, lvs, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, fa...
+
+Top, ``build/signoff/ste_top``:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 16 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  crossings    2 of 2 items passed, 37 s
+   PASS  placement    4 of 4 items passed, 39 s
+   PASS  equiv        6 of 6 items passed, 58 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  coverage     3 of 3 items passed, 94 s
+   PASS  grid         7 of 7 items passed, 100 s
+   PASS  parasitics   3 of 3 items passed, 108 s
+   OPEN  electrical   7 of 13 items passed, 109 s
+           fail slew/func/SS: 117 pins over; worst u_lane0/cfg_weights[79] 0.4262 ns (at most 0.32), place9858/A 0.421 ns (at most 0.32)
+           fail slew/func/TT: 68 pins over; worst u_lane0/cfg_weights[79] 0.4055 ns (at most 0.32), _20850_/B 0.4007 ns (at most 0.32)
+           fail slew/func/FF: 78 pins over; worst _20850_/B 0.4157 ns (at most 0.32), _20537_/B 0.4155 ns (at most 0.32)
+           fail slew/shift/SS: 117 pins over; worst u_lane0/cfg_weights[79] 0.4262 ns (at most 0.32), place9858/A 0.421 ns (at most 0.32)
+           fail slew/shift/TT: 68 pins over; worst u_lane0/cfg_weights[79] 0.4055 ns (at most 0.32), _20850_/B 0.4007 ns (at most 0.32)
+           fail slew/shift/FF: 78 pins over; worst _20850_/B 0.4157 ns (at most 0.32), _20537_/B 0.4155 ns (at most 0.32)
+   OPEN  slack        32 of 36 items passed, 110 s
+           fail setup/func/SS: -0.15427 ns (at least 0), scan_in[1] to u_plane_merge.entries[547]$_DFFE_PP_/SI; 1 of 11454 endpoints miss, by 0.1543 n...
+           fail setup/func/TT: -0.023359 ns (at least 0), scan_in[1] to u_plane_merge.entries[547]$_DFFE_PP_/SI; 1 of 11454 endpoints miss, by 0.02336...
+           fail hold/func/FF: -0.008388 ns (at least 0), right_odd_address[5]$_DFFE_PP_/QN to u_right_odd.u_ram/addr_in[5]; 1 of 11454 endpoints miss,...
+           fail hold/shift/FF: -0.008388 ns (at least 0), right_odd_address[5]$_DFFE_PP_/QN to u_right_odd.u_ram/addr_in[5]; 1 of 11470 endpoints miss...
+   PASS  corners      11 of 11 items passed, 110 s
+   PASS  bench        15 of 15 items passed, 239 s
+   PASS  macros       11 of 11 items passed, 321 s
+   PASS  power        3 of 3 items passed, 348 s
+   PASS  exceptions   3 of 3 items passed, 360 s
+   PASS  constrained  19 of 19 items passed, 361 s
+   OPEN  clocks       14 of 16 items passed, 361 s
+           fail port_skew/func/SS/clk: 0.099606 ns (at most 0.05555), u_plane_dist.hold_dest[0]$_DFFE_PP_/CLK at 0.8259, mean 0.7263; 5 of 273 port re...
+           fail port_skew/func/TT/clk: 0.069039 ns (at most 0.05555), u_plane_dist.hold_dest[0]$_DFFE_PP_/CLK at 0.6122, mean 0.5432; 4 of 273 port re...
+   PASS  sdc          20 of 20 items passed, 363 s
+   PASS  lvs          7 of 7 items passed, 487 s
+   PASS  gatesim      24 of 24 items passed, 669 s
+   PASS  ir           2 of 2 items passed, 784 s
+   PASS  routing      6 of 6 items passed, 988 s
+   PASS  mutants      2 of 2 items passed, 1406 s
+   PASS  rtl          6 of 6 items passed, 1458 s
+   OPEN  drc          3 of 4 items passed, 1613 s
+           fail rule/M4.AUX.3: 2 of 'M4 may not bend' at (289.07, 18.62) in ste_top, (289.17, 18.62) in ste_top; stock blocks have none
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail ste_lane: build/signoff/ste_lane/report.json says OPEN
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ste_top (not signed off): 24 passed; open: drc, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, r...
