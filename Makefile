@@ -143,7 +143,7 @@ top-cts: top-place
 	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/cts.tcl)
 
 top-grt: top-cts
-	$(call stage,ste_top,7_grt,build/ste_top/6_cts.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/grt.tcl constraints/ste_top.sdc,\
+	$(call stage,ste_top,7_grt,build/ste_top/6_cts.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/grt.tcl flow/grt_top.tcl constraints/ste_top.sdc,\
 	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/grt.tcl)
 
 top-route: top-grt

@@ -41,9 +41,15 @@ if {$design eq "ste_top"} {
 }
 
 # Build the tree
+# The tree's nets get no non-default rule. By default each gated branch's
+# root net gets double spacing, and on the lane one such root (a BUFx12f
+# with four loads) ran on M2 through the datapath column between the two
+# fakeram_256x128, where the router left 17 of its 20 violations, 2 of them
+# shorts, all on or beside that net or its neighbours. The trees' nets are
+# at most some 100 um long at either level.
 set clock_buffers [lmap size {4 8 12f} { string cat BUFx$size _ASAP7_75t_ [lindex $vt_tags 0] }]
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
 # Feed the lane gates and delay the top's tree
 if {$design eq "ste_top"} {

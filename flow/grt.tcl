@@ -47,10 +47,10 @@ proc repair_on_global_route {} {
   detailed_placement
 }
 # The top repairs outside incremental routing, in which repair_timing stopped
-# with GRT-0229 (an edge usage of 65535), and then routes again in full.
+# with GRT-0229 (an edge usage of 65535), and then routes again in full; its
+# steps are in a file of their own.
 if {$design eq "ste_top"} {
-  repair_on_global_route
-  global_route -congestion_iterations 50 -congestion_report_file $reports/7_route_congestion_repair.rpt -verbose
+  source [file dirname [info script]]/grt_top.tcl
 } else {
   global_route -start_incremental
   repair_on_global_route

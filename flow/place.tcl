@@ -97,7 +97,12 @@ stitch_chains $block $chains
 puts "place: [llength $flops] scan flops in four chains"
 
 # Repair slew, capacitance and fanout
+# No net keeps more than 64 loads. Without a fanout limit the lane kept a
+# select net of 115 loads on one BUFx10, which global route's estimate let
+# pass and whose extracted slew was 374.8 ps at SS against 320 (39 pins over
+# at sign-off).
 estimate_parasitics -placement
+set_max_fanout 64 [current_design]
 repair_design
 detailed_placement
 
