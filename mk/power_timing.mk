@@ -26,16 +26,20 @@ IDLE_POWER = python3 scripts/idle_power.py --top-netlist $(FINAL_TOP_NETLIST) --
 	--corner TT --threads $(THREADS) --bench build/power/bench
 
 idle-power:
+	mkdir -p build/power
 	$(IDLE_POWER) --out build/power/run | tee build/power/idle_power.log
 
-# Every clock gate forced open must break the idle limit
+# The lane clock gates forced open in the idle window must break the limit
+# The run must end in a measured ratio above the limit. A run that stops
+# earlier, on the bench or on too few annotated pins, fails the self-test too.
 idle-power-self-test:
 	mkdir -p build/power
-	out=$$($(IDLE_POWER) --out build/power/gates_open --gates-open || true); \
-	  echo "$$out" | tee build/power/self_test.log; \
-	  ratio=$$(sed -n 's/^idle_power_ratio: FAIL ratio \([0-9.]*\).*/\1/p' <<< "$$out"); \
-	  [ -n "$$ratio" ] && python3 -c "import sys; sys.exit(0 if $$ratio > 0.15 else 1)"; \
-	  echo "idle-power-self-test: forced-open gates give ratio $$ratio, check fails as it must"
+	$(IDLE_POWER) --out build/power/gates_open --gates-open | tee build/power/self_test.log || true
+	ratio=$$(sed -n 's/^idle_power_ratio: FAIL ratio \([0-9.]*\).*/\1/p' build/power/self_test.log); \
+	  if [ -z "$$ratio" ]; then echo "idle-power-self-test: FAIL no measured ratio with the gates open"; exit 1; fi; \
+	  if ! python3 -c "import sys; sys.exit(0 if $$ratio > 0.15 else 1)"; then \
+	    echo "idle-power-self-test: FAIL forced-open gates give ratio $$ratio, within the limit"; exit 1; fi; \
+	  echo "idle-power-self-test: PASS forced-open gates give ratio $$ratio, so the check fails as it must"
 
 # Flat timing, one corner a session
 FLAT_TIMING = SIGNOFF_MODE=func TOP_NETLIST=$(FINAL_TOP_NETLIST) LANE_NETLIST=$(FINAL_LANE_NETLIST) \

@@ -14,6 +14,14 @@ LIBRARY_PARTS = ["AO_{vt}_{corner}_nldm_211120.lib.gz", "INVBUF_{vt}_{corner}_nl
                  "OA_{vt}_{corner}_nldm_211120.lib.gz", "SIMPLE_{vt}_{corner}_nldm_211120.lib.gz",
                  "SEQ_{vt}_{corner}_nldm_220123.lib"]
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+BENCH = Path("tb/ste_tb.sv")
+
+# Clock gates that the self-test forces open
+# Only the RTL's own gates (the clock gate wrapper's u_icg) are opened. The
+# gates that synthesis made from register enables would corrupt the logic
+# behind them, and the lite_clk gate divides the clock rather than saving power.
+WRAPPER_GATE = ".u_icg"
+DIVIDER_GATE = "u_lite_gate.u_icg"
 
 ICG_MODEL = """module {name} (
   output logic GCLK,
@@ -23,8 +31,21 @@ ICG_MODEL = """module {name} (
 );
   logic enable_q;
   bit forced_open;
+  string path;
+  real from_ns;
 
-  initial forced_open = $test$plusargs("gates_open");
+  // Force a wrapper's gate open from the start of the power window
+  initial begin
+    path = $sformatf("%m");
+    if ($test$plusargs("gates_open")
+        && path.substr(path.len() - {wrapper_length}, path.len() - 1) == "{wrapper}"
+        && path.substr(path.len() - {divider_length}, path.len() - 1) != "{divider}") begin
+      from_ns = 0.0;
+      void'($value$plusargs("power_from_ns=%f", from_ns));
+      #(from_ns);
+      forced_open = 1'b1;
+    end
+  end
 
   always_latch
     if (!CLK)
@@ -102,31 +123,45 @@ def write_models(netlists, folder, corner):
     extra = []
     for name in sorted(names - defined):
         if name.startswith("ICG"):
-            extra.append(ICG_MODEL.format(name=name))
+            extra.append(ICG_MODEL.format(name=name, wrapper=WRAPPER_GATE, wrapper_length=len(WRAPPER_GATE),
+                                          divider=DIVIDER_GATE, divider_length=len(DIVIDER_GATE)))
         elif name in empty:
             extra.append(f"module {name};\nendmodule\n")
         else:
             stop(f"no model for the cell {name}")
     (folder / "extra_cells.sv").write_text("\n".join(extra))
     (folder / "power_window.sv").write_text(WINDOW_MODEL)
-    (folder / "trace.vlt").write_text("`verilator_config\n"
-                                      'tracing_off -file "*ste_tb.sv"\n'
-                                      'tracing_off -file "*cells.v"\n'
-                                      'tracing_off -file "*extra_cells.sv"\n'
-                                      'tracing_off -file "*power_window.sv"\n'
-                                      'tracing_off -file "*fakeram*"\n'
-                                      # Inlined into the bench, the top's nets would be traced under
-                                      # the bench's own scope, which is not traced.
-                                      'no_inline -module "ste_top"\n'
-                                      'no_inline -module "ste_lane"\n')
     say(f"models of {len(names)} cells written, flavours {' '.join(flavours)}")
+
+
+# Write the trace configuration
+# Verilator takes the tracing of an instance's own nets from the line that
+# instantiates it, so the bench file is traced on the lines of the top's
+# instance only. Switched off whole, it drops every net of ste_top itself.
+def write_trace_config(folder):
+    lines = BENCH.read_text().splitlines()
+    first = next((number for number, line in enumerate(lines, 1) if re.match(r"\s*ste_top\s+dut\s*\(", line)), None)
+    if first is None:
+        stop(f"no instance ste_top dut in {BENCH}")
+    last = next(number for number in range(first, len(lines) + 1) if lines[number - 1].strip().endswith(");"))
+    config = ["`verilator_config",
+              f'tracing_off -file "*{BENCH.name}" -lines 1-{first - 1}',
+              f'tracing_off -file "*{BENCH.name}" -lines {last + 1}-{len(lines)}',
+              'tracing_off -file "*cells.v"',
+              'tracing_off -file "*extra_cells.sv"',
+              'tracing_off -file "*power_window.sv"',
+              'tracing_off -file "*fakeram*"',
+              'no_inline -module "ste_top"',
+              'no_inline -module "ste_lane"']
+    (folder / "trace.vlt").write_text("\n".join(config) + "\n")
+    say(f"{BENCH} traced on lines {first} to {last} only, the instance of ste_top")
 
 
 # Build the gate-level bench unless its inputs are unchanged
 def build_bench(netlists, folder, threads):
     folder.mkdir(parents=True, exist_ok=True)
     sources = [folder / "trace.vlt", folder / "cells.v", folder / "extra_cells.sv", folder / "power_window.sv"]
-    sources += sorted(Path("tb/models").glob("fakeram*.v")) + list(netlists) + [Path("tb/ste_tb.sv")]
+    sources += sorted(Path("tb/models").glob("fakeram*.v")) + list(netlists) + [BENCH]
     digest = hashlib.sha1()
     for source in sources:
         digest.update(source.read_bytes())
@@ -187,22 +222,51 @@ def pin_activity(args, activity):
 
 
 # Measure one window's standard-cell power
-def measure(args, activity, log_path):
+def measure(args, name, activity, log_path):
+    say(f"measuring the {name} window, log in {log_path}")
     env = dict(os.environ, CORNER=args.corner, ACTIVITY=str(activity), TOP_NETLIST=args.top_netlist,
                LANE_NETLIST=args.lane_netlist, TOP_SPEF=args.top_spef, LANE_SPEF=args.lane_spef,
                TREE_BUILT=args.tree_built, THREADS=str(args.threads), SIGNOFF_MODE="func")
     with open(log_path, "w") as log:
-        subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "scripts/idle_power.tcl"],
-                       stdout=log, stderr=subprocess.STDOUT, env=env)
+        session = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "scripts/idle_power.tcl"],
+                                 stdout=log, stderr=subprocess.STDOUT, env=env)
+    if session.returncode != 0:
+        stop(f"the power session ended with status {session.returncode}, see {log_path}")
     text = log_path.read_text()
-    result = re.search(r"^idle_power: RESULT cells_mw (\S+) clock_mw (\S+)", text, re.M)
-    if not result:
-        stop(f"no power figure in {log_path}")
-    share = re.findall(r"^Annotated\s.*$|^\s*\S+\s+\d+\s+\d+\s+\d+\s*$", text, re.M)
+
+    # Check the annotation before the figure
     annotated = re.search(r"^Annotated (\d+) pin activities", text, re.M)
     if not annotated or int(annotated[1]) == 0:
         stop(f"no pin activity was annotated from {activity}, see {log_path}")
-    return float(result[1]), float(result[2]), share
+    say(f"{name}: read_saif annotated {annotated[1]} pins")
+    for line in re.findall(r"^(?:saif|vcd|input|unannotated)\s+\d+$", text, re.M):
+        say(f"{name}: report_activity_annotation {' '.join(line.split())}")
+    levels = re.search(r"^idle_power: LEVELS (.+)$", text, re.M)
+    if not levels or len(levels[1].split()) < 2:
+        stop(f"no list of the top and its lanes in {log_path}")
+    short = []
+    for level in levels[1].split():
+        count = re.search(rf"^idle_power: ANNOTATION {level} output_pins (\d+) annotated (\d+) constant (\d+) "
+                          r"clock (\d+) unconnected (\d+)$", text, re.M)
+        if not count:
+            stop(f"no annotation count of {level} in {log_path}")
+        pins, hits, constant, clock, unconnected = (int(value) for value in count.groups())
+        if pins - constant <= 0:
+            stop(f"{name}: {level} has no output pin to annotate")
+        fraction = hits / (pins - constant)
+        say(f"{name}: {level} {hits} of {pins - constant} standard-cell output pins annotated "
+            f"({100 * fraction:.2f}%), {clock} left on the clock's activity, {constant} held constant, "
+            f"{unconnected} unconnected")
+        if fraction < args.min_annotated:
+            short.append(f"{level} {100 * fraction:.2f}%")
+    if short:
+        stop(f"{name}: too few output pins annotated ({', '.join(short)}, against {100 * args.min_annotated:.0f}%), "
+             "so the power would rest on propagated activity")
+
+    result = re.search(r"^idle_power: RESULT cells_mw (\S+) clock_mw (\S+)", text, re.M)
+    if not result:
+        stop(f"no power figure in {log_path}")
+    return float(result[1]), float(result[2])
 
 
 def main():
@@ -214,6 +278,7 @@ def main():
     parser.add_argument("--tree-built", default="1")
     parser.add_argument("--corner", default="TT")
     parser.add_argument("--limit", type=float, default=0.15)
+    parser.add_argument("--min-annotated", type=float, default=0.90)
     parser.add_argument("--out", default="build/power/run")
     parser.add_argument("--bench", default="build/power/bench")
     parser.add_argument("--threads", type=int, default=4)
@@ -230,13 +295,14 @@ def main():
     bench = Path(args.bench)
     bench.mkdir(parents=True, exist_ok=True)
     write_models(netlists, bench, args.corner)
+    write_trace_config(bench)
     binary = build_bench(netlists, bench, args.threads)
     extra = ["+gates_open"] if args.gates_open else []
     if args.gates_open:
-        say("every clock gate is forced open")
+        say(f"every clock gate of the RTL but {DIVIDER_GATE} is forced open in the idle window")
 
     # Find the idle window in the idle run
-    idle_log = run_bench(binary, folder / "idle.log", ["+test=idle"] + extra)
+    idle_log = run_bench(binary, folder / "idle.log", ["+test=idle"])
     if args.idle_log:
         idle_log = Path(args.idle_log).read_text()
         say(f"idle window taken from {args.idle_log}")
@@ -251,15 +317,17 @@ def main():
 
     # Record the idle window's activity
     idle_activity = folder / "idle.saif"
-    run_bench(binary, folder / "idle_window.log", ["+test=idle", f"+power_file={idle_activity}",
-                                                   f"+power_from_ns={start}", f"+power_to_ns={end}"] + extra)
+    window_log = run_bench(binary, folder / "idle_window.log", ["+test=idle", f"+power_file={idle_activity}",
+                                                                f"+power_from_ns={start}", f"+power_to_ns={end}"] + extra)
+    if "BENCH FAIL" in window_log or "power window closes" not in window_log:
+        stop(f"the idle window did not run to its end, see {folder}/idle_window.log")
     if not idle_activity.exists():
         stop("the idle window wrote no activity")
     trim_activity(idle_activity, start * 1000)
 
     # Record the whole workload run
     workload_activity = folder / "workload.saif"
-    workload_log = run_bench(binary, folder / "workload.log", ["+test=workload", f"+power_file={workload_activity}"] + extra)
+    workload_log = run_bench(binary, folder / "workload.log", ["+test=workload", f"+power_file={workload_activity}"])
     bench_ok["workload"] = "BENCH PASS" in workload_log.splitlines()[-8:]
     if not workload_activity.exists():
         stop("the workload run wrote no activity")
@@ -269,14 +337,10 @@ def main():
     # Measure both windows
     idle_activity = pin_activity(args, idle_activity)
     workload_activity = pin_activity(args, workload_activity)
-    idle_mw, idle_clock_mw, idle_share = measure(args, idle_activity, folder / "idle_power.log")
+    idle_mw, idle_clock_mw = measure(args, "idle", idle_activity, folder / "idle_power.log")
     say(f"idle {idle_mw:.4f} mW, clock network {idle_clock_mw:.4f} mW")
-    for line in idle_share:
-        say(f"idle annotation: {line.strip()}")
-    workload_mw, workload_clock_mw, workload_share = measure(args, workload_activity, folder / "workload_power.log")
+    workload_mw, workload_clock_mw = measure(args, "workload", workload_activity, folder / "workload_power.log")
     say(f"workload {workload_mw:.4f} mW, clock network {workload_clock_mw:.4f} mW")
-    for line in workload_share:
-        say(f"workload annotation: {line.strip()}")
 
     # Judge the ratio
     ratio = idle_mw / workload_mw

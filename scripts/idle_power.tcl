@@ -18,6 +18,38 @@ source constraints/ste_top.sdc
 read_saif -scope ste_tb/dut $::env(ACTIVITY)
 report_activity_annotation
 
+# Count the standard-cell output pins whose activity came from the file
+# The origin is the one that report_power uses. An annotated pin that the
+# activity pass never reaches (behind an SRAM output) counts as unannotated,
+# and so does a pin of the ungated clock tree, which keeps the clock's activity.
+proc count_annotated {level cells} {
+  set pins 0
+  set annotated 0
+  set constant 0
+  set clock 0
+  set open 0
+  foreach pin [get_pins -quiet -of_objects $cells -filter "direction == output"] {
+    if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+      incr open
+      continue
+    }
+    incr pins
+    switch [lindex [get_property $pin activity] 2] {
+      saif { incr annotated }
+      constant { incr constant }
+      clock { incr clock }
+    }
+  }
+  puts "idle_power: ANNOTATION $level output_pins $pins annotated $annotated constant $constant\
+    clock $clock unconnected $open"
+}
+
+puts "idle_power: LEVELS ste_top $lanes"
+count_annotated ste_top [get_cells -filter "ref_name != ste_lane && is_memory == 0" *]
+foreach lane $lanes {
+  count_annotated $lane [get_cells -filter "is_memory == 0" $lane/*]
+}
+
 # Report power by group
 report_power
 lassign [sta::design_power [sta::cmd_scene]] \
