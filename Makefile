@@ -134,9 +134,12 @@ top-scan: top-pdn
 	$(call stage,ste_top,4_scan,build/ste_top/3_pdn.odb flow/setup.tcl flow/scan.tcl flow/chains.tcl,\
 	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/scan.tcl)
 
+# The top's placement ends with copies of clock gates for far registers and
+# with each chain's first register next to its scan input.
 top-place: top-scan
-	$(call stage,ste_top,5_place,build/ste_top/4_scan.odb flow/setup.tcl flow/place.tcl flow/chains.tcl constraints/ste_top.sdc,\
-	  DESIGN=ste_top BUILD_DIR=build/ste_top PLACE_DENSITY=$(TOP_PLACE_DENSITY) $(OPENROAD) flow/place.tcl)
+	$(call stage,ste_top,5_place,build/ste_top/4_scan.odb flow/setup.tcl flow/place.tcl flow/chains.tcl flow/place_top.tcl constraints/ste_top.sdc,\
+	  { DESIGN=ste_top BUILD_DIR=build/ste_top PLACE_DENSITY=$(TOP_PLACE_DENSITY) $(OPENROAD) flow/place.tcl && \
+	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/place_top.tcl; })
 
 top-cts: top-place
 	$(call stage,ste_top,6_cts,build/ste_top/5_place.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/lane_clock.tcl flow/chains.tcl constraints/ste_top.sdc,\

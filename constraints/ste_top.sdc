@@ -57,16 +57,28 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis $shift [get_ports test_mode]
   set_case_analysis $shift [get_ports scan_en]
 } else {
-  # The test controls and scan ports change only with the 10 ns shift clock
-  # or not at all, so the flow gives their paths about 10 ns and keeps hold
-  # on the same edge. Paths into lite_clk registers count lite_clk cycles,
-  # so they get their own multipliers; counted in clk cycles they would
-  # move the hold check eight lite_clk cycles late.
-  set test_inputs [get_ports {test_mode scan_en scan_in*}]
+  # The test controls change only with the 10 ns shift clock or not at
+  # all, so the flow gives their paths about 10 ns and keeps hold on the
+  # same edge; sign-off holds them constant in both modes. Paths into
+  # lite_clk registers count lite_clk cycles, so they get their own
+  # multipliers; counted in clk cycles they would move the hold check eight
+  # lite_clk cycles late.
+  # The lanes' scan ports (scan_in and scan_out 19 to 4) pass AND gates
+  # with test_mode inside the lanes, so sign-off sees no func path there and
+  # the flow gives them 10 ns too. The top's own chains (scan_in and
+  # scan_out 3 to 0) keep one cycle: in func mode sign-off still times
+  # scan_in to a chain's first SI pin and the last register to scan_out
+  # against their port budgets, whatever scan_en holds. With 10 ns in the
+  # flow, the path from scan_in[1] to the top's chain 1, whose first
+  # register stood about 430 um from the port, was never repaired and
+  # missed setup by 154.3 ps at SS in sign-off.
+  set lane_scan_in [get_ports [lmap bit {4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} { string cat scan_in\[ $bit \] }]]
+  set lane_scan_out [get_ports [lmap bit {4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} { string cat scan_out\[ $bit \] }]]
+  set test_inputs [concat [get_ports {test_mode scan_en}] $lane_scan_in]
   set_multicycle_path -setup -end 9 -from $test_inputs -to [get_clocks clk]
   set_multicycle_path -hold -end 8 -from $test_inputs -to [get_clocks clk]
-  set_multicycle_path -setup -end 9 -to [get_ports scan_out*]
-  set_multicycle_path -hold -end 8 -to [get_ports scan_out*]
+  set_multicycle_path -setup -end 9 -to $lane_scan_out
+  set_multicycle_path -hold -end 8 -to $lane_scan_out
 
   # The lite_clk registers in the flow
   # They are the registers whose clock comes through the lite_clk gate, by

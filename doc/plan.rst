@@ -578,6 +578,18 @@ them, as first planned, would put the skew that the lanes' insertion delay
 forces on the 496 paths from the port registers to the next stage, each of
 which would then need its own hold buffers.
 
+Synthesis gives each enable one clock gate, however far apart its registers
+are placed. At the top, a register that stands more than 50 um from the
+middle of its gate's registers moves to a copy of the gate placed among the
+far registers near it (in 50 um squares). The copy has the same clock,
+enable and test enable. Without the copies, one gate's registers spread
+over 147 um, and three of the plane distribution's input hold registers
+were clocked 99.6 ps after the mean of the port registers at SS (the limit
+is 55.6 ps). The tree's nets carry no non-default rule at either level.
+Inside the lane, the double-spaced root of one gated branch ran on M2
+through the datapath column between the two ``fakeram_256x128``, where the
+router left 17 of its 20 violations.
+
 Between frames the lanes' clocks are stopped, and the top's clock runs only
 to its port registers, the register file and the sequencer. This idle state
 draws at most 15% of the standard-cell power of a frame.
@@ -595,6 +607,15 @@ while ``test_mode`` is high: in func mode the top holds the lanes' scan
 inputs and ``scan_out[19:4]`` at 0, so no func path runs from the east edge
 to a lane. Within each of the top's chains the registers on ``lite_clk``
 come first: the one crossing then runs from the later clock to the earlier.
+
+In func mode, sign-off still times ``scan_in[3:0]`` to each chain's first
+SI pin and the last register to ``scan_out[3:0]`` against the port budget,
+whatever ``scan_en`` holds, so the flow times those paths in one cycle too.
+The top's scan inputs stand on the east edge just above its other test
+pins, level with the top of the lane row, and each chain starts at its
+register nearest the port, of the same clock as the chain's first register.
+The long run from there to the rest of the chain lies between two
+registers, with a whole cycle.
 
 Approved cell list
 ------------------
@@ -730,6 +751,9 @@ macro area. The lane is planned at 53% of that.
    * - static IR drop
      - 0.3% lane, 1.7% top
      - the drops add; the chip feeds the top's M9 straps from 16 um bumps on a 50 um pitch
+   * - loads a net
+     - 64 at most, from placement on
+     - a select net of 115 loads on one BUFx10 passed global route's estimate and missed slew by 54.8 ps extracted
 
 The outlines are derived from the frozen RTL. The lane's standard-cell area
 is the scan-inserted netlist's with taps (3,515.5 um2) plus the hold buffers
