@@ -120,6 +120,9 @@ foreach lane $lanes {
   }
   puts [format "flat_timing: %s clk pin latency %s ps, port registers inside %s ps, outside %s ps, skew %s ps, setup %.1f ps, hold %.1f ps" \
     $lane [span $clock_arrivals] [span $inside] [span $outside] [span $skews] $setup_worst $hold_worst]
+  # The worst setup path through the lane's data ports, in full
+  puts "flat_timing: worst setup path through the data ports of $lane"
+  report_checks -through $data_ports -path_delay max -format full_clock_expanded -digits 1
 }
 
 # Judge the slack
