@@ -13,10 +13,14 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/7_route_
 # against 320), and a hold miss of -2.7 ps at FF into an SRAM address pin
 # that was -8.4 ps at sign-off. These repairs run in an incremental session,
 # which routes each net that they touch.
+# Their margins are wider than the first repair's. With 5% of slew margin
+# and 15 ps of hold margin here, the extracted top at 436b36c still had 31
+# pins over the slew limit (358.0 ps on nets to the lanes, under 304 ps in
+# this estimate) and missed hold by 3.9 ps at FF at an image input register.
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_slack global_route_rerouted
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -hold -hold_margin $::hold_margin
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -hold -hold_margin 25
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_route_congestion_slew.rpt

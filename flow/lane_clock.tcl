@@ -378,3 +378,128 @@ while {1} {
     incr lite_delay
   }
 }
+
+# Pad the clocks of early port registers
+# Sign-off holds the registers on port paths to within 55.6 ps of their
+# mean clock arrival at SS. A register on a short gated branch can be far
+# earlier: on the top built at 436b36c, left_write_data[255] was clocked
+# 89.3 ps before that mean. Each clk register on a port path more than
+# 25 ps early gets delay buffers ahead of its clock pin, one at a time, until
+# it is within 10 ps.
+proc port_register_names {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![regexp {^(clk|test_mode|scan_en|scan_in)} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set names {}
+  foreach path [find_timing_paths -path_delay max -scenes ss -from $inputs -to [all_registers -data_pins] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    dict set names [get_full_name [get_cells -of_objects [$path pin]]] 1
+  }
+  foreach path [find_timing_paths -path_delay max -scenes ss -from [all_registers -clock_pins] -to $outputs \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    dict set names [get_full_name [get_cells -of_objects [[[$path path] start_path] pin]]] 1
+  }
+  foreach name [dict keys $names] {
+    set ref [get_property [get_cells $name] ref_name]
+    if {[string match u_lane? $name] || [string match fakeram* $ref] || [dict exists $::lite_names $name]} {
+      dict unset names $name
+    }
+  }
+  return [dict keys $names]
+}
+
+# Clock arrival of one register, from a setup path into it
+proc register_arrival {name} {
+  set path [lindex [find_timing_paths -path_delay max -scenes ss -to [get_pins -quiet $name/D] -group_path_count 1] 0]
+  if {$path eq ""} {
+    set path [lindex [find_timing_paths -path_delay max -scenes ss -to [get_pins -quiet $name/SI] -group_path_count 1] 0]
+  }
+  return [sta::time_sta_ui [$path target_clk_delay]]
+}
+
+estimate_parasitics -placement
+set arrivals {}
+foreach name [port_register_names] {
+  dict set arrivals $name [register_arrival $name]
+}
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+puts [format "cts: %d port registers, mean clock arrival %.1f ps at SS, earliest %.1f ps, latest %.1f ps" \
+  [dict size $arrivals] $port_mean [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+set padded 0
+dict for {name arrival} $arrivals {
+  if {$port_mean - $arrival <= 25.0} continue
+  set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  set pin [$inst findITerm CLK]
+  lassign [$inst getLocation] x y
+  set count 0
+  while {$port_mean - $arrival > 10.0 && $count < 8} {
+    insert_buffer -buffer_cell $delay_master -net [[$pin getNet] getName] \
+      -load_pins [list $name/CLK] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name port_delay$padded
+    incr padded
+    incr count
+    estimate_parasitics -placement
+    set arrival [register_arrival $name]
+  }
+  puts [format "cts: %s clock %d delay buffers, now %.1f ps before the port registers' mean" $name $count [expr {$port_mean - $arrival}]]
+}
+
+# Keep the large clock buffers apart
+# At 436b36c the tree's root and eight more BUFx12f and BUFx8 stood in one
+# row within 22 um, and sign-off read 2.19% of drop on VSS there (15.3 mV at
+# clkbuf_0_clk), against 1.7%. Rows share their rails in pairs, so a large
+# clock buffer within 5 um of another in its row moves up or down by two
+# rows or more, to the nearest place with none within 5 um.
+set row_height 270
+set large {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUFx(8|12f)_} [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  lappend large $inst
+}
+set taken {}
+proc crowded {taken row x} {
+  if {![dict exists $taken $row]} {
+    return 0
+  }
+  foreach other [dict get $taken $row] {
+    if {abs($other - $x) < 5000} {
+      return 1
+    }
+  }
+  return 0
+}
+set moved 0
+foreach inst [lsort -command {apply {{a b} {
+  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+}}} $large] {
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $row_height}]
+  set target $row
+  foreach step {0 2 -2 4 -4 6 -6 8 -8} {
+    if {![crowded $taken [expr {$row + $step}] $x]} {
+      set target [expr {$row + $step}]
+      break
+    }
+  }
+  if {$target != $row} {
+    $inst setLocation $x [expr {$y + ($target - $row) * $row_height}]
+    incr moved
+  }
+  dict lappend taken $target $x
+}
+puts "cts: $padded delay buffers on early port registers' clocks, $moved of [llength $large] large clock buffers moved apart"
+detailed_placement
