@@ -39,7 +39,7 @@ the test or run that covers it and what it showed.
      - The banned-cell rule passed O2A1O1Ixp5 and A2O1A1O1Ixp25, which have three transistors in series.
      - serious
      - The rule takes the longest series path of the Liberty function, and the specification lists the dropped cells.
-     - The cell list script drops both; ``banned_cells`` on the final netlists. Not run yet.
+     - The cell list script drops both; ``banned_cells`` on the final netlists finds none (lane built at ``0ebf216``, 67,661 cells; top built at ``e2e3aa1``, 221,716 cells).
    * - 6
      - A core reset while a lane's root gate was closed never reached the lane, so a stale winner left as the next frame's first.
      - serious

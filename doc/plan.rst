@@ -590,6 +590,17 @@ Inside the lane, the double-spaced root of one gated branch ran on M2
 through the datapath column between the two ``fakeram_256x128``, where the
 router left 17 of its 20 violations.
 
+Once the tree is built, each ``clk`` register on a port path that is clocked
+more than 25 ps ahead of the port registers' mean at SS gets delay buffers
+on its clock pin until it is within 10 ps, because sign-off holds those
+registers within 55.6 ps of their mean. The step does not yet count the
+registers at the ends of the top's own chains, which sign-off counts
+through ``scan_in[3:0]`` and ``scan_out[3:0]``. A BUFx8 or BUFx12f of the
+tree within 5 um of another in its row is moved two or more rows away,
+since rows share their rails in pairs. Rows just below a line-buffer SRAM
+need care: moved up, a buffer lands under the SRAM, and legalization puts it
+back.
+
 Between frames the lanes' clocks are stopped, and the top's clock runs only
 to its port registers, the register file and the sequencer. This idle state
 draws at most 15% of the standard-cell power of a frame.

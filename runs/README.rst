@@ -345,6 +345,40 @@ run is in this folder.
      - 37,150
      - 3,901
 
+   * - lane tree without non-default rules, 64 loads a net at most
+     - ``0ebf216``
+     - lane
+     - detailed route, ECO, GDS, whole sign-off (SIGNOFF PASS)
+     - +18.0 (sign-off); -1.3 (global route)
+     - 0
+     - +0.6 FF (sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 35,566
+     - 4,017
+   * - top: scan ports in one cycle, scan inputs beside the test pins, gate copies, repair after the re-route
+     - ``436b36c`` on the ``0ebf216`` lane
+     - top
+     - detailed route, ECO, GDS, whole sign-off
+     - -14.2 (sign-off, 9 endpoints); -65.2 (global route)
+     - -52.7 (sign-off)
+     - -3.9 FF (sign-off, 3 endpoints)
+     - 0
+     - 0
+     - 38,319
+     - 3,744
+   * - and early port registers padded, large clock buffers kept apart, wider margins after the re-route
+     - ``e2e3aa1`` on the ``0ebf216`` lane
+     - top
+     - detailed route, ECO, GDS, whole sign-off
+     - -17.5 (sign-off, 1 endpoint); +10.0 (ECO); -46.4 (global route)
+     - -17.5 (sign-off)
+     - met (sign-off)
+     - 0
+     - 0
+     - 40,777
+     - TOP2_AREA
+
 Records:
 
 * ``2026-12-22-schedule.rst``: the pixel schedule at 3, 4 and 5 samples
@@ -356,3 +390,4 @@ Records:
 * ``2026-12-23-closure.rst``: the lane's drop study, the ECO trials, the top's floorplan and tree fixes, and the lane rebuild that did not route
 * ``2026-12-23-lite-clock-and-grid.rst``: the register clock in two-corner sessions, port buffers, the top's drop and the lane's strap offset
 * ``2026-12-23-rebuild-and-test-ports.rst``: both levels rebuilt, the test ports' gating, the register interface's chain, clock slew, gate simulation of ``min_resets`` and hold into the lanes
+* ``2026-12-24-lane-pass-and-top-ports.rst``: the lane's clean route and SIGNOFF PASS, and two top builds for the scan ports, port skew, slew and hold
