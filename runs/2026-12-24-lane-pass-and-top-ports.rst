@@ -216,6 +216,13 @@ Sign-off of this build:
    OPEN  clocks  port_skew/func/TT/clk: 0.068507 ns (at most 0.05555), left_write_data[255]$_DFFE_PP_/CLK at 0.5014, mean 0.5699; 1 of 273 port registers over
    FAIL  ir  drop/VSS: 2.2059 % (at most 1.7), 15.4 mV at clkbuf_0_clk (226.26, 150.66)
 
+This run failed the drop check outright, since no pending row named it.
+With the rows brought up to date, the recorded whole run ends:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ste_top (not signed off): 26 passed; open: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
 Slew and hold now pass. The port register left over is
 ``left_write_data[255]``, the last register of the top's chain 1, which
 drives ``scan_out[1]``. Sign-off counts it as a port register in func mode;

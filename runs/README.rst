@@ -377,7 +377,7 @@ run is in this folder.
      - 0
      - 0
      - 40,777
-     - TOP2_AREA
+     - 4,017
 
 Records:
 
