@@ -31,7 +31,8 @@ clean. The record is `runs/2026-12-24-lane-pass-and-top-ports.rst`.
 
 The top was built twice on that lane, the second time with the flow at
 `e2e3aa1`, and went to GDS and through a whole `signoff run` in both modes
-(`build/signoff/ste_top`, recorded). Routing, LVS, the DRC deck,
+(`build/signoff/ste_top`, recorded), which ends SIGNOFF OPEN: every miss
+is on `signoff/pending`. Routing, LVS, the DRC deck,
 equivalence, structure, crossings, slew, gate simulation (24 of 24),
 mutants, coverage and the lane level pass. It is open on setup at one
 endpoint (-17.5 ps, `prow_data[8]` into lane 3), port skew at one register
