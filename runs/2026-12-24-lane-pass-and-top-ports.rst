@@ -122,6 +122,14 @@ in the flow:
   Slew and hold are now repaired again after that route, in an incremental
   session.
 
+A trial of these changes on the earlier lane's views, taken only to global
+route, still had ``scan_in[3:0]`` at the south end of the east edge. Its
+scan inputs reached their chains' first registers about 400 um away and
+missed setup by up to 60.6 ps after repair, which led to the pin move and
+the chain heads. Its worst path (-77.2 ps, 66 endpoints) ran from a link
+FIFO's count to clock-gate enables, a path that had +8.1 ps at global route
+in the ``1302ea6`` build and differs between placements.
+
 .. list-table::
    :header-rows: 1
 

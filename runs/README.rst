@@ -356,6 +356,17 @@ run is in this folder.
      - 0 (router and sign-off)
      - 35,566
      - 4,017
+   * - top trial on the earlier lane's views: scan ports in one cycle, gate copies, repair after the re-route, scan inputs left at the south end
+     - uncommitted flow between ``a6120cc`` and ``436b36c``, on the ``b01371a`` lane
+     - top
+     - global route, for judging only
+     - -77.2 (global route, 66 endpoints)
+     - -1,943.4
+     - +22.1 SS, +15.0 FF (global route)
+     - cleared
+     -
+     -
+     -
    * - top: scan ports in one cycle, scan inputs beside the test pins, gate copies, repair after the re-route
      - ``436b36c`` on the ``0ebf216`` lane
      - top
