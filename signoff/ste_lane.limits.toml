@@ -29,3 +29,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64 = 3.0
+
+# Outline fixed at RTL freeze: 105.408 x 114.48 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12068

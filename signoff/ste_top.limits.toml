@@ -122,3 +122,8 @@ min = 0
 figure = "candidate_cycles_headroom"
 value = "10 - 5 * max(0, bench_samples_per_cycle - 4) - bench_cycles_per_candidate"
 min = 0
+
+# Outline fixed at RTL freeze: 477.36 x 238.68 um, 2:1, lanes in a row on the south edge
+[[goal]]
+figure = "die_area_um2"
+max = 113937
