@@ -50,7 +50,8 @@ endef
 OPENROAD = openroad -no_init -no_splash -exit
 
 .PHONY: cases model-check schedule pictures bump-sources x-after-reset cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-views \
-	top-synth top-floorplan top-pdn top-scan top-place top-cts top-grt top-route top-eco top-final ci ci-flow signoff clean-lane clean-top
+	top-synth top-floorplan top-pdn top-scan top-place top-cts top-grt top-route top-eco top-final ci ci-flow ci-early \
+	ci-function-ste_lane ci-function-ste_top signoff signoff-run-ste_lane signoff-run-ste_top netlist-checks clean-lane clean-top
 
 # Approved cells
 cells:
@@ -82,9 +83,23 @@ lane-cts: lane-place
 	$(call stage,ste_lane,6_cts,build/ste_lane/5_place.odb flow/setup.tcl flow/corners.tcl flow/cts.tcl constraints/ste_lane.sdc,\
 	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/cts.tcl)
 
+# Hold margins by level
+# The lane's sign-off hold was +0.6 ps at FF after an 8 ps margin at global
+# route, and flat timing reads a lane's hold a few ps worse than the lane
+# alone, so the lane repairs to 18 ps at global route and its ECO to 10 ps.
+LANE_GRT_HOLD_MARGIN ?= 18
+LANE_ECO_SETUP_MARGIN ?= 10
+LANE_ECO_HOLD_MARGIN ?= 10
+# The top's ECO keeps 15 ps of setup: once the flow read the same port
+# reference and lane uncertainty as sign-off, its slack on the e2e3aa1 top was
+# within 1.2 ps of sign-off's on the 20 worst setup paths at SS.
+TOP_GRT_HOLD_MARGIN ?= 15
+TOP_ECO_SETUP_MARGIN ?= 15
+TOP_ECO_HOLD_MARGIN ?= 5
+
 lane-grt: lane-cts
 	$(call stage,ste_lane,7_grt,build/ste_lane/6_cts.odb flow/setup.tcl flow/corners.tcl flow/grt.tcl constraints/ste_lane.sdc,\
-	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/grt.tcl)
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane GRT_HOLD_MARGIN=$(LANE_GRT_HOLD_MARGIN) $(OPENROAD) flow/grt.tcl)
 
 # Detailed routing runs at a pinned eight threads, the count it repeats at.
 lane-route: lane-grt
@@ -95,7 +110,8 @@ lane-route: lane-grt
 # cell moved and no wire changed
 lane-eco: lane-route
 	$(call stage,ste_lane,7_eco,build/ste_lane/7_route.odb flow/setup.tcl flow/corners.tcl flow/eco.tcl constraints/ste_lane.sdc,\
-	  DESIGN=ste_lane BUILD_DIR=build/ste_lane THREADS=8 $(OPENROAD) flow/eco.tcl)
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane THREADS=8 ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(LANE_ECO_HOLD_MARGIN) \
+	  $(OPENROAD) flow/eco.tcl)
 
 lane-final: lane-eco
 	$(call stage,ste_lane,8_final,build/ste_lane/7_eco.odb flow/setup.tcl flow/finish.tcl,\
@@ -137,17 +153,17 @@ top-scan: top-pdn
 # The top's placement ends with copies of clock gates for far registers and
 # with each chain's first register next to its scan input.
 top-place: top-scan
-	$(call stage,ste_top,5_place,build/ste_top/4_scan.odb flow/setup.tcl flow/place.tcl flow/chains.tcl flow/place_top.tcl constraints/ste_top.sdc,\
+	$(call stage,ste_top,5_place,build/ste_top/4_scan.odb flow/setup.tcl flow/place.tcl flow/place_plan_top.tcl flow/chains.tcl flow/place_top.tcl constraints/ste_top.sdc,\
 	  { DESIGN=ste_top BUILD_DIR=build/ste_top PLACE_DENSITY=$(TOP_PLACE_DENSITY) $(OPENROAD) flow/place.tcl && \
 	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/place_top.tcl; })
 
 top-cts: top-place
-	$(call stage,ste_top,6_cts,build/ste_top/5_place.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/lane_clock.tcl flow/chains.tcl constraints/ste_top.sdc,\
+	$(call stage,ste_top,6_cts,build/ste_top/5_place.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/clock_plan_top.tcl flow/lane_clock.tcl flow/chains.tcl constraints/ste_top.sdc,\
 	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/cts.tcl)
 
 top-grt: top-cts
 	$(call stage,ste_top,7_grt,build/ste_top/6_cts.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/grt.tcl flow/grt_top.tcl constraints/ste_top.sdc,\
-	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/grt.tcl)
+	  DESIGN=ste_top BUILD_DIR=build/ste_top GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) $(OPENROAD) flow/grt.tcl)
 
 top-route: top-grt
 	$(call stage,ste_top,7_route,build/ste_top/7_grt.odb build/ste_top/7_grt.guide flow/setup.tcl flow/route.tcl,\
@@ -155,7 +171,8 @@ top-route: top-grt
 
 top-eco: top-route
 	$(call stage,ste_top,7_eco,build/ste_top/7_route.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/eco.tcl constraints/ste_top.sdc,\
-	  DESIGN=ste_top BUILD_DIR=build/ste_top THREADS=8 $(OPENROAD) flow/eco.tcl)
+	  DESIGN=ste_top BUILD_DIR=build/ste_top THREADS=8 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  $(OPENROAD) flow/eco.tcl)
 
 top-final: top-eco lane-final
 	$(call stage,ste_top,8_final,build/ste_top/7_eco.odb build/ste_lane/8_final.gds flow/setup.tcl flow/finish.tcl,\
@@ -230,28 +247,57 @@ ci-flow: lane-place
 	$(MAKE) floorplan-check-ste_lane
 	$(MAKE) cells-check-ste_lane
 
-ci: model-check schedule ci-flow top-synth
+# The function runs read only the RTL and the testbench, so they run beside
+# the flow's early stages. Each has its own pinned thread count.
+CI_LANE_THREADS ?= 4
+CI_TOP_THREADS ?= 6
+
+ci-function-ste_lane:
+	signoff run signoff/ste_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane_function -j $(CI_LANE_THREADS)
+
+ci-function-ste_top:
+	signoff run signoff/ste_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function -j $(CI_TOP_THREADS)
+
+ci-early: model-check schedule ci-flow top-synth
 	$(MAKE) lane-views LANE_VIEW_STAGE=5_place
-	signoff run signoff/ste_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane_function -j $(THREADS)
-	signoff run signoff/ste_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function -j $(THREADS)
 	signoff run signoff/ste_lane.toml --early build/ste_lane/5_place.odb --out build/signoff/ci_lane_early -j $(THREADS)
 	signoff run signoff/ste_top.toml --early build/ste_top/1_synth.v --out build/signoff/ci_top_early -j $(THREADS)
 
+ci:
+	$(MAKE) -k -j3 -Oline ci-function-ste_lane ci-function-ste_top ci-early
+
 # Sign-off of both levels from a clean checkout
 # Every run of the command and every own check goes ahead when an earlier one
-# misses, and the target fails at the end if any did.
-signoff: top-final
+# misses, and the target fails at the end if any did. The lane's sign-off
+# runs while the top is built, and the checks of the final netlists while
+# the top is signed off; the drop and flat timing checks read the top's
+# sign-off parasitics, so they come last.
+SIGNOFF_LANE_THREADS ?= 6
+SIGNOFF_TOP_THREADS ?= 10
+
+signoff-run-ste_lane: lane-final
+	signoff run signoff/ste_lane.toml --out build/signoff/ste_lane -j $(SIGNOFF_LANE_THREADS)
+
+signoff-run-ste_top: top-final
+	signoff run signoff/ste_top.toml --out build/signoff/ste_top -j $(SIGNOFF_TOP_THREADS)
+
+netlist-checks: top-final
 	status=0; \
-	signoff run signoff/ste_lane.toml --out build/signoff/ste_lane -j $(THREADS) || status=1; \
-	signoff run signoff/ste_top.toml --out build/signoff/ste_top -j $(THREADS) || status=1; \
 	for level in ste_lane ste_top; do \
 	  python3 scripts/check_cells.py build/$$level/8_final.v $(CELLS_DIR)/dont_use.txt || status=1; \
 	  DESIGN=$$level ODB=build/$$level/8_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	done; \
 	$(MAKE) x-after-reset XRESET_STAGE=8_final || status=1; \
 	$(MAKE) scan-shift || status=1; \
-	$(MAKE) idle-power || status=1; \
-	$(MAKE) flat-timing || status=1; \
+	exit $$status
+
+signoff:
+	@start=$$(date +%s); status=0; \
+	echo "signoff: started $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	$(MAKE) -k -j2 -Oline signoff-run-ste_lane top-final || status=1; \
+	$(MAKE) -k -j2 -Oline signoff-run-ste_top netlist-checks || status=1; \
+	$(MAKE) -k -j2 -Oline idle-power flat-timing || status=1; \
+	echo "signoff: finished in $$(( ($$(date +%s) - start) / 60 )) minutes, status $$status"; \
 	exit $$status
 
 clean-lane:

@@ -48,8 +48,12 @@ if {$design eq "ste_top"} {
 # shorts, all on or beside that net or its neighbours. The trees' nets are
 # at most some 100 um long at either level.
 set clock_buffers [lmap size {4 8 12f} { string cat BUFx$size _ASAP7_75t_ [lindex $vt_tags 0] }]
+set tree_options {}
+if {$design eq "ste_top"} {
+  source [file dirname [info script]]/clock_plan_top.tcl
+}
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none {*}$tree_options
 
 # Feed the lane gates and delay the top's tree
 if {$design eq "ste_top"} {
@@ -202,7 +206,7 @@ report_slack cts
 # The margin covers the few ps that flat timing reads worse inside a lane.
 set before [llength [$block getInsts]]
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

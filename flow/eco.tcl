@@ -37,20 +37,27 @@ source [file dirname [info script]]/corners.tcl
 read_db $out/7_route.odb
 set block [ord::get_db_block]
 
-# Load both corners and the built tree's constraints
+# Load both corners
 define_slow_and_fast_scenes
 keep_to_approved_cells
-set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
-set_wire_parasitics
 
 # Read the extracted parasitics into both scenes
-# One read of a SPEF serves only one scene.
+# One read of a SPEF serves only one scene. The parasitics go in ahead of
+# the constraints as well as after them, because the port budgets take the
+# register nearest the mean clock arrival as their reference. Read on
+# unextracted clock wires, the e2e3aa1 top took one 19 ps earlier than
+# sign-off's and saw its input paths 20.8 ps better than sign-off did.
 proc read_both {file} {
   foreach scene {ss ff} {
     read_spef -corner $scene $file
   }
 }
+read_both $reports/7_eco_before.spef
+
+# Read the built tree's constraints
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+set_wire_parasitics
 read_both $reports/7_eco_before.spef
 report_slack eco_before
 report_check_types -max_slew -max_capacitance -violators > $reports/7_eco_electrical_before.txt
@@ -68,8 +75,8 @@ foreach net [$block getNets] {
 }
 
 # Swap flavours on the failing setup paths
-# An R cell with an L twin on the data path of an endpoint with less than
-# 10 ps of setup slack at SS gets the L flavour; rounds repeat while such an
+# An R cell with an L twin on the data path of an endpoint under the setup
+# margin at SS gets the L flavour; rounds repeat while such an
 # endpoint is left and a round swaps something. The resizer's own flavour
 # swap was tried first: it destroyed the wires of the nets it touched.
 # Master swaps call back into the router, which must be listening.
@@ -115,12 +122,15 @@ proc flavour_round {side scene slack from to {setup_floor ""}} {
   }
   return [dict size $twins]
 }
+# The setup and hold margins come from the make command for each level.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
 set fast_tag [lindex $vt_tags 0]
 for {set round 1} {$round <= 5} {incr round} {
-  set ends [llength [find_timing_paths -path_delay max -scenes ss -slack_max 10 -group_path_count 100000 -endpoint_path_count 1]]
+  set ends [llength [find_timing_paths -path_delay max -scenes ss -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]]
   if {!$ends} break
-  set swapped [flavour_round max ss 10 R $fast_tag]
-  puts "eco: setup round $round, $ends endpoints under 10 ps, $swapped cells to the faster flavour"
+  set swapped [flavour_round max ss $setup_margin R $fast_tag]
+  puts "eco: setup round $round, $ends endpoints under $setup_margin ps, $swapped cells to the faster flavour"
   if {!$swapped} break
 }
 
@@ -157,17 +167,17 @@ foreach pin [slew_violators $reports/7_eco_slew.txt] {
   puts "eco: [$inst getName] $name -> $twin for the slew at $pin"
 }
 
-# Give the cells on failing hold paths the slower flavour
-# An L cell with an R twin on the data path of a hold miss at FF, or the
-# register that launches it, is swapped
-# when its output keeps 30 ps of setup slack. Rounds repeat while a miss is
-# left and a round swaps something.
+# Give the cells on short hold paths the slower flavour
+# An L cell with an R twin on the data path of an endpoint under the hold
+# margin at FF, or the register that launches it, is swapped when its output
+# keeps 30 ps of setup slack. Rounds repeat while such an endpoint is left
+# and a round swaps something.
 if {"R" in $vt_tags} {
   for {set round 1} {$round <= 5} {incr round} {
-    set misses [sta::endpoint_violation_count min]
+    set misses [llength [find_timing_paths -path_delay min -scenes ff -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]]
     if {!$misses} break
-    set swapped [flavour_round min ff 0 $fast_tag R 30.0]
-    puts "eco: hold round $round, $misses hold misses, $swapped cells to the slower flavour"
+    set swapped [flavour_round min ff $hold_margin $fast_tag R 30.0]
+    puts "eco: hold round $round, $misses endpoints under $hold_margin ps of hold, $swapped cells to the slower flavour"
     if {!$swapped} break
   }
 }

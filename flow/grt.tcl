@@ -36,10 +36,8 @@ report_slack global_route
 # Repair on global route parasitics
 # The margins cover the few ps between these parasitics and sign-off's
 # extraction, where a lane missed setup by 11 ps and slew by 1.6 ps. The
-# top's hold margin is wider: its paths end on lane pins whose hold comes
-# from the lanes' views, and a lane's hold inside the top reads a few ps
-# worse than alone, which the top's own extraction does not see.
-set hold_margin [dict get {ste_lane 8 ste_top 15} $design]
+# hold margin comes from the make command for each level (see the Makefile).
+set hold_margin $::env(GRT_HOLD_MARGIN)
 proc repair_on_global_route {} {
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 10 -repair_tns 100

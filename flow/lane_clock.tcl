@@ -12,8 +12,11 @@ proc driver_of {net} {
 }
 
 # Add a clock buffer at a point, fed from a net, and return its output net
+# Delay goes in as the smallest approved buffer, whose power is a fraction of
+# a BUFx12f's. At e2e3aa1 some 140 BUFx12f served as delay, 106 of them on
+# port registers, and those alone moved the idle ratio from 0.126 to 0.152.
 set trunk_master [string cat BUFx12f_ASAP7_75t_ [lindex $vt_tags 0]]
-set delay_master $trunk_master
+set delay_master [string cat BUFx2_ASAP7_75t_ [lindex $vt_tags 0]]
 proc add_clock_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -147,8 +150,14 @@ set sram_net [add_clock_buffer sram_clock $trunk_master $centre_x [expr {$centre
 drive_pins sram_clock_tree $sram_net [list $centre_x [expr {$centre_y + 6000}]] $sram_pins
 set srams {}
 
-# Keep the tree's roots on the port
+# Feed the tree's roots from the trunk's end
+# The lanes' branch and the top's register tree then share the trunk from
+# the port, and the delay that balances them sits at the branch point.
 set root_pins [lmap inst $roots { $inst findITerm A }]
+foreach pin $root_pins {
+  $pin disconnect
+  $pin connect $trunk
+}
 detailed_placement
 
 # Read the lanes' insertion delay from their slow view
@@ -211,13 +220,12 @@ proc lane_register_arrival {} {
   return [expr {$total / 4}]
 }
 
-# Spread the delay buffers ahead of the roots from the port to the roots
-# The port sits far from the roots, so the chain doubles as the repeaters of
-# that run; a chain bunched at the port left its last buffer driving the
-# whole wire.
-proc spread_chain {port_net roots} {
+# Spread the delay buffers from the trunk's end to the roots
+# The chain then doubles as the repeaters of that run. A chain bunched at one
+# end left its last buffer driving the whole wire.
+proc spread_chain {trunk roots} {
   set chain {}
-  set net $port_net
+  set net $trunk
   while {1} {
     set next ""
     foreach iterm [$net getITerms] {
@@ -230,9 +238,7 @@ proc spread_chain {port_net roots} {
     set net [[$next findITerm Y] getNet]
   }
   if {![llength $chain]} return
-  set box [[lindex [[$::block findBTerm clk] getBPins] 0] getBBox]
-  set start_x [$box xMax]
-  set start_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [[[driver_of $trunk] getInst] getLocation] start_x start_y
   set end_x [expr {[tcl::mathop::+ {*}[lmap inst $roots { lindex [$inst getLocation] 0 }]] / [llength $roots]}]
   set end_y [expr {[tcl::mathop::+ {*}[lmap inst $roots { lindex [$inst getLocation] 1 }]] / [llength $roots]}]
   set count [llength $chain]
@@ -244,8 +250,8 @@ proc spread_chain {port_net roots} {
 }
 
 # Balance the top's registers with the lanes' registers
-# Buffers go in one at a time, ahead of the top's roots at the port or ahead
-# of the lanes' branch at the trunk's end, until the two are within 10 ps.
+# Buffers go in one at a time, ahead of the top's roots or ahead of the
+# lanes' branch, both at the trunk's end, until the two are within 10 ps.
 set lane_pins [list [[$block findInst lane_clock] findITerm A]]
 set chain 0
 while {1} {
@@ -256,7 +262,7 @@ while {1} {
   if {abs($top_arrival - $lane_arrival) <= 10.0 || $chain >= 24} break
   if {$top_arrival < $lane_arrival} {
     set pins root_pins
-    set location [list [expr {$port_x / 1000.0 + 2.0}] [expr {$port_y / 1000.0}]]
+    set location [list [expr {$centre_x / 1000.0}] [expr {$centre_y / 1000.0 + 3.0}]]
   } else {
     set pins lane_pins
     set location [list [expr {$centre_x / 1000.0}] [expr {$centre_y / 1000.0 + 3.0}]]
@@ -265,7 +271,7 @@ while {1} {
   insert_buffer -buffer_cell $delay_master -net [[[lindex $loads 0] getNet] getName] \
     -load_pins [lmap pin $loads { string cat [[$pin getInst] getName] / [[$pin getMTerm] getName] }] \
     -location $location -buffer_name clock_delay$chain
-  spread_chain $port_net $roots
+  spread_chain $trunk $roots
   detailed_placement
   set $pins [list [[[driver_of [[lindex $loads 0] getNet]] getInst] findITerm A]]
   incr chain
@@ -384,21 +390,18 @@ while {1} {
 # mean clock arrival at SS. A register on a short gated branch can be far
 # earlier: on the top built at 436b36c, left_write_data[255] was clocked
 # 89.3 ps before that mean. Each clk register on a port path more than
-# 25 ps early gets delay buffers ahead of its clock pin, one at a time, until
-# it is within 10 ps.
+# 15 ps early gets delay buffers ahead of its clock pin, one at a time, until
+# it is within 5 ps. The scan ports count too, because sign-off times the
+# top's chain ends to scan_out in func mode; at e2e3aa1 the end of chain 1,
+# left for that reason, was 95.4 ps early.
 proc port_register_names {} {
   set inputs {}
   foreach port [all_inputs] {
-    if {![regexp {^(clk|test_mode|scan_en|scan_in)} [get_full_name $port]]} {
+    if {![regexp {^(clk|test_mode|scan_en)$} [get_full_name $port]]} {
       lappend inputs $port
     }
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_out* [get_full_name $port]]} {
-      lappend outputs $port
-    }
-  }
+  set outputs [all_outputs]
   set names {}
   foreach path [find_timing_paths -path_delay max -scenes ss -from $inputs -to [all_registers -data_pins] \
                   -group_path_count 100000 -endpoint_path_count 1] {
@@ -436,7 +439,7 @@ puts [format "cts: %d port registers, mean clock arrival %.1f ps at SS, earliest
   [dict size $arrivals] $port_mean [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 set padded 0
 dict for {name arrival} $arrivals {
-  if {$port_mean - $arrival <= 25.0} continue
+  if {$port_mean - $arrival <= 15.0} continue
   set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
   if {$inst eq "NULL"} {
     set inst [$block findInst $name]
@@ -444,7 +447,7 @@ dict for {name arrival} $arrivals {
   set pin [$inst findITerm CLK]
   lassign [$inst getLocation] x y
   set count 0
-  while {$port_mean - $arrival > 10.0 && $count < 8} {
+  while {$port_mean - $arrival > 5.0 && $count < 12} {
     insert_buffer -buffer_cell $delay_master -net [[$pin getNet] getName] \
       -load_pins [list $name/CLK] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name port_delay$padded
@@ -456,50 +459,5 @@ dict for {name arrival} $arrivals {
   puts [format "cts: %s clock %d delay buffers, now %.1f ps before the port registers' mean" $name $count [expr {$port_mean - $arrival}]]
 }
 
-# Keep the large clock buffers apart
-# At 436b36c the tree's root and eight more BUFx12f and BUFx8 stood in one
-# row within 22 um, and sign-off read 2.19% of drop on VSS there (15.3 mV at
-# clkbuf_0_clk), against 1.7%. Rows share their rails in pairs, so a large
-# clock buffer within 5 um of another in its row moves up or down by two
-# rows or more, to the nearest place with none within 5 um.
-set row_height 270
-set large {}
-foreach inst [$block getInsts] {
-  if {![regexp {^BUFx(8|12f)_} [[$inst getMaster] getName]]} continue
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-  lappend large $inst
-}
-set taken {}
-proc crowded {taken row x} {
-  if {![dict exists $taken $row]} {
-    return 0
-  }
-  foreach other [dict get $taken $row] {
-    if {abs($other - $x) < 5000} {
-      return 1
-    }
-  }
-  return 0
-}
-set moved 0
-foreach inst [lsort -command {apply {{a b} {
-  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
-}}} $large] {
-  lassign [$inst getLocation] x y
-  set row [expr {$y / $row_height}]
-  set target $row
-  foreach step {0 2 -2 4 -4 6 -6 8 -8} {
-    if {![crowded $taken [expr {$row + $step}] $x]} {
-      set target [expr {$row + $step}]
-      break
-    }
-  }
-  if {$target != $row} {
-    $inst setLocation $x [expr {$y + ($target - $row) * $row_height}]
-    incr moved
-  }
-  dict lappend taken $target $x
-}
-puts "cts: $padded delay buffers on early port registers' clocks, $moved of [llength $large] large clock buffers moved apart"
+puts "cts: $padded delay buffers on early port registers' clocks"
 detailed_placement

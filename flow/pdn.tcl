@@ -51,8 +51,13 @@ if {$design eq "ste_top"} {
 # SRAM grids
 # The SRAM supply pins are M4 bars across the whole macro, so M5 straps over
 # each SRAM tie them to the M6 straps.
+# At the top the core's M5 straps stop 0.27 um short of an SRAM's north and
+# south edges, so that they reach the rails of the row beside the edge. With
+# 0.54 um they stopped at that row's outer rail, and sign-off read its worst
+# drop there (2.21% on VSS, 15.4 mV, below u_left_odd's south edge).
 set srams [dict get {ste_lane {fakeram_256x128 fakeram_256x64} ste_top {fakeram7_256x256}} $design]
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -halo {1.08 0.54 1.08 0.54}
+set sram_halo [dict get {ste_lane {1.08 0.54 1.08 0.54} ste_top {1.08 0.27 1.08 0.27}} $design]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -halo $sram_halo
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

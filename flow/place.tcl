@@ -31,6 +31,11 @@ if {$design eq "ste_top"} {
   buffer_ports -inputs -outputs -buffer_cell [string cat BUFx4_ASAP7_75t_ [lindex $vt_tags 0]]
 }
 
+# Plan the top's placement
+if {$design eq "ste_top"} {
+  source [file dirname [info script]]/place_plan_top.tcl
+}
+
 # Place globally
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 

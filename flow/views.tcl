@@ -27,4 +27,33 @@ if {$source_stage eq "8_final"} {
 file mkdir $out/views
 write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
 write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $out/views/${design}_[string tolower $corner].lib
+
+# Limit the transition at every input but the clock
+# The timing model gives the lane's inputs scalar checks, so the top cannot
+# see that a slow edge makes a lane's input hold buffer slow too. In flat
+# timing of the e2e3aa1 top, prow_data[8] reached lane 3 over some 300 um and
+# its hold buffer there took 270 ps. With 100 ps here the top's repair keeps
+# every lane input sharp.
+set view_file $out/views/${design}_[string tolower $corner].lib
+set channel [open $view_file]
+set text [read $channel]
+close $channel
+set limited 0
+set lines {}
+set pin ""
+foreach line [split $text "\n"] {
+  lappend lines $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
+  if {$pin ne "" && $pin ne "clk" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    lappend lines "${indent}max_transition : 100;"
+    incr limited
+  }
+}
+if {!$limited} {
+  error "views: no input pin found in $view_file"
+}
+set channel [open $view_file w]
+puts -nonewline $channel [join $lines "\n"]
+close $channel
+puts "views: $limited input pins limited to 100 ps of transition"
 puts "views: wrote $out/views/$design.lef and $out/views/${design}_[string tolower $corner].lib from $source_stage"
