@@ -1,0 +1,109 @@
+# Hand-off views
+
+.PHONY: handoff handoff-views
+
+# Final databases and the folder for the views
+# Every input can point at another build, a kept snapshot for example, and
+# HANDOFF_DIR then keeps the views apart from build/handoff.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_TOP ?= build/ste_top
+HANDOFF_LANE ?= build/ste_lane
+HANDOFF_CELLS ?= $(CELLS_DIR)
+HANDOFF_TOP_SIGNOFF ?= build/signoff/ste_top
+HANDOFF_LANE_SIGNOFF ?= build/signoff/ste_lane
+
+# Parasitics of each level and corner
+# Sign-off's extraction is taken where it exists and the flow's otherwise.
+# The kit has one set of extraction rules, so the flow's SPEF serves every
+# corner. Sign-off sets its own via resistances, so its files differ.
+handoff_spef = $(or $(wildcard $(1)/parasitics/$(2).spef),$(3)/8_final.spef)
+HANDOFF_TOP_SPEF_SS ?= $(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),SS,$(HANDOFF_TOP))
+HANDOFF_TOP_SPEF_TT ?= $(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),TT,$(HANDOFF_TOP))
+HANDOFF_TOP_SPEF_FF ?= $(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),FF,$(HANDOFF_TOP))
+HANDOFF_LANE_SPEF_SS ?= $(call handoff_spef,$(HANDOFF_LANE_SIGNOFF),SS,$(HANDOFF_LANE))
+HANDOFF_LANE_SPEF_TT ?= $(call handoff_spef,$(HANDOFF_LANE_SIGNOFF),TT,$(HANDOFF_LANE))
+HANDOFF_LANE_SPEF_FF ?= $(call handoff_spef,$(HANDOFF_LANE_SIGNOFF),FF,$(HANDOFF_LANE))
+
+HANDOFF_SESSION = DESIGN=ste_top BUILD_DIR=$(HANDOFF_TOP) LANE_DIR=$(HANDOFF_LANE) ODB=$(HANDOFF_TOP)/8_final.odb \
+	WORK_DIR=$(HANDOFF_DIR)/logs
+HANDOFF_VIEWS := gds/ste_top.gds lef/ste_top.lef \
+	$(foreach corner,ss tt ff,lib/ste_top_$(corner).lib spef/ste_top_$(corner).spef spef/ste_lane_$(corner).spef) \
+	verilog/ste_top.v verilog/ste_lane.v constraints/ste_top_func.sdc constraints/ste_top_shift.sdc \
+	odb/ste_top.odb odb/ste_lane.odb cells/approved.txt cells/dont_use.txt cells/approved_cells.py
+
+# Views from the final stages
+# The stages run first and skip themselves when current. The views are then
+# made in a second make, so that it sees the dates that the stages left.
+handoff: top-final lane-views
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	@echo "handoff: writing $(HANDOFF_DIR)/MANIFEST.txt"
+	commit=$$(git rev-parse HEAD); \
+	if [ -n "$$(git status --porcelain)" ]; then commit=$$commit-dirty; fi; \
+	{ echo "Fulmar-STE hand-off views"; echo "commit $$commit"; echo; \
+	  cd $(HANDOFF_DIR) && sha1sum $(HANDOFF_VIEWS); } > $(HANDOFF_DIR)/MANIFEST.txt
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
+
+# Layout
+# The flow streams the top with the lanes' layout merged in, and it is the
+# file that sign-off checks. The SRAMs have no layout in the kit and stay
+# empty cells.
+$(HANDOFF_DIR)/gds/ste_top.gds: $(HANDOFF_TOP)/8_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/lef/ste_top.lef: $(HANDOFF_TOP)/8_final.odb $(HANDOFF_LANE)/views/ste_lane.lef scripts/handoff_abstract.tcl flow/setup.tcl
+	mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	$(HANDOFF_SESSION) LEF=$@ $(OPENROAD) scripts/handoff_abstract.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/lef.log
+
+# Timing models, one corner a session
+$(HANDOFF_DIR)/lib/ste_top_%.lib: $(HANDOFF_DIR)/spef/ste_top_%.spef $(HANDOFF_LANE)/views/ste_lane_%.lib \
+	  $(HANDOFF_TOP)/8_final.odb $(HANDOFF_LANE)/views/ste_lane.lef scripts/handoff_liberty.tcl flow/setup.tcl constraints/ste_top.sdc
+	mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	$(HANDOFF_SESSION) CORNER=$$(tr a-z A-Z <<< $*) SPEF=$< LIB=$@ $(OPENROAD) scripts/handoff_liberty.tcl \
+	  2>&1 | tee $(HANDOFF_DIR)/logs/lib_$*.log
+
+# Parasitics
+define handoff_parasitics
+$(HANDOFF_DIR)/spef/ste_top_$(2).spef: $(HANDOFF_TOP_SPEF_$(1)) $(HANDOFF_TOP)/8_final.odb scripts/handoff_spef.py
+	python3 scripts/handoff_spef.py --spef $$< --odb $(HANDOFF_TOP)/8_final.odb \
+	  --report $(HANDOFF_TOP_SIGNOFF)/report.json --key build/ste_top/8_final.odb --out $$@
+
+$(HANDOFF_DIR)/spef/ste_lane_$(2).spef: $(HANDOFF_LANE_SPEF_$(1)) $(HANDOFF_LANE)/8_final.odb scripts/handoff_spef.py
+	python3 scripts/handoff_spef.py --spef $$< --odb $(HANDOFF_LANE)/8_final.odb \
+	  --report $(HANDOFF_LANE_SIGNOFF)/report.json --key build/ste_lane/8_final.odb --out $$@
+endef
+$(eval $(call handoff_parasitics,SS,ss))
+$(eval $(call handoff_parasitics,TT,tt))
+$(eval $(call handoff_parasitics,FF,ff))
+
+# Constraints by mode
+# Each mode is resolved by the project SDC in a session of its own, written
+# as plain SDC, and read back alone. The readback must give the same worst
+# and total slack and no warning.
+$(HANDOFF_DIR)/constraints/ste_top_%.sdc: $(HANDOFF_DIR)/spef/ste_top_ss.spef $(HANDOFF_TOP)/8_final.odb \
+	  scripts/handoff_sdc.tcl scripts/handoff_sdc_check.tcl flow/setup.tcl constraints/ste_top.sdc
+	mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	$(HANDOFF_SESSION) SIGNOFF_MODE=$* SPEF=$< SDC=$@.new $(OPENROAD) scripts/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/sdc_$*.log
+	$(HANDOFF_SESSION) MODE=$* SPEF=$< SDC=$@.new $(OPENROAD) scripts/handoff_sdc_check.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/sdc_$*_check.log
+	source=$$(sed -n 's/^handoff: $* source //p' $(HANDOFF_DIR)/logs/sdc_$*.log); \
+	readback=$$(sed -n 's/^handoff: $* readback //p' $(HANDOFF_DIR)/logs/sdc_$*_check.log); \
+	if [ -z "$$source" ] || [ "$$source" != "$$readback" ]; then \
+	  echo "handoff: $* readback gives '$$readback' against '$$source'"; exit 1; fi; \
+	if grep -E '^\[(WARNING|ERROR)' $(HANDOFF_DIR)/logs/sdc_$*_check.log; then \
+	  echo "handoff: $* readback warns"; exit 1; fi
+	mv $@.new $@
+	@echo "handoff: $* constraints read back with the same slack"
+
+# Netlists, databases and the cell list
+$(HANDOFF_DIR)/verilog/ste_top.v: $(HANDOFF_TOP)/8_final.v
+$(HANDOFF_DIR)/verilog/ste_lane.v: $(HANDOFF_LANE)/8_final.v
+$(HANDOFF_DIR)/odb/ste_top.odb: $(HANDOFF_TOP)/8_final.odb
+$(HANDOFF_DIR)/odb/ste_lane.odb: $(HANDOFF_LANE)/8_final.odb
+$(HANDOFF_DIR)/cells/approved.txt: $(HANDOFF_CELLS)/approved.txt
+$(HANDOFF_DIR)/cells/dont_use.txt: $(HANDOFF_CELLS)/dont_use.txt
+$(HANDOFF_DIR)/cells/approved_cells.py: scripts/approved_cells.py
+$(addprefix $(HANDOFF_DIR)/,verilog/ste_top.v verilog/ste_lane.v odb/ste_top.odb odb/ste_lane.odb cells/approved.txt cells/dont_use.txt cells/approved_cells.py):
+	mkdir -p $(@D)
+	cp $< $@
