@@ -41,11 +41,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # the flow's hold margin did not reach them: global route's repair left
 # 2,283 endpoints under its 15 ps margin, with 11 buffers, while it does
 # repair to zero slack. Sign-off keeps the 8 ps of the limits.
-# A pin's uncertainty replaces the clock's for both checks, so the setup
-# figure is set again here; with the hold figure alone the flow timed lane
-# inputs with no setup uncertainty, 33 ps better than sign-off.
+# A pin's uncertainty replaces the clock's for both checks, so it is set for
+# both here; with the hold figure alone the flow timed lane inputs with no
+# setup uncertainty, 33 ps better than sign-off.
 if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_clock_uncertainty -setup 33 -hold 33 [get_pins u_lane*/clk]
+  set_clock_uncertainty 33 [get_pins u_lane*/clk]
 }
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
