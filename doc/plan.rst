@@ -550,33 +550,55 @@ them at least 30 ps ahead of the mean register arrival.
 
 At the top, the lanes' registers sit behind their gates by the lane's own
 insertion delay, which the lane's Liberty view gives as
-``max_clock_tree_path`` (about 317 ps at SS). The top's tree is therefore
-built in three parts from the ``clk`` port:
+``max_clock_tree_path`` (289 ps at SS for the lane built at ``ce2d497``). Every
+branch of the top's tree comes off one trunk:
 
-* a repeated trunk, 30 um a stage, from the port to the middle of the
-  lane gate row, and below it a balanced H of buffers to the four lane gates,
-  which are ICGx5 cells (an ICGx1 gave the lane's clock pin 250 ps of slew);
-* a branch from the trunk's end to the four line-buffer SRAMs, delayed to
-  30 to 55 ps ahead of the top's registers;
-* the tree builder's own tree for the top's registers and clock gates, whose
-  roots are delayed until the top's registers and the lanes' registers are
-  within 10 ps of each other at SS. Its wires are repeated to at most 50 um
-  before the lanes and SRAMs join, since the tree builder's own repair
-  allows about 200 um and left three registers of the plane distribution
-  at 108 ps of clock slew at TT, against 60 ps.
+* a repeated trunk of BUFx12f, 30 um a stage, from the ``clk`` port on the
+  west edge to the middle of the lane gate row, where the branches split;
+* a balanced H of BUFx12f from the trunk's end to the four lane gates, which
+  are ICGx5 cells placed beside the lanes' clock pins (an ICGx1 gave the
+  lane's clock pin 250 ps of slew);
+* the tree builder's tree for the top's registers and clock gates, whose
+  roots hang on the trunk's end behind a short chain of BUFx2 that sets the
+  balance with the lanes;
+* a branch from the trunk's end to the four line-buffer SRAMs, behind its own
+  BUFx2 chain, 30 to 55 ps ahead of the top's registers.
 
-The H's runs are repeated at the same 30 um step. The tree builder also put
-some 30 delay buffers ahead of the gate that makes ``lite_clk``, which left
-the ``lite_clk`` registers about 430 ps behind the ``clk`` registers that
-they exchange data with at FF. That chain is taken out, and the gate then
-gets delay buffers, or moves up the tree, until its registers are within
+The trunk is common to every register, so the delay that balances the lanes
+against the top is what the lanes' branch and ICG do not give, and it sits
+at the split point as BUFx2 cells, the smallest approved buffer. The chains
+grow one cell at a time until the top's registers and the lanes' registers
+are within 10 ps of each other at SS on placement parasitics. Every
+picosecond cut from the lane's insertion delay would be a picosecond less
+delay at the top. The lane's tree was rebuilt on its placement with the
+tree builder's insertion-delay balancing off and with sink clusters of 30
+within 50 um: the mean register arrival read 298.3 and 303.5 ps at SS
+against 293.0 ps as built, so the lane's tree is kept.
+
+The tree builder's wire buffers stand 60 um apart, which on the e2e3aa1
+placement cut the spread of the top's register arrivals from 135.7 to
+101.1 ps at SS for the same number of buffers. Its wires are repeated to at
+most 50 um before the lanes and SRAMs join, since the tree builder's own
+repair allows about 200 um and left three registers of the plane
+distribution at 108 ps of clock slew at TT, against 60 ps. The tree builder
+put some 30 delay buffers ahead of the gate that makes ``lite_clk``, which
+left the ``lite_clk`` registers about 430 ps behind the ``clk`` registers
+that they exchange data with at FF. That chain is taken out, and the gate
+then gets BUFx2 cells, or moves up the tree, until its registers are within
 10 ps of the top's other registers at SS. The router keeps the clock nets
-without a register pin on M4 to M7 at the top, near the M5 that the tree
-was estimated on. The stream and register
-port registers stay on the tree builder's tree. A low-latency branch for
-them, as first planned, would put the skew that the lanes' insertion delay
-forces on the 496 paths from the port registers to the next stage, each of
-which would then need its own hold buffers.
+without a register pin on M4 to M7 at the top, near the M5 that the tree was
+estimated on.
+
+The stream and register port registers stay on the tree builder's tree. A
+low-latency branch for them would put the skew that the lanes' insertion
+delay forces on the 496 paths from the port registers to the next stage,
+each of which would then need its own hold buffers. Sign-off holds the
+registers on port paths, the ends of the top's own scan chains among them,
+within 55.6 ps of their mean at every corner. Once the tree is built, each
+``clk`` register on a port path that is clocked more than 15 ps ahead of
+their mean at SS gets BUFx2 cells on its clock pin until it is within 5 ps.
+This step is a correction after the tree, not a balanced branch, and a
+register that is late cannot be corrected by it.
 
 Synthesis gives each enable one clock gate, however far apart its registers
 are placed. At the top, a register that stands more than 50 um from the
@@ -584,22 +606,16 @@ middle of its gate's registers moves to a copy of the gate placed among the
 far registers near it (in 50 um squares). The copy has the same clock,
 enable and test enable. Without the copies, one gate's registers spread
 over 147 um, and three of the plane distribution's input hold registers
-were clocked 99.6 ps after the mean of the port registers at SS (the limit
-is 55.6 ps). The tree's nets carry no non-default rule at either level.
-Inside the lane, the double-spaced root of one gated branch ran on M2
-through the datapath column between the two ``fakeram_256x128``, where the
-router left 17 of its 20 violations.
+were clocked 99.6 ps after the mean of the port registers at SS. The tree's
+nets carry no non-default rule at either level. Inside the lane, the
+double-spaced root of one gated branch ran on M2 through the datapath column
+between the two ``fakeram_256x128``, where the router left 17 of its 20
+violations.
 
-Once the tree is built, each ``clk`` register on a port path that is clocked
-more than 25 ps ahead of the port registers' mean at SS gets delay buffers
-on its clock pin until it is within 10 ps, because sign-off holds those
-registers within 55.6 ps of their mean. The step does not yet count the
-registers at the ends of the top's own chains, which sign-off counts
-through ``scan_in[3:0]`` and ``scan_out[3:0]``. A BUFx8 or BUFx12f of the
-tree within 5 um of another in its row is moved two or more rows away,
-since rows share their rails in pairs. Rows just below a line-buffer SRAM
-need care: moved up, a buffer lands under the SRAM, and legalization puts it
-back.
+No cell is placed in the three rows below each line-buffer SRAM's halo. The
+tree builder's root and large buffers gathered there at ``436b36c`` and
+``e2e3aa1``, where the rails had the fewest straps, and hard blockages
+between the taps keep them out from placement on.
 
 Between frames the lanes' clocks are stopped, and the top's clock runs only
 to its port registers, the register file and the sequencer. This idle state
@@ -716,8 +732,11 @@ M8 1.6 um wide on a 25 um pitch, the top read 8.7% on VDD and 5.2% on VSS.
 The lanes' power halo at the top is 1 um at the sides and 0.27 um above and
 below, so that the core's M5 straps reach the first row outside a lane; with
 1 um all round, that row's rails were fed only from the channels, and a
-clock buffer above the east lane read 61 mV. On the routed top's placement
-the grid as built reads 1.42% on VDD and 1.59% on VSS. Each SRAM has M5
+clock buffer above the east lane read 61 mV. The line-buffer SRAMs' power
+halo is 0.27 um above and below for the same reason. With 0.54 um the VSS
+straps under ``u_left_odd`` stopped at 150.14 um, short of the rail at
+150.66 um of the first row below the SRAM, and sign-off read 2.21% on VSS
+there at ``e2e3aa1``. Each SRAM has M5
 straps of its own over it, joined to its M4 supply bars.
 
 Sizes and margins

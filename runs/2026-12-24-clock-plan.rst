@@ -1,0 +1,158 @@
+Top clock plan: one trunk, small delay cells
+============================================
+
+The top built at ``e2e3aa1`` missed three limits that come from its clock
+tree: port skew (95.4 ps at SS against 55.6 ps), static drop on VSS (2.21%
+against 1.7%) and the idle power ratio (0.1518 against 0.15). Its
+``prow_data[8]`` setup miss also starts at a register clocked about 90 ps
+late. This record gives the tree as it was, the changes in ``ce2d497`` and
+the tree that they give.
+
+Before
+------
+
+``make clock-report`` reads both final netlists flat with sign-off's
+parasitics, one corner a session, in the func mode's constraints. On the
+``e2e3aa1`` top and its lane (``0ebf216``) it gave these clock arrivals, in
+ps after the ``clk`` edge. Its port registers are every register on a timing
+path from an input other than ``clk`` or to an output, 466 of them, where
+sign-off's clocks item counts 273, so its worst figures differ slightly from
+sign-off's.
+
+.. list-table:: Clock arrival, ``e2e3aa1`` top (minimum, mean, maximum)
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - SS
+     - TT
+     - FF
+   * - top registers on ``clk``
+     - 4,074
+     - 717.2 / 819.9 / 901.1
+     - 535.6 / 609.9 / 665.7
+     - 433.2 / 491.7 / 534.9
+   * - port registers
+     - 466
+     - 719.5 / 826.6 / 879.6
+     - 537.6 / 612.4 / 657.2
+     - 435.1 / 492.0 / 531.5
+   * - lane clock pins
+     - 4
+     - 593.6 / 600.7 / 607.8
+     - 461.3 / 467.3 / 473.5
+     - 387.2 / 392.6 / 398.3
+   * - lane registers
+     - 18,532
+     - 800.1 / 848.3 / 897.2
+     - 614.9 / 648.0 / 684.9
+     - 509.0 / 535.6 / 567.1
+   * - line-buffer SRAMs
+     - 4
+     - 785.6 / 786.9 / 788.6
+     - 610.9 / 612.3 / 614.1
+     - 510.8 / 512.2 / 514.1
+   * - ``lite_clk`` registers
+     - 193
+     - 806.7 / 816.4 / 823.4
+     - 590.6 / 597.7 / 604.9
+     - 469.7 / 475.2 / 483.9
+
+The worst port register was ``left_write_data[255]``, the end of the top's
+chain 1, at -107.2 ps from the mean at SS, -74.8 ps at TT and -56.9 ps at FF.
+
+The walk from the ``clk`` port counted 4,305 clock cells over 40 levels in
+the flat design: 2,853 BUFx12f, 1,023 BUFx8, 29 smaller buffers, 393 ICGx1
+and the four lane gates (ICGx5). Levels 0 to 9 held two BUFx12f each, the
+lanes' trunk and the 20-cell delay chain ahead of the top's roots running
+side by side from the port, and the lane gates sat at level 17. Of the
+top's 1,124 BUFx8 and BUFx12f, 106 were the port registers' delay cells.
+
+The idle run at ``e2e3aa1`` (``make idle-power``, TT, sign-off SPEF) put the
+clock network at 3.3580 mW of the 3.9944 mW idle total (84%), and at
+11.1551 mW of 26.3115 mW in the workload (42%).
+
+Lane tree
+---------
+
+The lane's own insertion delay sets how much delay the top's tree must
+carry. The lane's tree was rebuilt on its placement in three ways and read
+on placement parasitics at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree builder setting
+     - mean register arrival (ps)
+     - SRAM lead (ps)
+   * - as built (sink clustering, insertion-delay balancing)
+     - 293.0
+     - 24.7 to 32.6
+   * - ``-no_insertion_delay``
+     - 298.3
+     - 100.7 to 113.5
+   * - sink clusters of 30 within 50 um
+     - 303.5
+     - -14.9 to 51.2
+
+Neither setting shortens the tree, and the first leaves the SRAMs 100 ps
+early, so the lane keeps its tree (289 ps at SS in the ``ce2d497`` lane's
+view).
+
+Top tree trials
+---------------
+
+The tree builder was run alone on the ``e2e3aa1`` top's placement, with the
+lanes' gates and the SRAMs off the tree, and read at SS on placement
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - register arrival min / mean / max (ps)
+     - clock buffers
+   * - BUFx4, BUFx8, BUFx12f (as built)
+     - 471.7 / 536.4 / 607.4
+     - 843 BUFx12f, 107 BUFx8, 1 BUFx6f
+   * - BUFx2, BUFx4, BUFx8
+     - 492.6 / 559.9 / 647.8
+     - 912 BUFx8, 2 others
+   * - sink clusters of 30 within 60 um
+     - 471.7 / 536.2 / 607.4
+     - 831 BUFx12f, 59 BUFx8, 1 BUFx6f
+   * - ``-no_insertion_delay``
+     - 274.4 / 371.1 / 479.1
+     - 740 BUFx12f, 117 BUFx8
+   * - wire buffers 60 um apart
+     - 466.3 / 514.8 / 567.4
+     - 831 BUFx12f, 107 BUFx8, 1 BUFx6f
+
+The tree builder takes its largest buffer wherever it can, so a list of
+smaller buffers only makes the tree slower. Without insertion-delay
+balancing the spread doubles to 205 ps. Wire buffers 60 um apart cut the
+spread by a quarter, and the top now builds its tree that way. The build
+has no setting that leaves small gated nets unbuffered, so the 95 gated
+nets of 16 or fewer registers keep their three to five buffers each.
+
+Changes
+-------
+
+- Every branch comes off one trunk. The top's tree roots hang on the lane
+  trunk's end, so the 20 BUFx12f that ran beside the trunk from the port
+  are gone.
+- Balancing, the SRAM branch, the ``lite_clk`` gate and the port registers
+  take BUFx2 as their delay cell.
+- The port-register step counts the scan ports, whose chain ends sign-off
+  counts in func mode, and corrects registers more than 15 ps early to within
+  5 ps.
+- The step that moved large clock buffers after the tree is gone. Hard
+  blockages in the three rows under each line buffer keep every cell out
+  from placement on, and the SRAMs' power halo of 0.27 um lets the VSS
+  straps reach the row below (they stopped at 150.14 um under
+  ``u_left_odd``, short of the rail at 150.66 um).
+
+After
+-----
+
+The tree at ``ce2d497`` is measured on the clean rebuild, below.
