@@ -390,8 +390,8 @@ while {1} {
 # mean clock arrival at SS. A register on a short gated branch can be far
 # earlier: on the top built at 436b36c, left_write_data[255] was clocked
 # 89.3 ps before that mean. Each clk register on a port path more than
-# 15 ps early gets delay buffers ahead of its clock pin, one at a time, until
-# it is within 5 ps. The scan ports count too, because sign-off times the
+# 15 ps early gets delay cells ahead of its clock pin until it is within
+# 5 ps. The scan ports count too, because sign-off times the
 # top's chain ends to scan_out in func mode; at e2e3aa1 the end of chain 1,
 # left for that reason, was 95.4 ps early.
 proc port_register_names {} {
@@ -437,27 +437,37 @@ foreach name [port_register_names] {
 set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 puts [format "cts: %d port registers, mean clock arrival %.1f ps at SS, earliest %.1f ps, latest %.1f ps" \
   [dict size $arrivals] $port_mean [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+# Each round gives every register still early the number of cells that its
+# lead needs at about 18 ps a cell, then times the design once.
 set padded 0
-dict for {name arrival} $arrivals {
-  if {$port_mean - $arrival <= 15.0} continue
-  set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst $name]
+set early [dict filter $arrivals script {name arrival} { expr {$port_mean - $arrival > 15.0} }]
+for {set round 1} {$round <= 4 && [dict size $early]} {incr round} {
+  dict for {name arrival} $early {
+    set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst $name]
+    }
+    set pin [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    set count [expr {max(1, int(($port_mean - $arrival - 5.0) / 18.0 + 0.5))}]
+    for {set cell 0} {$cell < $count} {incr cell} {
+      insert_buffer -buffer_cell $delay_master -net [[$pin getNet] getName] \
+        -load_pins [list $name/CLK] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name port_delay$padded
+      incr padded
+    }
   }
-  set pin [$inst findITerm CLK]
-  lassign [$inst getLocation] x y
-  set count 0
-  while {$port_mean - $arrival > 5.0 && $count < 12} {
-    insert_buffer -buffer_cell $delay_master -net [[$pin getNet] getName] \
-      -load_pins [list $name/CLK] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name port_delay$padded
-    incr padded
-    incr count
-    estimate_parasitics -placement
+  estimate_parasitics -placement
+  set still {}
+  dict for {name arrival} $early {
     set arrival [register_arrival $name]
+    if {$port_mean - $arrival > 5.0} {
+      dict set still $name $arrival
+    }
   }
-  puts [format "cts: %s clock %d delay buffers, now %.1f ps before the port registers' mean" $name $count [expr {$port_mean - $arrival}]]
+  puts [format "cts: port register round %d, %d registers padded, %d still more than 5 ps early" \
+    $round [dict size $early] [dict size $still]]
+  set early $still
 }
-
 puts "cts: $padded delay buffers on early port registers' clocks"
 detailed_placement

@@ -253,6 +253,18 @@ for {set chain 0} {$chain < 4} {incr chain} {
     $chain [$head getName] [expr {$best_distance / 1000.0}] [expr {$first_distance / 1000.0}] $removed]
 }
 
+# Drop the lane port fences
+# Global placement has put each lane's port registers above its pins, and
+# later legalization moves them little. Kept, the fences stopped the tree
+# stage's legalization on two hold buffers (DPL-0036).
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+puts "place_top: lane port fences dropped after global placement"
+
 # Buffer the new runs and legalize
 # The copies' supplies are connected too.
 source [file dirname [info script]]/corners.tcl
