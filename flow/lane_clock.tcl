@@ -437,6 +437,208 @@ foreach name [port_register_names] {
 set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 puts [format "cts: %d port registers, mean clock arrival %.1f ps at SS, earliest %.1f ps, latest %.1f ps" \
   [dict size $arrivals] $port_mean [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+
+# Give late port registers a branch of their own
+# The tree builder balances its ungated registers against the gated branches
+# with a chain of delay buffers ahead of their subtree. On the top built at
+# 3f972fa, the stream inputs' beat registers at the die's west edge, at the
+# far end of that subtree, were clocked up to 96.0 ps after the port
+# registers' mean at SS, where sign-off allows 55.6 ps. Padding every other
+# port register to meet them would take some thousand delay cells, and
+# feeding their leaf buffers from higher up the tree only lengthened the
+# wires (tried on that top: the latest register moved from 867 to 949 ps).
+# So the late registers leave the tree in groups of nearby registers, and
+# each group gets a repeated branch that taps the delay chain above it,
+# whose buffers stand together: moving the tap one buffer up or down the
+# chain moves the whole group by one stage and changes no wire.
+proc register_inst {name} {
+  set inst [$::block findInst [string map {\[ \\\[ \] \\\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  return $inst
+}
+
+# The delay chain above a clock pin, from its first buffer to its last
+proc delay_chain_above {iterm} {
+  set chain {}
+  for {set level 0} {$level < 80} {incr level} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match delaybuf_* [$inst getName]]} {
+      set chain [linsert $chain 0 $inst]
+    } elseif {[llength $chain]} {
+      break
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} break
+  }
+  return $chain
+}
+
+# Remove the tree buffers that a move left without loads
+proc remove_dead_clock_buffers {net} {
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} return
+    set inst [$driver getInst]
+    if {![regexp {^(clkbuf|delaybuf|max_length|wire|late_branch|late_delay)} [$inst getName]]} return
+    set up [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr ::dead_buffers
+    set net $up
+  }
+}
+
+# A repeated run from the tap to the group's centre, then one BUFx4 for
+# each eight registers at their own centre
+proc branch_pins {name input from pins} {
+  set xs [lmap pin $pins { lindex [$pin getAvgXY] 1 }]
+  set ys [lmap pin $pins { lindex [$pin getAvgXY] 2 }]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign $from from_x from_y
+  set length [expr {abs($x - $from_x) + abs($y - $from_y)}]
+  set steps [expr {max(1, int(ceil($length / $::repeat_step)))}]
+  set head ""
+  for {set step 1} {$step <= $steps} {incr step} {
+    set fraction [expr {double($step) / $steps}]
+    set input [add_clock_buffer ${name}_repeat$step $::trunk_master \
+      [expr {$from_x + $fraction * ($x - $from_x)}] [expr {$from_y + $fraction * ($y - $from_y)}] $input]
+    if {$head eq ""} {
+      set head [[$::block findInst ${name}_repeat$step] findITerm A]
+    }
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -real -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}
+  }} $axis] $pins]
+  set leaf_master [string cat BUFx4_ASAP7_75t_ [lindex $::vt_tags 0]]
+  for {set first 0} {$first < [llength $sorted]} {incr first 8} {
+    set chunk [lrange $sorted $first [expr {$first + 7}]]
+    set cx [expr {[tcl::mathop::+ {*}[lmap pin $chunk { lindex [$pin getAvgXY] 1 }]] / [llength $chunk]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap pin $chunk { lindex [$pin getAvgXY] 2 }]] / [llength $chunk]}]
+    set leaf [add_clock_buffer ${name}_leaf[expr {$first / 8}] $leaf_master $cx $cy $input]
+    foreach pin $chunk {
+      $pin connect $leaf
+    }
+  }
+  return $head
+}
+
+# A second pass takes registers that the first branches' load on the chain
+# made late: on the 3f972fa top, seven branches moved the rest of their
+# subtree about 15 ps later.
+set ::dead_buffers 0
+set branch 0
+set delay_cells 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set late [dict filter $arrivals script {name arrival} { expr {$arrival - $port_mean > 15.0} }]
+  set groups {}
+  dict for {name arrival} $late {
+    set pin [[register_inst $name] findITerm CLK]
+    set chain [delay_chain_above $pin]
+    if {![llength $chain]} {
+      puts "cts: $name is late with no delay chain above it, left as it is"
+      continue
+    }
+    lassign [$pin getAvgXY] ok x y
+    set key [format "%s %d %d" [[lindex $chain 0] getName] [expr {int($x / 60000)}] [expr {int($y / 60000)}]]
+    dict lappend groups $key $name
+  }
+  set late_branches {}
+  dict for {key names} $groups {
+    set pin [[register_inst [lindex $names 0]] findITerm CLK]
+    set chain [delay_chain_above $pin]
+    # The taps: the chain's input and each of its buffers' outputs
+    set taps [list [[[lindex $chain 0] findITerm A] getNet]]
+    foreach inst $chain {
+      lappend taps [[$inst findITerm Y] getNet]
+    }
+    set pins {}
+    foreach name $names {
+      set clock_pin [[register_inst $name] findITerm CLK]
+      set old [$clock_pin getNet]
+      $clock_pin disconnect
+      remove_dead_clock_buffers $old
+      lappend pins $clock_pin
+    }
+    lassign [[lindex $chain end] getLocation] tap_x tap_y
+    set tap [expr {[llength $taps] - 1}]
+    set head [branch_pins late_branch$branch [lindex $taps $tap] [list $tap_x $tap_y] $pins]
+    lappend late_branches [list $names $head $taps $tap]
+    puts [format "cts: late_branch%d for %d registers below %s" $branch [llength $names] [[lindex $chain end] getName]]
+    incr branch
+  }
+
+  # Move each branch's tap until its registers are within 10 ps of the mean:
+  # up the chain, about 15 ps a buffer, while they are late, and delay cells
+  # at the branch's head, about 18 ps each, while they are early at the
+  # chain's end.
+  for {set round 1} {$round <= 8 && [llength $late_branches]} {incr round} {
+    estimate_parasitics -placement
+    set next {}
+    set moved 0
+    set tap_moves {}
+    foreach entry $late_branches {
+      lassign $entry names head taps tap
+      set values [lmap name $names { register_arrival $name }]
+      set high [expr {[tcl::mathfunc::max {*}$values] - $port_mean}]
+      set low [expr {[tcl::mathfunc::min {*}$values] - $port_mean}]
+      puts [format "cts: branch round %d, %d registers from %.1f to %.1f ps off the mean, tap %d of %d" \
+        $round [llength $names] $low $high $tap [expr {[llength $taps] - 1}]]
+      # Delay cells go in first and tap moves after them, because the
+      # timer's parasitics do not follow a connection changed in the database.
+      if {$high > 10.0} {
+        set up [expr {min($tap, max(1, int(($high - 5.0) / 15.0 + 0.5)))}]
+        if {$up} {
+          incr tap -$up
+          lappend tap_moves [list $head [lindex $taps $tap]]
+          incr moved
+        }
+      } elseif {$low < -10.0} {
+        set count [expr {max(1, int((-$low - 5.0) / 18.0 + 0.5))}]
+        lassign [[$head getInst] getLocation] head_x head_y
+        for {set cell 0} {$cell < $count} {incr cell} {
+          insert_buffer -buffer_cell $delay_master -net [[$head getNet] getName] \
+            -load_pins [list [[$head getInst] getName]/A] \
+            -location [list [expr {$head_x / 1000.0}] [expr {$head_y / 1000.0}]] -buffer_name late_delay$delay_cells
+          set head [[[driver_of [$head getNet]] getInst] findITerm A]
+          incr delay_cells
+        }
+        incr moved
+      }
+      lappend next [list $names $head $taps $tap]
+    }
+    foreach move $tap_moves {
+      lassign $move head net
+      $head disconnect
+      $head connect $net
+    }
+    set late_branches $next
+    if {!$moved} break
+  }
+  puts "cts: pass $pass, [dict size $groups] branches for late port registers, $delay_cells delay cells at their heads in all, $::dead_buffers tree buffers left without loads removed"
+  # The branches took registers and buffers off the tree: time them all again.
+  if {[dict size $groups]} {
+    estimate_parasitics -placement
+    foreach name [dict keys $arrivals] {
+      dict set arrivals $name [register_arrival $name]
+    }
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  if {![dict size $groups]} break
+}
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+puts [format "cts: %d port registers, mean clock arrival %.1f ps at SS, earliest %.1f ps, latest %.1f ps" \
+  [dict size $arrivals] $port_mean [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 # Each round gives every register still early the number of cells that its
 # lead needs at about 18 ps a cell, then times the design once.
 set padded 0
