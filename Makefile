@@ -8,6 +8,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 export THREADS ?= 4
 export VTS ?= LVT RVT
+# A Python with the klayout module, for the routed pictures
+PYTHON_EXE ?= python3
 export CELLS_DIR := build/cells
 export LANE_DIR := build/ste_lane
 unexport SIGNOFF_MODE
@@ -49,7 +51,7 @@ endef
 
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: cases model-check schedule pictures bump-sources x-after-reset cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-views \
+.PHONY: cases model-check schedule pictures pictures-final bump-sources x-after-reset cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-views \
 	top-synth top-floorplan top-pdn top-scan top-place top-cts top-grt top-route top-eco top-final ci ci-flow ci-early \
 	ci-function-ste_lane ci-function-ste_top signoff signoff-run-ste_lane signoff-run-ste_top netlist-checks clean-lane clean-top
 
@@ -241,6 +243,15 @@ pictures: lane-place top-place
 	done
 	python3 scripts/layout_picture.py build/pictures/ste_lane.boxes doc/ste_lane_placed.png 300
 	python3 scripts/layout_picture.py build/pictures/ste_top.boxes doc/ste_top_placed.png 640
+
+# Pictures of the routed levels and of the top's clock tree over its cells
+pictures-final: lane-final top-final
+	mkdir -p build/pictures
+	$(PYTHON_EXE) scripts/gds_picture.py build/ste_lane/8_final.gds doc/ste_lane_routed.png 400
+	$(PYTHON_EXE) scripts/gds_picture.py build/ste_top/8_final.gds doc/ste_top_routed.png 800
+	ODB=build/ste_top/8_final.odb BOXES=build/pictures/ste_top_final.boxes openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
+	ODB=build/ste_top/8_final.odb LINES=build/pictures/ste_top_clock.lines openroad -no_init -no_splash -exit scripts/clock_tree_lines.tcl
+	python3 scripts/layout_picture.py build/pictures/ste_top_final.boxes doc/ste_top_clock.png 800 build/pictures/ste_top_clock.lines
 
 # Continuous integration
 ci-flow: lane-place

@@ -270,23 +270,26 @@ for {set round 1} {$round <= 4} {incr round} {
     set stage [expr {[chain_delay $end] / ([llength $cells] + 1)}]
     set worst [expr {max($worst, abs($change))}]
     set count [expr {int(abs($change) / $stage + 0.5)}]
-    if {$change > 0} {
-      lappend removals {*}[lrange $cells 0 [expr {min($count, [llength $cells] - 1) - 1}]]
-    } elseif {$count} {
-      lappend additions [list [lindex $cells 0] $count]
+    # The first cell stays, since it can be one of the tree's roots that the
+    # balancing below holds, so cells come out from the end of the chain and
+    # go in ahead of its last cell.
+    set count [expr {$change > 0 ? min($count, [llength $cells] - 1) : $count}]
+    if {$change > 0 && $count > 0} {
+      lappend removals {*}[lrange $cells end-[expr {$count - 1}] end]
+    } elseif {$change < 0 && $count} {
+      lappend additions [list $end $count]
     }
   }
   puts [format "cts: delay chain round %d, largest change %.1f ps, %d cells to take out, %d chains to lengthen" \
     $round $worst [llength $removals] [llength $additions]]
   if {![llength $removals] && ![llength $additions]} break
   foreach addition $additions {
-    lassign $addition first count
-    lassign [$first getLocation] x y
+    lassign $addition end count
+    lassign [$end getLocation] x y
     for {set cell 0} {$cell < $count} {incr cell} {
-      insert_buffer -buffer_cell $delay_master -net [[[$first findITerm A] getNet] getName] \
-        -load_pins [list [$first getName]/A] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      insert_buffer -buffer_cell $delay_master -net [[[$end findITerm A] getNet] getName] \
+        -load_pins [list [$end getName]/A] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name chain_delay$chain_added
-      set first [[driver_of [[$first findITerm A] getNet]] getInst]
       incr chain_added
     }
   }

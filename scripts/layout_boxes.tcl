@@ -13,7 +13,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$master isBlock]} {
     set kind macro
-  } elseif {[string match TAPCELL* [$master getName]]} {
+  } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    # Taps and fill are left out of the picture
     set kind tap
   } elseif {[string match SDFH* [$master getName]] || [string match ICG* [$master getName]]} {
     set kind flop

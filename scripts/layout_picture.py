@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 # Layout picture from instance boxes
 #
-# Usage: python3 scripts/layout_picture.py BOXES PNG [WIDTH]
+# Usage: python3 scripts/layout_picture.py BOXES PNG [WIDTH] [LINES]
 # Macros are drawn as outlined blocks, and standard cells as a density shade
 # (logic blue, flops red), so a placed block reads at a few hundred pixels.
+# With LINES (from scripts/clock_tree_lines.tcl) the clock tree is drawn over
+# it: cells paler, each connection a straight line from driver to load,
+# coloured from dark green at the port to orange at the leaves, lanes and
+# SRAMs in magenta.
 
 import struct
 import sys
@@ -11,6 +15,7 @@ import zlib
 
 boxes_file, png_file = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+lines_file = sys.argv[4] if len(sys.argv) > 4 else None
 
 # Read the boxes
 lines = [line.split() for line in open(boxes_file)]
@@ -60,6 +65,33 @@ for x0, y0, x1, y1 in macros:
                 pixels[row][column] = (40, 40, 40)
             elif pixels[row][column] == (255, 255, 255):
                 pixels[row][column] = (225, 225, 210)
+
+# Draw the clock tree
+if lines_file:
+    segments = [line.split() for line in open(lines_file) if line.startswith("line ")]
+    if not segments:
+        sys.exit(f"picture: no clock tree line in {lines_file}")
+    for row in range(height):
+        pixels[row] = [tuple(255 - (255 - value) // 3 for value in pixel) for pixel in pixels[row]]
+    deepest = max(int(segment[1]) for segment in segments)
+
+    def plot(column, row, colour):
+        if 0 <= column < width and 0 <= row < height:
+            pixels[row][column] = colour
+
+    # Leaves first, so the trunk stays on top
+    for segment in sorted(segments, key=lambda item: -int(item[1])):
+        level = int(segment[1])
+        x0, y0, x1, y1 = (int(value) for value in segment[2:6])
+        kind = segment[6]
+        share = level / max(1, deepest)
+        colour = (200, 0, 160) if kind == "macro" else (int(20 + 230 * share), int(110 + 30 * share), int(40 * (1 - share)))
+        c0, r0 = int((x0 - die[0]) * scale), int((die[3] - y0) * scale)
+        c1, r1 = int((x1 - die[0]) * scale), int((die[3] - y1) * scale)
+        steps = max(abs(c1 - c0), abs(r1 - r0), 1)
+        for step in range(steps + 1):
+            plot(round(c0 + (c1 - c0) * step / steps), round(r0 + (r1 - r0) * step / steps), colour)
+    print(f"picture: {len(segments)} clock connections over {deepest + 1} levels")
 
 # Write the PNG
 raw = b"".join(b"\x00" + bytes(value for pixel in line for value in pixel) for line in pixels)
