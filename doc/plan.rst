@@ -589,16 +589,25 @@ then gets BUFx2 cells, or moves up the tree, until its registers are within
 without a register pin on M4 to M7 at the top, near the M5 that the tree was
 estimated on.
 
-The stream and register port registers stay on the tree builder's tree. A
-low-latency branch for them would put the skew that the lanes' insertion
-delay forces on the 496 paths from the port registers to the next stage,
-each of which would then need its own hold buffers. Sign-off holds the
-registers on port paths, the ends of the top's own scan chains among them,
-within 55.6 ps of their mean at every corner. Once the tree is built, each
-``clk`` register on a port path that is clocked more than 15 ps ahead of
-their mean at SS gets BUFx2 cells on its clock pin until it is within 5 ps.
-This step is a correction after the tree, not a balanced branch, and a
-register that is late cannot be corrected by it.
+The stream and register port registers stay on the tree builder's tree
+where it clocks them near their mean. Sign-off holds the registers on port
+paths, the ends of the top's own scan chains among them, within 55.6 ps of
+their mean at every corner. Once the tree is built, the registers clocked
+more than 15 ps after that mean at SS (at ``3f972fa``, the stream inputs'
+beat registers at the die's west edge, at the far end of the ungated
+subtree, up to 96 ps late) leave the tree in groups of nearby registers.
+Each group gets a branch of its own: a repeated run of BUFx12f, 30 um a
+stage, from the delay chain above the group to the group's middle, and one
+BUFx4 for every eight registers. The branch taps the chain at the point
+that puts the group within 10 ps of the mean, one chain cell at a time, and
+BUFx2 cells at the branch's head add delay where the chain's end is still
+too early. A second pass takes the registers that the first branches' load
+on the chain made late. Then each ``clk`` register on a port path clocked
+more than 15 ps ahead of the mean gets BUFx2 cells on its clock pin until it
+is within 5 ps. A low-latency branch for every port register would put the
+skew that the lanes' insertion delay forces on the 496 paths from the port
+registers to the next stage, each of which would then need hold buffers, so
+only the late ones move.
 
 Synthesis gives each enable one clock gate, however far apart its registers
 are placed. At the top, a register that stands more than 50 um from the

@@ -174,141 +174,6 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 set reports $out/reports
 
-# Small cells in the tree builder's delay chains
-# To balance its gated branches the tree builder strings delay buffers of its
-# largest size, BUFx12f. On the 3f972fa top there were 101, 66 of them inside
-# chains where each drives only the next. Those become BUFx2, which takes a
-# fraction of the power. A chain's own delay, from its first cell's input to
-# its last cell's output, then changes, and so cells come out of the chain or
-# go in until it is back within half a stage of what it was. Chains nest, so
-# each is judged by its own delay and not by its end's arrival. The last cell
-# drives the branch and keeps its size.
-proc pin_arrival {name} {
-  set best ""
-  foreach vertex [[get_pins $name] vertices] {
-    set it [$vertex path_iterator rise max]
-    while {[$it has_next]} {
-      set path [$it next]
-      set t [sta::time_sta_ui [$path arrival]]
-      if {$best eq "" || $t > $best} {
-        set best $t
-      }
-    }
-    $it finish
-  }
-  if {$best eq ""} {
-    error "no clock arrival at $name"
-  }
-  return $best
-}
-proc is_chain_cell {inst} {
-  return [regexp {^(delaybuf_|chain_delay)} [$inst getName]]
-}
-proc single_chain_load {inst} {
-  set loads {}
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  if {[llength $loads] == 1 && [is_chain_cell [lindex $loads 0]]} {
-    return [lindex $loads 0]
-  }
-  return NULL
-}
-# The cells ahead of a chain's last cell, first cell first
-proc chain_cells {end} {
-  set cells {}
-  set current $end
-  while {1} {
-    set driver [driver_of [[$current findITerm A] getNet]]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {![is_chain_cell $inst] || [single_chain_load $inst] ne $current} break
-    set cells [linsert $cells 0 $inst]
-    set current $inst
-  }
-  return $cells
-}
-proc chain_delay {end} {
-  set first [lindex [chain_cells $end] 0]
-  # A path search brings the arrivals up to date.
-  find_timing_paths -path_delay max -scenes ss -group_path_count 1
-  return [expr {[pin_arrival [$end getName]/Y] - [pin_arrival [$first getName]/A]}]
-}
-set chain_ends {}
-foreach inst [$block getInsts] {
-  if {![string match delaybuf_* [$inst getName]]} continue
-  if {[single_chain_load $inst] ne "NULL"} continue
-  if {[llength [chain_cells $inst]]} {
-    lappend chain_ends $inst
-  }
-}
-estimate_parasitics -placement
-set chain_before {}
-foreach end $chain_ends {
-  dict set chain_before [$end getName] [chain_delay $end]
-}
-set small_master [[ord::get_db] findMaster $delay_master]
-set swapped 0
-foreach end $chain_ends {
-  foreach inst [chain_cells $end] {
-    $inst swapMaster $small_master
-    incr swapped
-  }
-}
-set chain_removed 0
-set chain_added 0
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -placement
-  set worst 0.0
-  set removals {}
-  set additions {}
-  foreach end $chain_ends {
-    set cells [chain_cells $end]
-    set change [expr {[chain_delay $end] - [dict get $chain_before [$end getName]]}]
-    set stage [expr {[chain_delay $end] / ([llength $cells] + 1)}]
-    set worst [expr {max($worst, abs($change))}]
-    set count [expr {int(abs($change) / $stage + 0.5)}]
-    # The first cell stays, since it can be one of the tree's roots that the
-    # balancing below holds, so cells come out from the end of the chain and
-    # go in ahead of its last cell.
-    set count [expr {$change > 0 ? min($count, [llength $cells] - 1) : $count}]
-    if {$change > 0 && $count > 0} {
-      lappend removals {*}[lrange $cells end-[expr {$count - 1}] end]
-    } elseif {$change < 0 && $count} {
-      lappend additions [list $end $count]
-    }
-  }
-  puts [format "cts: delay chain round %d, largest change %.1f ps, %d cells to take out, %d chains to lengthen" \
-    $round $worst [llength $removals] [llength $additions]]
-  if {![llength $removals] && ![llength $additions]} break
-  foreach addition $additions {
-    lassign $addition end count
-    lassign [$end getLocation] x y
-    for {set cell 0} {$cell < $count} {incr cell} {
-      insert_buffer -buffer_cell $delay_master -net [[[$end findITerm A] getNet] getName] \
-        -load_pins [list [$end getName]/A] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name chain_delay$chain_added
-      incr chain_added
-    }
-  }
-  foreach inst $removals {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr chain_removed
-  }
-}
-puts "cts: [llength $chain_ends] delay chains, $swapped cells made $delay_master, $chain_removed taken out, $chain_added added"
-
 # The lite_clk registers
 # They are the flops whose clock comes through the lite_clk gate, by way of
 # clock buffers and the register interface's own clock gates. The flow's
@@ -452,7 +317,7 @@ while {1} {
   set driver [driver_of $net]
   if {$driver eq "NULL"} break
   set inst [$driver getInst]
-  if {![regexp {^(delaybuf|chain_delay)} [$inst getName]]} break
+  if {![string match delaybuf* [$inst getName]]} break
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -601,7 +466,7 @@ proc delay_chain_above {iterm} {
     set driver [driver_of [$iterm getNet]]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    if {[regexp {^(delaybuf_|chain_delay)} [$inst getName]]} {
+    if {[string match delaybuf_* [$inst getName]]} {
       set chain [linsert $chain 0 $inst]
     } elseif {[llength $chain]} {
       break
@@ -623,7 +488,7 @@ proc remove_dead_clock_buffers {net} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} return
     set inst [$driver getInst]
-    if {![regexp {^(clkbuf|delaybuf|max_length|wire|late_branch|late_delay|chain_delay)} [$inst getName]]} return
+    if {![regexp {^(clkbuf|delaybuf|max_length|wire|late_branch|late_delay)} [$inst getName]]} return
     set up [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
