@@ -152,7 +152,105 @@ Changes
   straps reach the row below (they stopped at 150.14 um under
   ``u_left_odd``, short of the rail at 150.66 um).
 
+Late port registers (``3f972fa`` to ``f25443b``)
+-----------------------------------------------
+
+The first top built with the ``ce2d497`` tree (``3f972fa``, on the lane
+built at ``ce2d497``) stopped its tree stage's report at these port-register
+arrivals, at SS on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - port registers
+     - mean (ps)
+     - earliest (ps)
+     - latest (ps)
+     - BUFx2 on early registers
+   * - tree built, balanced, before padding
+     - 273
+     - 773.9
+     - 713.1
+     - 867.4
+     -
+   * - after padding the early ones (``3f972fa``)
+     - 273
+     - 794.0
+     - 759.3
+     - 867.4
+     - 319
+
+Padding can only delay a register, so the latest one stayed 73.4 ps after
+the mean, against 55.6 ps. A probe of that tree stage's database listed the
+late registers: all 81 of them more than 15 ps late sat under the ungated
+subtree, below the tree builder's 18-cell chain ``delaybuf_83`` to
+``delaybuf_100`` (BUFx12f), and the latest were the stream inputs' beat
+registers ``u_left_buffer.beat_data[0..4]`` and
+``u_right_buffer.beat_data[0..10]`` at the die's west edge (x = 5 to 29 um),
+39 cells deep, at +95 to +96 ps.
+
+Two ways of bringing them forward were tried on that database:
+
+* Feeding each late register's leaf buffer from the net one tree buffer
+  further up, for up to eight rounds: the leaves are far from the buffers
+  above them, the longer wires got repeaters, and the latest register moved
+  from 867.4 to 949.0 ps. Not kept.
+* A branch of their own for each group of late registers within a 60 um
+  square, from the delay chain above them: a repeated run of BUFx12f to the
+  group and a BUFx4 for every eight registers, tapped at the chain cell that
+  puts the group within 10 ps of the mean, with BUFx2 at the branch's head
+  where the chain's end is still early, and a second pass for registers that
+  the branches' load on the chain made late. On the database: 9 branches,
+  44 BUFx2, 12 tree buffers left without loads removed, and port registers
+  from 770.0 to 803.5 ps (mean 786.9). Kept in ``f25443b``.
+
+In the flow (tree stage of the rebuild, before padding the early ones):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - lane insertion (ps)
+     - branches
+     - BUFx2 at heads
+     - port registers, earliest / mean / latest (ps)
+     - BUFx2 on early registers
+   * - ``f25443b`` top on the ``ce2d497`` lane of the development build
+     - 289.1
+     - 12
+     - 41
+     - 713.1 / 751.9 / 783.7
+     - 65
+   * - ``f25443b`` top in the clean rebuild (its own lane)
+     - 290.1
+     - 11
+     - 28
+     - 688.8 / 752.1 / 782.9
+     - 131
+
+In the clean rebuild two registers, ``u_plane_merge.entries[669]`` and
+``m_plane_tdata[0]``, were late in the second pass with no delay chain above
+them and stayed where they were.
+
+BUFx2 inside the tree builder's delay chains (tried, not kept)
+---------------------------------------------------------------
+
+The tree builder's balancing chains are BUFx12f: 101 on the ``3f972fa``
+top, 66 of them driving only the next chain cell. Swapped to BUFx2 with
+nothing else changed, the top registers' mean arrival rose from 736.8 to
+788.0 ps and their standard deviation from 29.2 to 41.1 ps, since a BUFx2
+stage is slower. With each chain then shortened or lengthened until its own
+delay (first cell's input to last cell's output) was within half a stage of
+before, the database read 730.5 ps and 28.0 ps, with 16 cells taken out and
+1 added. In a tree stage of the flow (``9c1697d`` and ``feae47e``) the port
+registers then spread from 702.6 to 790.7 ps before padding and took 134
+padding cells, against 65 without it. The step was stopped there, before
+global routing, to leave the machine to the clean rebuild, and was taken out
+of the flow again (``aa39ad2``): it has no routed or signed-off result, and
+its effect on the idle power ratio was not measured.
+
 After
 -----
 
-The tree at ``ce2d497`` is measured on the clean rebuild, below.
+The tree at ``f25443b`` is measured on the clean rebuild, below.

@@ -389,6 +389,50 @@ run is in this folder.
      - 0
      - 40,777
      - 4,017
+   * - lane: hold margin of 18 ps on global route, ECO margins 10 and 10 ps, inputs at most 100 ps of transition in the views
+     - ``ce2d497`` (development build)
+     - lane
+     - detailed route, ECO, GDS, whole sign-off (every design check passes)
+     - +26.7 (sign-off)
+     - 0
+     - +12.8 FF (sign-off)
+     - 0
+     - 0
+     - 37,200
+     - 4,184.8
+   * - top: one clock trunk, BUFx2 delay cells, SRAM-edge blockages and straps, lane port fences
+     - ``3f972fa`` on the ``ce2d497`` lane
+     - top
+     - clock tree (stopped: latest port register 93.5 ps after the mean)
+     - -32.7 (tree stage)
+     - -125.8
+     - -25.8 FF (tree stage)
+     -
+     -
+     - 38,077
+     - 3,956.6
+   * - and late port registers on branches of their own
+     - ``f25443b`` on the ``ce2d497`` lane
+     - top
+     - global route (stopped in its hold repair after 100 minutes)
+     - -22.7 (tree stage); -40.3 (global route, after setup repair)
+     - -336.7 (tree stage)
+     - -32.8 FF (tree stage)
+     - 0
+     -
+     - 37,792
+     - 3,941.9
+   * - clean rebuild, lane
+     - ``f25443b`` (started at ``3f972fa``)
+     - lane
+     - detailed route, ECO, GDS, whole sign-off (SIGNOFF PASS)
+     - +14.6 (sign-off)
+     - 0
+     - +13.2 FF (sign-off)
+     - 0
+     - 0
+     - 37,200
+     - 4,184.8
 
 Records:
 
@@ -402,3 +446,6 @@ Records:
 * ``2026-12-23-lite-clock-and-grid.rst``: the register clock in two-corner sessions, port buffers, the top's drop and the lane's strap offset
 * ``2026-12-23-rebuild-and-test-ports.rst``: both levels rebuilt, the test ports' gating, the register interface's chain, clock slew, gate simulation of ``min_resets`` and hold into the lanes
 * ``2026-12-24-lane-pass-and-top-ports.rst``: the lane's clean route and SIGNOFF PASS, and two top builds for the scan ports, port skew, slew and hold
+* ``2026-12-24-flow-vs-signoff.rst``: the flow's last timing against sign-off's on the top's worst paths
+* ``2026-12-24-clock-plan.rst``: the top's clock tree before and after its redesign, the late port registers' branches and the delay-chain trial
+* ``2026-12-24-clean-rebuild.rst``: ``make signoff`` from an empty build folder

@@ -17,48 +17,50 @@ the band between them and the lanes.
 
 ## Status
 
-The lane is signed off; the top is not. The RTL is frozen at `0f72706`,
-with one later change (`05a0955`: the top passes the lanes' scan data only
-in test mode, for the test ports' func-mode setup; reason in
-`doc/plan.rst`), and both outlines are derived from it (lane core 104.544 x
-110.16 um, die 12,067.1 um2; top die 477.36 x 238.68 um, 113,936.3 um2).
+The RTL is frozen at `0f72706`, with one later change (`05a0955`: the top
+passes the lanes' scan data only in test mode; reason in `doc/plan.rst`).
+Both outlines are derived from it and held by the locked limits as goals
+(lane die 12,067.1 um2 against 12,068; top die 113,936.3 um2 against
+113,937).
 
-The lane was built from placement with the flow at `0ebf216`, and its whole
-`signoff run` in both modes (`build/signoff/ste_lane`, recorded in
-`runs/signoff.csv`) ends SIGNOFF PASS: 27 checks pass, none is open. Setup
-is +18.0 ps at SS and hold +0.6 ps at FF; routing, LVS and the DRC deck are
-clean. The record is `runs/2026-12-24-lane-pass-and-top-ports.rst`.
+**The lane is signed off from a clean rebuild.** `make signoff` in a fresh
+clone with an empty build folder (`runs/2026-12-24-clean-rebuild.rst`; all
+its stages ran from the content of `f25443b`) rebuilt the lane from
+synthesis to GDS, and its whole `signoff run` ended SIGNOFF PASS: 28 checks
+pass, none is open, the record item included. Setup is +14.6 ps at SS and
+hold +13.2 ps at FF.
 
-The top was built twice on that lane, the second time with the flow at
-`e2e3aa1`, and went to GDS and through a whole `signoff run` in both modes
-(`build/signoff/ste_top`, recorded), which ends SIGNOFF OPEN: every miss
-is on `signoff/pending`. Routing, LVS, the DRC deck,
-equivalence, structure, crossings, slew, gate simulation (24 of 24),
-mutants, coverage and the lane level pass. It is open on setup at one
-endpoint (-17.5 ps, `prow_data[8]` into lane 3), port skew at one register
-(95.4 ps at `left_write_data[255]`, the end of the top's chain 1, against
-55.6 ps) and static drop (2.21% on VSS against 1.7%, at the clock root under
-the SRAM `u_left_odd`). The earlier misses at the scan inputs, the SRAM
-address hold, the 117 slew pins and the plane distribution's port skew are
-gone.
+**The top is not signed off.** Its last whole sign-off is of the top built
+at `e2e3aa1` (SIGNOFF OPEN, below). The top's clock tree has since been
+redesigned (`ce2d497`, `3f972fa`, `f25443b`; `doc/plan.rst`, Clock trees,
+and `runs/2026-12-24-clock-plan.rst`): one trunk for the lanes and the top,
+BUFx2 as the only delay cell that the flow adds, no cell in the rows under
+the line buffers, VSS straps reaching the row below each of them, and late
+port registers on branches of their own. In the clean rebuild that top had
+reached global routing when these figures were written: after its tree
+stage, setup read -54.0 ps at SS (41 endpoints) and hold +9.8 ps at FF on
+placement parasitics, and after global routing -107.7 ps (111 endpoints).
+The cause found so far is the clock tree's wire repair, which runs after
+the tree builder has balanced its tree and leaves branches up to 140 ps
+apart; it is the next work.
 
 `signoff/pending` lists every open check with its figure. The run table and
 records are in `runs/`.
 
-Lane figures come from the whole sign-off run of the lane built at
-`0ebf216`, top figures from that of the top built at `e2e3aa1`, unless a row
-says otherwise.
+Lane figures come from the whole sign-off run of the clean rebuild
+(`f25443b`), top figures from that of the top built at `e2e3aa1` on the lane
+built at `0ebf216`, unless a row says otherwise.
 
 | target | required | measured | run and commit | state |
 |---|---|---|---|---|
-| function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | lane sign-off, `0ebf216`; top sign-off, `e2e3aa1` | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | lane sign-off, `0ebf216`; top sign-off, `e2e3aa1` | met |
-| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | lane sign-off, `0ebf216`; top sign-off, `e2e3aa1` | met, survivors in `runs/2026-12-22-mutants.rst` |
-| samples a cycle | 3 to 5 | 3 | bench workload in the lane sign-off at `0ebf216` (`runs/signoff.csv`) | met |
-| cycles a candidate | at most 10 | 9 | bench workload in the lane sign-off at `0ebf216` (`runs/signoff.csv`) | met |
-| cycles a pixel, row starts included | at most 50 | 48 | bench workload in the lane sign-off at `0ebf216` (`runs/signoff.csv`) | met |
-| lane utilization | 53% with hold buffers | 52.97% derived; 55.7% routed | `runs/2026-12-24-lane-pass-and-top-ports.rst` | met |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +18.0 ps, hold +0.6 ps at FF, drop within its limit, routing, LVS, DRC, slew, equivalence, gate simulation, crossings, clocks, power | lane sign-off, `0ebf216` | met |
+| function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | lane: clean rebuild, `f25443b`; top sign-off, `e2e3aa1` | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | lane: clean rebuild, `f25443b`; top sign-off, `e2e3aa1` | met |
+| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | lane: clean rebuild, `f25443b`; top sign-off, `e2e3aa1` | met, survivors in `runs/2026-12-22-mutants.rst` |
+| samples a cycle | 3 to 5 | 3 | bench workload, lane sign-off in the clean rebuild (`f25443b`) | met |
+| cycles a candidate | at most 10 | 9 | bench workload, lane sign-off in the clean rebuild (`f25443b`) | met |
+| cycles a pixel, row starts included | at most 50 | 48 | bench workload, lane sign-off in the clean rebuild (`f25443b`) | met |
+| lane utilization | 53%, fixed at RTL freeze | 52.97% derived for the outline; 58.0% after the clean rebuild's ECO stage, tree and hold buffers included | outline: `runs/2026-12-24-lane-pass-and-top-ports.rst`; flow report of the clean rebuild, `f25443b` | met (the outline is fixed at the derived figure) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +14.6 ps, hold +13.2 ps at FF, drop 0.19%, routing, LVS, DRC, slew, equivalence, gate simulation, crossings, clocks, power | lane sign-off in the clean rebuild, `f25443b` | met |
 | scan shift | every chain shifts | lane 4 of 4; top 20 of 20 | `make scan-shift-ste_lane` and `make scan-shift-ste_top` on the final netlists (`0ebf216` lane, `e2e3aa1` top) | met |
 | x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final`, `0ebf216` lane, `e2e3aa1` top | met |
 | SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 67,661 cells, top 221,716) | `scripts/check_cells.py`, `0ebf216` lane, `e2e3aa1` top | met |
@@ -66,8 +68,9 @@ says otherwise.
 | top clocks | port registers within 55.6 ps of their mean | 95.4 ps at SS at `left_write_data[255]` (2 of 273 registers), clock slew met | top sign-off, `e2e3aa1` | open |
 | top static IR drop | at most 1.7% | 2.21% on VSS at the clock root under `u_left_odd` | top sign-off, `e2e3aa1` | open |
 | top routing, DRC, LVS, slew, equivalence, gate simulation, crossings, levels | pass | all pass; routed clean in 6 rounds | top sign-off, `e2e3aa1` | met |
-| idle power | at most 15% of the workload | 15.18% (idle 3.9944 mW, workload 26.3115 mW at TT); the 106 delay buffers on port registers' clocks run between frames, and the `1302ea6` top read 12.57% | `make idle-power` on the `e2e3aa1` top and `0ebf216` lane with sign-off SPEF | open |
+| idle power | at most 15% of the workload | 15.18% (idle 3.9944 mW, workload 26.3115 mW at TT) | `make idle-power` on the `e2e3aa1` top and `0ebf216` lane with sign-off SPEF | open |
 | flat timing | no negative slack with both levels flat | SS setup -97.1 ps (20 endpoints; worst `prow_data[8]` into lane 3), FF hold +1.7 ps | `make flat-timing` on the `e2e3aa1` top and `0ebf216` lane with sign-off SPEF | open |
+| CI | about 20 minutes | 482 s, passed | `.ci/run` in a fresh clone with an empty HOME at `aa39ad2` | met |
 
 The lane and the top are both larger than the first estimates. Most of the
 excess is flip-flops that the specification fixes (input buffers, pixel
@@ -93,7 +96,11 @@ figures.
 | `make cells-check-ste_lane` | counts banned cells and the SLVT share of a placed level, then shows the check failing on two bad netlists |
 | `make bump-sources` | writes the top's bump feed points from its power grid and fails unless they equal the ones in `signoff/ste_top.toml` |
 | `make x-after-reset` | simulates both netlists (placed, or final with `XRESET_STAGE=8_final`) in Icarus and fails on an unknown control output after reset |
-| `make pictures` | redraws the layout pictures in `doc/` |
+| `make pictures` | redraws the placed layout pictures in `doc/` |
+| `make pictures-final` | draws both routed levels from their GDS (klayout) and the top's clock tree over its final placement |
+| `make clock-report` | clock arrivals at the top's registers, port registers, lane pins, SRAMs and `lite_clk` registers, flat, per corner |
+| `make flow-vs-signoff` | the flow's final timing against sign-off's on the top's worst paths |
+| `make handoff` | writes the integration views (abstract, Liberty, SDC, SPEF) from the final databases |
 
 `.ci/run` installs what is missing and calls `make ci`. Each flow stage saves
 a database under `build/` and runs again only when the content of its inputs
