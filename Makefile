@@ -248,7 +248,7 @@ pictures: lane-place top-place
 pictures-final: lane-final top-final
 	mkdir -p build/pictures
 	$(PYTHON_EXE) scripts/gds_picture.py build/ste_lane/8_final.gds doc/ste_lane_routed.png 400
-	$(PYTHON_EXE) scripts/gds_picture.py build/ste_top/8_final.gds doc/ste_top_routed.png 800
+	$(PYTHON_EXE) scripts/gds_picture.py build/ste_top/8_final.gds doc/ste_top_routed.png 800 20,30,40,50,60
 	ODB=build/ste_top/8_final.odb BOXES=build/pictures/ste_top_final.boxes openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
 	ODB=build/ste_top/8_final.odb LINES=build/pictures/ste_top_clock.lines openroad -no_init -no_splash -exit scripts/clock_tree_lines.tcl
 	python3 scripts/layout_picture.py build/pictures/ste_top_final.boxes doc/ste_top_clock.png 800 build/pictures/ste_top_clock.lines

@@ -115,3 +115,50 @@ builder has balanced its tree, so each branch that gets them runs 30 to
 take up next: the tree builder should buffer its own wires to 50 um so that
 its balancing sees them, or the branches should be balanced again after the
 repair.
+
+The tree builder's wire spacing, tried at the tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree stage was run again on the clean rebuild's placement and
+lane, with only the top's tree options changed (``flow/clock_plan_top.tcl``
+in a separate checkout; not committed as flow), to see whether wire buffers
+that the tree builder places itself, and so balances, take the place of
+the repair buffers:
+
+.. list-table:: Tree stage, SS, placement parasitics
+   :header-rows: 1
+
+   * - tree options
+     - port registers before branches: mean / latest (ps)
+     - branches, head cells
+     - BUFx2 on early port registers
+     - setup after repair (ps)
+     - hold after repair, FF (ps)
+   * - ``-distance_between_buffers 60`` (the rebuild)
+     - 770.0 / 913.8
+     - 11, 28
+     - 131
+     - -54.0 (41 endpoints, -842.3 in all)
+     - +9.8
+   * - ``-distance_between_buffers 45``
+     - 764.6 / 824.0
+     - 2, 0
+     - 141
+     - -24.4 (5 endpoints, -51.2 in all)
+     - -2.2 (4 endpoints)
+   * - ``-distance_between_buffers 45 -sink_clustering_max_diameter 40``
+     - 768.1 / 837.6
+     - 5, 11
+     - 47
+     - -53.0 (19 endpoints, -633.5 in all)
+     - +7.3
+
+With 45 um between the tree builder's wire buffers, ``scripts/clock_spread.tcl``
+counted 23 repair buffers on clock nets (29 in the rebuild) and 48 ungated
+registers behind two or more of them (261 in the rebuild); its worst
+setup endpoints were three clock-gate enables at -13.6 to -6.8 ps. Taken on
+to global routing in the same checkout, the top with that setting read
+-170.6 ps of setup at SS before repair and -37.4 ps after it (12 endpoints,
+-259.6 ps in all), where the rebuild read -608.1 ps and -94.7 ps (33
+endpoints, -1,078.6 ps in all) at the same points. The setting is not in
+the flow of the clean rebuild.

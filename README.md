@@ -15,6 +15,20 @@ the four lanes (R0, south edge), the four line-buffer SRAMs in two facing
 pairs under the north edge, and the top's cells (logic blue, flops red) in
 the band between them and the lanes.
 
+![Top clock tree over its placement](doc/ste_top_clock.png)
+
+The top's clock tree at the end of its tree stage in the clean rebuild
+(`f25443b`), drawn over its cells by `make pictures-final`'s scripts from
+`6_cts.odb`: each line joins a clock driver to a load, dark green at the
+`clk` port on the west edge to orange at the leaves, lanes and SRAMs in
+magenta. The trunk runs east to the lane gate row; the line buffers hang on
+their own branch over lanes 1 and 2.
+
+Routed pictures (klayout, from the GDS): `doc/ste_lane_routed.png` (lane of
+the clean rebuild, M1 to M6) and `doc/ste_top_routed.png` (the last routed
+top, `e2e3aa1`, with its lanes flat, M2 to M6; M7 to M9 left out, where the
+power straps hide the rest).
+
 ## Status
 
 The RTL is frozen at `0f72706`, with one later change (`05a0955`: the top
