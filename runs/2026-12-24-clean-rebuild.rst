@@ -66,11 +66,27 @@ Stages (seconds): synthesis 17, floorplan 5, grid 142, scan 7, placement
 setup -54.0 ps at SS (41 endpoints, -842.3 ps in all), hold +9.8 ps at FF,
 38,150 instances and 3,982.2 um2 of cells.
 
-Global routing took over an hour, most of it in the two hold repairs
-(1,084 endpoints inside the 15 ps margin, then 2,591 inside 25 ps after the
-re-route; the first inserted 5 buffers in about 50 minutes). After the
-re-route, on global-route parasitics, setup was -107.7 ps at SS over 111
-endpoints (-2,583.8 ps in all), hold +1.9 ps at FF.
+Global routing did not finish in the time this run had. Its stage started
+at 16:22. The first hold repair (1,084 endpoints inside the 15 ps margin)
+ran from about 16:30 to 17:15 and inserted 5 buffers. After the re-route, on
+global-route parasitics, setup was -107.7 ps at SS over 111 endpoints
+(-2,583.8 ps in all) and hold +1.9 ps at FF. The second hold repair (2,591
+endpoints inside the 25 ps margin) started at 17:31 and had printed nothing
+more at 20:00, when these records were written; the top's detailed route,
+ECO, GDS and whole sign-off, and with them ``idle_power_ratio``,
+``flat_timing`` and the top's own scripts on the new tree, have no result
+from this run. Earlier tops spent 12 to 32 minutes in the whole stage; this
+one carried about a hundred setup endpoints into its hold repairs, which
+try every buffer against setup too.
+
+Verdicts
+--------
+
+* ``ste_lane``: SIGNOFF PASS (28 passed), from empty ``build/`` in about
+  40 minutes of flow and 18 minutes of sign-off.
+* ``ste_top``: none; the run was still in global routing.
+* Own scripts: not reached (the make target runs them after both levels'
+  sign-off).
 
 ``scripts/clock_spread.tcl`` read the tree stage's database
 (``6_cts.odb``, SS, placement parasitics). Its 40 worst setup paths end at

@@ -253,4 +253,37 @@ its effect on the idle power ratio was not measured.
 After
 -----
 
-The tree at ``f25443b`` is measured on the clean rebuild, below.
+The clean rebuild's top did not get past global routing
+(``2026-12-24-clean-rebuild.rst``), so the tree at ``f25443b`` has no
+routed, extracted or power figure yet: ``make clock-report`` and ``make
+idle-power`` need the final netlists and sign-off SPEF. What its tree stage
+gives, against the ``e2e3aa1`` top's final database:
+
+.. list-table:: The top's clock cells, walked from the ``clk`` port (lanes not included)
+   :header-rows: 1
+
+   * - cell
+     - ``e2e3aa1`` final
+     - ``f25443b`` tree stage, clean rebuild
+   * - BUFx12f
+     - 1,017
+     - 868
+   * - BUFx8
+     - 107
+     - 90
+   * - BUFx6f, BUFx4f, BUFx4, BUFx3
+     - 29
+     - 52
+   * - BUFx2
+     - 3
+     - 170
+   * - ICGx1 and ICGx5
+     - 173
+     - 162
+
+The BUFx2 are the balancing, SRAM, ``lite_clk``, branch-head and padding
+cells; the BUFx12f and BUFx8 fell by 166. Port registers after padding, at
+SS on placement parasitics: within about -5 to +31 ps of their mean (latest
+782.9 ps against a mean of 752.1 ps before padding), against the 95.4 ps
+that sign-off read at ``e2e3aa1``. Clock power, the idle ratio and the
+drop on the new tree are not measured.

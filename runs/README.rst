@@ -433,6 +433,28 @@ run is in this folder.
      - 0
      - 37,200
      - 4,184.8
+   * - clean rebuild, top
+     - ``f25443b`` on the rebuilt lane
+     - top
+     - global route (second hold repair unfinished after 2.5 hours)
+     - -54.0 (tree stage); -94.7 (global route, after setup repair); -107.7 (after the re-route)
+     - -842.3 (tree stage)
+     - +9.8 FF (tree stage); +1.9 FF (after the re-route)
+     - 0
+     -
+     - 38,150
+     - 3,982.2
+   * - trial: tree builder's wire buffers 45 um apart
+     - ``f25443b`` with ``flow/clock_plan_top.tcl`` changed, on the rebuilt lane
+     - top
+     - global route, for judging only
+     - -24.4 (tree stage); -37.4 (global route, after setup repair)
+     - -51.2 (tree stage)
+     - -2.2 FF (tree stage)
+     -
+     -
+     -
+     -
 
 Records:
 

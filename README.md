@@ -50,13 +50,17 @@ redesigned (`ce2d497`, `3f972fa`, `f25443b`; `doc/plan.rst`, Clock trees,
 and `runs/2026-12-24-clock-plan.rst`): one trunk for the lanes and the top,
 BUFx2 as the only delay cell that the flow adds, no cell in the rows under
 the line buffers, VSS straps reaching the row below each of them, and late
-port registers on branches of their own. In the clean rebuild that top had
-reached global routing when these figures were written: after its tree
-stage, setup read -54.0 ps at SS (41 endpoints) and hold +9.8 ps at FF on
-placement parasitics, and after global routing -107.7 ps (111 endpoints).
-The cause found so far is the clock tree's wire repair, which runs after
-the tree builder has balanced its tree and leaves branches up to 140 ps
-apart; it is the next work.
+port registers on branches of their own. In the clean rebuild that top did
+not get past global routing: its second hold repair was still running after
+two and a half hours. After its tree stage, setup read -54.0 ps at SS (41
+endpoints) and hold +9.8 ps at FF on placement parasitics, and after global
+routing -107.7 ps (111 endpoints). The cause found is the clock tree's wire
+repair, which runs after the tree builder has balanced its tree and leaves
+branches up to 140 ps apart. With the tree builder's own wire buffers 45 um
+apart instead of 60, a trial on the same placement read -37.4 ps after the
+global-route repair against -94.7 ps; that change, a routed top and its
+whole sign-off are the next work. The top's port skew, drop, idle power and
+flat timing on the new tree are therefore not measured yet.
 
 `signoff/pending` lists every open check with its figure. The run table and
 records are in `runs/`.
