@@ -88,7 +88,7 @@ built at `0ebf216`, unless a row says otherwise.
 | top routing, DRC, LVS, slew, equivalence, gate simulation, crossings, levels | pass | all pass; routed clean in 6 rounds | top sign-off, `e2e3aa1` | met |
 | idle power | at most 15% of the workload | 15.18% (idle 3.9944 mW, workload 26.3115 mW at TT) | `make idle-power` on the `e2e3aa1` top and `0ebf216` lane with sign-off SPEF | open |
 | flat timing | no negative slack with both levels flat | SS setup -97.1 ps (20 endpoints; worst `prow_data[8]` into lane 3), FF hold +1.7 ps | `make flat-timing` on the `e2e3aa1` top and `0ebf216` lane with sign-off SPEF | open |
-| CI | about 20 minutes | 482 s, passed | `.ci/run` in a fresh clone with an empty HOME at `aa39ad2` | met |
+| CI | about 20 minutes | 484 s, passed (482 s at `aa39ad2`) | `.ci/run` in a fresh clone with an empty HOME at `7a66a98` | met |
 
 The lane and the top are both larger than the first estimates. Most of the
 excess is flip-flops that the specification fixes (input buffers, pixel
