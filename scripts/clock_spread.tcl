@@ -3,7 +3,8 @@
 # Reads a top database (IN_DB) after the tree stage with the flow's
 # constraints, estimates placement parasitics and groups every top register
 # data pin by its capture clock arrival at SS: whether its clock path runs
-# through the tree builder's ungated subtree (nets named *clk_regs*), and how
+# through the tree builder's ungated subtree (a buffer named *clk_regs* on the
+# way), and how
 # many wire-repair buffers (wire*, max_length*) the path holds. Then it lists
 # the 40 worst setup endpoints with their capture clock arrival.
 # Usage: IN_DB=... DESIGN=ste_top BUILD_DIR=build/ste_top openroad -no_init -exit scripts/clock_spread.tcl
