@@ -455,6 +455,28 @@ run is in this folder.
      -
      -
      -
+   * - trial: BUFx2 inside the tree builder's delay chains, and late port registers' branches
+     - ``9c1697d`` with the ``feae47e`` fix (taken out at ``aa39ad2``), on the ``ce2d497`` lane
+     - top
+     - clock tree, for judging only (stopped before global routing)
+     - -312.4 (tree stage, before repair)
+     - -32,142.2 (before repair)
+     - -130.7 FF (before repair)
+     -
+     -
+     -
+     -
+   * - trial: wire buffers 45 um apart and sink clusters of at most 40 um
+     - ``f25443b`` with ``flow/clock_plan_top.tcl`` changed, on the rebuilt lane
+     - top
+     - clock tree, for judging only
+     - -53.0 (tree stage)
+     - -633.5 (tree stage)
+     - +7.3 FF (tree stage)
+     -
+     -
+     -
+     -
 
 Records:
 
