@@ -159,9 +159,13 @@ top-place: top-scan
 	  { DESIGN=ste_top BUILD_DIR=build/ste_top PLACE_DENSITY=$(TOP_PLACE_DENSITY) $(OPENROAD) flow/place.tcl && \
 	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/place_top.tcl; })
 
+# The top's tree stage ends with a hold repair to a wider margin on placement
+# parasitics (see flow/cts_hold_top.tcl for why).
+TOP_CTS_HOLD_MARGIN ?= 25
 top-cts: top-place
-	$(call stage,ste_top,6_cts,build/ste_top/5_place.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/clock_plan_top.tcl flow/lane_clock.tcl flow/chains.tcl constraints/ste_top.sdc,\
-	  DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/cts.tcl)
+	$(call stage,ste_top,6_cts,build/ste_top/5_place.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/clock_plan_top.tcl flow/lane_clock.tcl flow/chains.tcl flow/cts_hold_top.tcl constraints/ste_top.sdc,\
+	  { DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/cts.tcl && \
+	  DESIGN=ste_top BUILD_DIR=build/ste_top CTS_HOLD_MARGIN=$(TOP_CTS_HOLD_MARGIN) $(OPENROAD) flow/cts_hold_top.tcl; })
 
 top-grt: top-cts
 	$(call stage,ste_top,7_grt,build/ste_top/6_cts.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/grt.tcl flow/grt_top.tcl constraints/ste_top.sdc,\

@@ -5,7 +5,7 @@
 repair_on_global_route
 global_route -congestion_iterations 50 -congestion_report_file $reports/7_route_congestion_repair.rpt -verbose
 
-# Repair slew and hold again on the new routes
+# Repair slew, setup and hold again on the new routes
 # Outside incremental routing the repair estimates every net that it
 # changes without a route (EST-0026, over a thousand pins), and nothing looks
 # at slew once the full route has run again. At 1302ea6 the routed top then
@@ -13,14 +13,37 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/7_route_
 # against 320), and a hold miss of -2.7 ps at FF into an SRAM address pin
 # that was -8.4 ps at sign-off. These repairs run in an incremental session,
 # which routes each net that they touch.
-# Their margins are wider than the first repair's. With 5% of slew margin
-# and 15 ps of hold margin here, the extracted top at 436b36c still had 31
-# pins over the slew limit (358.0 ps on nets to the lanes, under 304 ps in
-# this estimate) and missed hold by 3.9 ps at FF at an image input register.
+# The slew margin is wider than the first repair's: with 5% here, the
+# extracted top at 436b36c still had 31 pins over the slew limit (358.0 ps on
+# nets to the lanes, under 304 ps in this estimate).
+# The hold margin is the first repair's. With 15 ps here the 436b36c top
+# missed hold by 3.9 ps at FF at an image input register, and 25 ps was
+# used for a time; on the fcfc7e2 tree 206 endpoints were then under it
+# after the re-route, and the repair, which legalized the placement between
+# its steps, had not finished its first ten in 12 minutes. The wider hold
+# margin is now taken at the tree stage, on placement parasitics
+# (cts_hold_top.tcl).
+# The first setup repair estimates the nets that it adds or changes, and
+# routed in full they read worse: on the fcfc7e2 tree its -37.4 ps at SS
+# became -98.7 ps (124 endpoints) once routed again. A setup repair in this
+# incremental session, which routes each net that it touches, took that to
+# -50.9 ps (12 endpoints) in under three minutes, without GRT-0229.
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_slack global_route_rerouted
 repair_design -slew_margin 25 -cap_margin 25
-repair_timing -hold -hold_margin 25
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_route_congestion_slew.rpt
+
+# Close the incremental session, allowing overflow
+# The incremental route does not rip up its neighbours. On the fcfc7e2 tree,
+# after the slew, setup and hold repairs above had added some 630 cells, it
+# stopped with GRT-0116 at 11.8% of the routing resources used in all, and
+# wrote no congestion report. Routed again in full instead, that top came
+# out of its detailed route and ECO with 23 slew violators (468 ps against
+# 320, and 285 ps against the lanes' 100 at u_lane3/prow_data[38]), since
+# the full route undid the routes that the slew repair had been judged on.
+# The detailed router resolves the overflow that is left, and its own
+# violation count is checked after it.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_route_congestion_slew.rpt
