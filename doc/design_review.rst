@@ -112,24 +112,24 @@ to 23).
      - The line buffers' lead over the top's registers is set at SS only. At ``e2e3aa1`` the SRAMs' mean clock was 33.0 ps ahead at SS but 20.5 ps behind at FF, so with the SRAM's 50 ps hold an input from the earliest port register to the latest SRAM needs about 90 ps of hold delay at FF, on 1,064 pins in the band under the SRAMs.
      - serious
      - None in the plan. The hold repair at both corners buffers these pins, and the clock report shows the lead at every corner.
-     - Sign-off hold at FF, and ``make clock-report`` at SS, TT and FF on the clean rebuild. Not read: the clean rebuild's top (``f25443b``) did not get past global routing (``runs/2026-12-24-clean-rebuild.rst``), so this row's run is still to come.
+     - Sign-off hold at FF, and ``make clock-report`` at SS, TT and FF on the clean rebuild. Not yet run on a clean rebuild; read on run A of ``runs/2026-12-24-top-global-route.rst`` (the top routed with the flow of ``4bad148``, on the clean rebuild's lane). ``make clock-report``: the line buffers' mean clock is 129.0 ps ahead of the top's registers at SS, 85.3 ps at TT and 62.1 ps at FF, so the lead now holds at every corner. Sign-off hold at FF: -1.8 ps at one endpoint, an image input port to ``u_right_buffer.beat_data[62]``; no SRAM pin misses.
    * - 20
      - The top's registers are balanced against the lane pin's arrival plus the view's ``max_clock_tree_path``, a maximum, at SS only on placement parasitics. At ``e2e3aa1`` the flat means were 819.9 ps (top) and 848.3 ps (lane registers) at SS, and delay cells and register trees shrink by different factors towards FF (BUFx2 1.81 times, the trees about 1.7 times), so the offset moves by corner.
      - serious
      - None in the plan. Flat timing at SS and FF times every path across the lane boundary with both levels' own trees.
-     - ``make flat-timing`` (setup and hold at SS, hold at FF) and ``make clock-report`` on the clean rebuild. Not read: the clean rebuild's top (``f25443b``) did not get past global routing (``runs/2026-12-24-clean-rebuild.rst``), so this row's run is still to come.
+     - ``make flat-timing`` (setup and hold at SS, hold at FF) and ``make clock-report`` on the clean rebuild. Not yet run on a clean rebuild; read on run A of ``runs/2026-12-24-top-global-route.rst``. ``make clock-report`` at SS: flat means 882.7 ps (top registers) and 802.9 ps (lane registers), so the top is now 80 ps later, where the tree stage had balanced it within 10 ps on placement parasitics. ``make flat-timing`` fails: SS setup -55.0 ps (worst inside the top), -22.9 ps into ``u_lane3`` from ``prow_data[63]``; SS hold -39.5 ps and FF hold -23.3 ps, both on input-port paths. The row stays open.
    * - 21
      - The ``lite_clk`` registers are balanced to within 10 ps of the ``clk`` registers at SS, which does not make them the later clock in the chains' one crossing. At ``e2e3aa1`` they were 16.5 ps early at FF, and the earliest ``lite_clk`` register to the latest ``clk`` register is 65.2 ps of skew, against about 47 ps of clock-to-output.
      - minor
      - None in the plan. Shift mode is timed at every corner by sign-off.
-     - Sign-off hold in shift mode at FF, and ``make scan-shift``, on the clean rebuild. Not read: the clean rebuild's top (``f25443b``) did not get past global routing (``runs/2026-12-24-clean-rebuild.rst``), so this row's run is still to come.
+     - Sign-off hold in shift mode at FF, and ``make scan-shift``, on the clean rebuild. Not yet run on a clean rebuild; read on run A of ``runs/2026-12-24-top-global-route.rst``. ``lite_clk`` registers at FF: mean 505.6 ps against 520.5 ps for the ``clk`` registers. Sign-off hold in shift mode at FF: -1.8 ps at one endpoint, the same image input path as in func mode; no crossing between the two clocks misses. ``make scan-shift``: 19 of 20 top chains pass; chain 2 (``clk`` registers only) delivers its first bit one cycle early, not yet diagnosed.
    * - 22
      - A BUFx2 drives about 12.8 fF within 60 ps of slew at TT, and a line buffer's clock pin is 25 fF.
      - minor
      - Every BUFx2 chain ends on the input of a buffer of the tree (the SRAM branch's BUFx12f, the tree's roots) or on one register's clock pin, never on an SRAM pin.
-     - Sign-off clock slew at TT and the electrical check on the clean rebuild. Not read: the clean rebuild's top (``f25443b``) did not get past global routing (``runs/2026-12-24-clean-rebuild.rst``), so this row's run is still to come.
+     - Sign-off clock slew at TT and the electrical check on the clean rebuild. Not yet run on a clean rebuild; read on run A of ``runs/2026-12-24-top-global-route.rst``. Sign-off clock slew: worst 29.1 ps at ``u_regs.done`` against 60 ps, no clock pin over. The electrical check fails on data pins (23 at SS, lane data inputs), not on the clock.
    * - 23
      - The only drop reading of the top's grid is 2.21% on VSS at ``e2e3aa1``, and scaling the grid's metal from the 8.7% grid does not show 1.7%.
      - serious
      - The VSS straps now reach the row under each line buffer, and no cell stands in the three rows below a line buffer's halo.
-     - Sign-off static drop on VDD and VSS on the clean rebuild. Not read: the clean rebuild's top (``f25443b``) did not get past global routing (``runs/2026-12-24-clean-rebuild.rst``), so this row's run is still to come.
+     - Sign-off static drop on VDD and VSS on the clean rebuild. Not yet run on a clean rebuild; read on run A of ``runs/2026-12-24-top-global-route.rst``. Sign-off static drop: 1.43% on VDD (at ``u_lane1``) and 1.59% on VSS (at ``u_lane2``) against 1.7%; ``e2e3aa1`` read 2.21% on VSS at the clock root. Met.
