@@ -36,14 +36,33 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 
-# Close the incremental session, allowing overflow
+# Close the incremental session, and route in full if it left overflow
 # The incremental route does not rip up its neighbours. On the fcfc7e2 tree,
 # after the slew, setup and hold repairs above had added some 630 cells, it
 # stopped with GRT-0116 at 11.8% of the routing resources used in all, and
-# wrote no congestion report. Routed again in full instead, that top came
-# out of its detailed route and ECO with 23 slew violators (468 ps against
-# 320, and 285 ps against the lanes' 100 at u_lane3/prow_data[38]), since
-# the full route undid the routes that the slew repair had been judged on.
-# The detailed router resolves the overflow that is left, and its own
-# violation count is checked after it.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_route_congestion_slew.rpt
+# wrote no congestion report. Closed with overflow allowed instead, the
+# antenna step's incremental route in grt.tcl stopped on the same overflow.
+proc close_incremental {report} {
+  if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+    puts "grt_top: the incremental route ended with overflow ($message); routing again in full"
+    global_route -congestion_iterations 50 -verbose
+    return 0
+  }
+  return 1
+}
+
+# Repair slew once more after a full route
+# Routed in full after the repairs above, that top came out of its detailed
+# route and ECO with 23 slew violators (468 ps against 320, and 285 ps
+# against the lanes' 100 at u_lane3/prow_data[38]), since the full route
+# undid the routes that the slew repair had been judged on. This repair
+# meets far fewer violators, and if its own incremental route overflows too,
+# the full route's result stands and sign-off judges the slew.
+if {![close_incremental $reports/7_route_congestion_slew.rpt]} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  report_slack global_route_full
+  repair_design -slew_margin 25 -cap_margin 25
+  detailed_placement
+  close_incremental $reports/7_route_congestion_slew2.rpt
+}

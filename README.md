@@ -17,17 +17,17 @@ the band between them and the lanes.
 
 ![Top clock tree over its placement](doc/ste_top_clock.png)
 
-The top's clock tree at the end of its tree stage in the clean rebuild
-(`f25443b`), drawn over its cells by `make pictures-final`'s scripts from
-`6_cts.odb`: each line joins a clock driver to a load, dark green at the
-`clk` port on the west edge to orange at the leaves, lanes and SRAMs in
-magenta. The trunk runs east to the lane gate row; the line buffers hang on
-their own branch over lanes 1 and 2.
+The top's clock tree over its final placement in run A of
+`runs/2026-12-24-top-global-route.rst` (the top routed with the flow of
+`4bad148` on the clean rebuild's lane), drawn by `make pictures-final`'s
+scripts from `8_final.odb`: each line joins a clock driver to a load, dark
+green at the `clk` port on the west edge to orange at the leaves, lanes and
+SRAMs in magenta.
 
 Routed pictures (klayout, from the GDS): `doc/ste_lane_routed.png` (lane of
-the clean rebuild, M1 to M6) and `doc/ste_top_routed.png` (the last routed
-top, `e2e3aa1`, with its lanes flat, M2 to M6; M7 to M9 left out, where the
-power straps hide the rest).
+the clean rebuild, M1 to M6) and `doc/ste_top_routed.png` (run A's top, with
+its lanes flat, M2 to M6; M7 to M9 left out, where the power straps hide the
+rest).
 
 ## Status
 
@@ -42,52 +42,56 @@ clone with an empty build folder (`runs/2026-12-24-clean-rebuild.rst`; all
 its stages ran from the content of `f25443b`) rebuilt the lane from
 synthesis to GDS, and its whole `signoff run` ended SIGNOFF PASS: 28 checks
 pass, none is open, the record item included. Setup is +14.6 ps at SS and
-hold +13.2 ps at FF.
+hold +13.2 ps at FF. The project's floorplan check fails on the final lane:
+58.0% utilization against its window of 46 to 56% (the outline gives 53% at
+RTL freeze; the tree, hold and repair buffers come later).
 
-**The top is not signed off.** Its last whole sign-off is of the top built
-at `e2e3aa1` (SIGNOFF OPEN, below). The top's clock tree has since been
-redesigned (`ce2d497`, `3f972fa`, `f25443b`; `doc/plan.rst`, Clock trees,
-and `runs/2026-12-24-clock-plan.rst`): one trunk for the lanes and the top,
-BUFx2 as the only delay cell that the flow adds, no cell in the rows under
-the line buffers, VSS straps reaching the row below each of them, and late
-port registers on branches of their own. In the clean rebuild that top did
-not get past global routing: its second hold repair was still running after
-two and a half hours. After its tree stage, setup read -54.0 ps at SS (41
-endpoints) and hold +9.8 ps at FF on placement parasitics, and after global
-routing -107.7 ps (111 endpoints). The cause found is the clock tree's wire
-repair, which runs after the tree builder has balanced its tree and leaves
-branches up to 140 ps apart. With the tree builder's own wire buffers 45 um
-apart instead of 60, a trial on the same placement read -37.4 ps after the
-global-route repair against -94.7 ps; that change, a routed top and its
-whole sign-off are the next work. The top's port skew, drop, idle power and
-flat timing on the new tree are therefore not measured yet.
+**The top is not signed off.** Its latest routed build is run A of
+`runs/2026-12-24-top-global-route.rst`: the top routed with the flow of
+`4bad148` (tree wire buffers 45 um apart, a hold repair to 25 ps at the end
+of the tree stage, setup repaired again after the re-route), on the clean
+rebuild's lane, but not from a clean rebuild. Its whole `signoff run` ended
+SIGNOFF FAIL: setup -55.0 ps at SS at 15 clock-gate enables, hold -1.8 ps
+at FF at one image input, port skew 71.9 ps at SS at one register, and 23
+pins over their slew limits (lane data inputs). Its drop is met (1.59% on
+VSS) and its idle ratio is met (0.1280). The cause left for the timing
+misses is the top's clock tree: branches with wire-repair buffers added
+after balancing are up to 140 ps late, and on routed wires the top's
+registers are clocked 80 ps after the lanes' on average, where the tree
+stage balanced them within 10 ps. The slew misses come from the
+global-route stage, which routed the whole top again after its incremental
+route overflowed.
+
+No clean rebuild of the top has reached sign-off yet, so the issue's clean
+`make signoff` is still to be done once the top closes.
 
 `signoff/pending` lists every open check with its figure. The run table and
 records are in `runs/`.
 
 Lane figures come from the whole sign-off run of the clean rebuild
-(`f25443b`), top figures from that of the top built at `e2e3aa1` on the lane
-built at `0ebf216`, unless a row says otherwise.
+(`f25443b`), top figures from run A (flow of `4bad148`, lane of the clean
+rebuild), unless a row says otherwise.
 
 | target | required | measured | run and commit | state |
 |---|---|---|---|---|
-| function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | lane: clean rebuild, `f25443b`; top sign-off, `e2e3aa1` | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | lane: clean rebuild, `f25443b`; top sign-off, `e2e3aa1` | met |
-| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | lane: clean rebuild, `f25443b`; top sign-off, `e2e3aa1` | met, survivors in `runs/2026-12-22-mutants.rst` |
+| function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | lane: clean rebuild, `f25443b`; top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | lane: clean rebuild, `f25443b`; top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | met |
+| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | lane: clean rebuild, `f25443b`; top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | met, survivors in `runs/2026-12-22-mutants.rst` |
 | samples a cycle | 3 to 5 | 3 | bench workload, lane sign-off in the clean rebuild (`f25443b`) | met |
 | cycles a candidate | at most 10 | 9 | bench workload, lane sign-off in the clean rebuild (`f25443b`) | met |
 | cycles a pixel, row starts included | at most 50 | 48 | bench workload, lane sign-off in the clean rebuild (`f25443b`) | met |
-| lane utilization | 53%, fixed at RTL freeze | 52.97% derived for the outline; 58.0% after the clean rebuild's ECO stage, tree and hold buffers included | outline: `runs/2026-12-24-lane-pass-and-top-ports.rst`; flow report of the clean rebuild, `f25443b` | met (the outline is fixed at the derived figure) |
+| lane utilization | 53%, fixed at RTL freeze | 52.97% derived for the outline; 58.0% on the clean rebuild's final lane, tree and hold buffers included | outline: `runs/2026-12-24-lane-pass-and-top-ports.rst`; `scripts/check_floorplan.tcl` on the clean rebuild's lane (`f25443b`) | outline met; the floorplan check's window of 46 to 56% fails on the final lane |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +14.6 ps, hold +13.2 ps at FF, drop 0.19%, routing, LVS, DRC, slew, equivalence, gate simulation, crossings, clocks, power | lane sign-off in the clean rebuild, `f25443b` | met |
-| scan shift | every chain shifts | lane 4 of 4; top 20 of 20 | `make scan-shift-ste_lane` and `make scan-shift-ste_top` on the final netlists (`0ebf216` lane, `e2e3aa1` top) | met |
-| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final`, `0ebf216` lane, `e2e3aa1` top | met |
-| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 67,661 cells, top 221,716) | `scripts/check_cells.py`, `0ebf216` lane, `e2e3aa1` top | met |
-| top setup and hold, both modes | no negative slack | setup -17.5 ps at SS at 1 endpoint (`prow_data[8]` into lane 3); hold met | top sign-off, `e2e3aa1` | open |
-| top clocks | port registers within 55.6 ps of their mean | 95.4 ps at SS at `left_write_data[255]` (2 of 273 registers), clock slew met | top sign-off, `e2e3aa1` | open |
-| top static IR drop | at most 1.7% | 2.21% on VSS at the clock root under `u_left_odd` | top sign-off, `e2e3aa1` | open |
-| top routing, DRC, LVS, slew, equivalence, gate simulation, crossings, levels | pass | all pass; routed clean in 6 rounds | top sign-off, `e2e3aa1` | met |
-| idle power | at most 15% of the workload | 15.18% (idle 3.9944 mW, workload 26.3115 mW at TT) | `make idle-power` on the `e2e3aa1` top and `0ebf216` lane with sign-off SPEF | open |
-| flat timing | no negative slack with both levels flat | SS setup -97.1 ps (20 endpoints; worst `prow_data[8]` into lane 3), FF hold +1.7 ps | `make flat-timing` on the `e2e3aa1` top and `0ebf216` lane with sign-off SPEF | open |
+| scan shift | every chain shifts | lane 4 of 4; top 19 of 20 (chain 2 gives its first bit one cycle early) | `make scan-shift` on the clean rebuild's lane and run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | open |
+| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final`, clean rebuild's lane and run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | met |
+| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 68,480 cells, top 224,511 flat) | `scripts/check_cells.py`, clean rebuild's lane and run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | met |
+| top setup and hold, both modes | no negative slack | setup -55.0 ps at SS at 15 clock-gate enables; hold -1.8 ps at FF at `u_right_buffer.beat_data[62]` | top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | open |
+| top clocks | port registers within 55.6 ps of their mean | 71.9 ps at SS at `u_plane_merge.rows_seen[15]` (1 of 274 registers; TT 49.4, FF 44.3), clock slew met (29.1 ps) | top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | open |
+| top static IR drop | at most 1.7% | 1.43% on VDD, 1.59% on VSS (at the lanes) | top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | met |
+| top routing, DRC, LVS, equivalence, gate simulation, crossings, levels | pass | all pass; routed clean after the first pass | top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | met |
+| top slew | within the limits | 23 pins over at SS, worst `u_lane3/prow_data[38]` 285 ps against 100 | top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | open |
+| idle power | at most 15% of the workload | 12.80% (idle 3.3105 mW, workload 25.8693 mW at TT) | `make idle-power` on run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) and the clean rebuild's lane, sign-off SPEF | met |
+| flat timing | no negative slack with both levels flat | SS setup -55.0 ps (27 endpoints), SS hold -39.5 ps, FF hold -23.3 ps (input-port paths) | `make flat-timing` on run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) and the clean rebuild's lane, sign-off SPEF | open |
 | CI | about 20 minutes | 484 s, passed (482 s at `aa39ad2`) | `.ci/run` in a fresh clone with an empty HOME at `7a66a98` | met |
 
 The lane and the top are both larger than the first estimates. Most of the
