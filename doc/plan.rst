@@ -575,9 +575,14 @@ tree builder's insertion-delay balancing off and with sink clusters of 30
 within 50 um: the mean register arrival read 298.3 and 303.5 ps at SS
 against 293.0 ps as built, so the lane's tree is kept.
 
-The tree builder's wire buffers stand 60 um apart, which on the e2e3aa1
-placement cut the spread of the top's register arrivals from 135.7 to
-101.1 ps at SS for the same number of buffers. Its wires are repeated to at
+The tree builder's wire buffers stand 45 um apart. On the e2e3aa1
+placement 60 um cut the spread of the top's register arrivals from 135.7 to
+101.1 ps at SS for the same number of buffers; on the f25443b placement
+45 um took the tree stage's setup from -54.0 to -24.4 ps, because the wire
+repair that follows the tree builder then has fewer long wires to buffer
+after the tree is balanced. The tree stage ends with a hold repair to
+25 ps on placement parasitics, so that global routing's hold repair, which
+is slow at the top, has little left. Its wires are repeated to at
 most 50 um before the lanes and SRAMs join, since the tree builder's own
 repair allows about 200 um and left three registers of the plane
 distribution at 108 ps of clock slew at TT, against 60 ps. The tree builder

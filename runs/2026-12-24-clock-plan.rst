@@ -285,5 +285,43 @@ The BUFx2 are the balancing, SRAM, ``lite_clk``, branch-head and padding
 cells; the BUFx12f and BUFx8 fell by 166. Port registers after padding, at
 SS on placement parasitics: within about -5 to +31 ps of their mean (latest
 782.9 ps against a mean of 752.1 ps before padding), against the 95.4 ps
-that sign-off read at ``e2e3aa1``. Clock power, the idle ratio and the
-drop on the new tree are not measured.
+that sign-off read at ``e2e3aa1``.
+
+Routed: run A of ``2026-12-24-top-global-route.rst`` (the tree with wire
+buffers 45 um apart, ``fcfc7e2``, and the flow of ``4bad148``), not a clean
+rebuild. Against the ``e2e3aa1`` top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``e2e3aa1``
+     - run A
+   * - port skew at SS (sign-off)
+     - 95.4 ps, 2 registers over 55.6 ps
+     - 71.9 ps, 1 register over
+   * - drop on VSS (sign-off)
+     - 2.21%, at the clock root
+     - 1.59%, at ``u_lane2``
+   * - idle power at TT (clock network)
+     - 3.9944 mW
+     - 3.3105 mW (2.6603 mW)
+   * - workload power at TT (clock network)
+     - 26.3115 mW
+     - 25.8693 mW (10.4737 mW)
+   * - idle ratio
+     - 0.1518
+     - 0.1280
+   * - top registers at SS, flat: min / mean / max
+     - mean 819.9 ps
+     - 801.3 / 882.7 / 1,015.4 ps
+   * - lane registers at SS, flat: mean
+     - 848.3 ps
+     - 802.9 ps
+
+The clock network is 80% of the idle power and 40% of the workload's. Clock
+cells in run A, flat with the four lanes: 2,691 BUFx12f, 1,016 BUFx8, 153
+BUFx2, 26 other buffers, 382 ICGx1 and 4 ICGx5 (``make clock-report``). The
+top's registers now run 80 ps after the lanes' on routed wires, and their
+arrivals spread over 214 ps, the latest behind wire-repair buffers: setup (-55.0 ps at
+clock-gate enables) and flat timing are where this tree still misses.

@@ -132,7 +132,11 @@ routed in full where ``4bad148`` allows the overflow.
      - -55.0 (15 endpoints)
      - +19.3 / -4.3
 
-42,139 instances and 4,400.7 um2 of cells after global routing. The ECO
+42,139 instances and 4,400.7 um2 of cells after global routing (taps
+included). Run A's global-route log was later overwritten when a make
+target in the same build folder started that stage again (it was stopped
+after three minutes, before writing a database); the figures above were
+read from the log before that. The ECO
 left 23 pins over their slew limits, 15 of them lane data inputs (worst
 ``u_lane3/prow_data[38]``, 285 ps against the lanes' 100 ps): the full
 re-route had undone the routes that the slew repair was judged on.

@@ -477,6 +477,39 @@ run is in this folder.
      -
      -
      -
+   * - trial: hold repair on global-route parasitics, 15 ps margin
+     - ``fcfc7e2`` tree (the 45 um trial's database)
+     - top
+     - global route, stopped in its hold repair after 35 minutes
+     - -37.4
+     - -259.6
+     - +2.2 (still repairing)
+     - 0
+     -
+     -
+     -
+   * - trial: hold repaired to 25 ps at the tree stage first
+     - ``fcfc7e2`` tree with ``flow/cts_hold_top.tcl`` (``4bad148``)
+     - top
+     - global route, for judging only
+     - -33.4
+     - -173.2
+     - +21.9 SS, +15.0 FF
+     - 0
+     -
+     -
+     -
+   * - run A: full re-route after the incremental route overflowed
+     - ``4bad148`` tree stage, global route as the first branch of ``78f25dc``
+     - top
+     - whole sign-off (SIGNOFF FAIL)
+     - -55.0
+     - -417.5
+     - -1.8 FF
+     - 0
+     - 0
+     - 42,139
+     - 4,115.1
 
 Records:
 
@@ -493,3 +526,4 @@ Records:
 * ``2026-12-24-flow-vs-signoff.rst``: the flow's last timing against sign-off's on the top's worst paths
 * ``2026-12-24-clock-plan.rst``: the top's clock tree before and after its redesign, the late port registers' branches and the delay-chain trial
 * ``2026-12-24-clean-rebuild.rst``: ``make signoff`` from an empty build folder
+* ``2026-12-24-top-global-route.rst``: why the top's global-route hold repair took hours, the tree-stage hold margin, setup after the re-route, and runs A and B of the top to sign-off
