@@ -227,3 +227,74 @@ add more delay to the top's tree than the tree stage's estimate
 buffers of the late branches, are what the next tree work has to take up.
 Clock cells, flat, lanes included: 2,691 BUFx12f, 1,016 BUFx8, 153 BUFx2,
 26 other buffers, 382 ICGx1 and 4 ICGx5.
+
+Run B: a second slew repair after the full route, to sign-off
+-------------------------------------------------------------
+
+Run B is ``make top-final`` with the flow of ``78f25dc`` (the same tree
+stage as run A). Its global-route stage overflowed at the incremental close
+as run A did, routed in full (-75.9 ps, as in run A), and then repaired slew
+once more in an incremental session: 101 violators, 116 buffers, and that
+route closed without overflow. Setup then read -77.8 ps (37 endpoints) on
+global-route parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup at SS (ps)
+     - hold SS / FF (ps)
+   * - detailed route (0 violations after the first pass), before the ECO
+     - -60.0 (38 endpoints)
+     - +20.5 / -6.8
+   * - after the ECO
+     - -42.1 (11 endpoints)
+     - +20.5 / -6.8
+
+42,255 instances and 4,413.2 um2 of cells (taps included) after detailed
+routing; no pin over a slew limit in the flow's report. Whole ``signoff
+run`` (10 threads, 1,846 s to its last check), in a checkout at
+``374835f`` whose stage stamps all read "inputs unchanged":
+
+::
+
+   SIGNOFF FAIL ste_top (not signed off): 25 passed; failed: electrical; open: slack, clocks, record
+
+* ``slack``: setup -42.1 ps at SS, 11 of 11,464 endpoints, the same
+  clock-gate enables as in run A; hold -4.6 ps at FF at the same input
+  path, in both modes.
+* ``clocks``: port skew 71.1 ps at SS at ``u_plane_merge.rows_seen[15]``
+  (1 of 274); 48.8 ps at TT and 43.8 ps at FF pass.
+* ``electrical``: no pin over a limit (worst ``u_lane3/prow_data[53]``,
+  94.1 ps against 100 at SS); the item failed only because the pending row
+  for run A's slew was still listed.
+* ``ir``: 1.43% on VDD and 1.59% on VSS, met.
+* ``record``: cell area 4,127.7 um2, setup and wire length differ from the
+  e2e3aa1 figures.
+* Everything else passed, DRC, LVS, routing, equivalence, gate simulation
+  and mutants included.
+
+Own checks on run B's final netlists: ``flat_timing`` FAIL (SS setup
+-42.1 ps over 21 endpoints, -21.3 ps into ``u_lane3``; SS hold -37.8 ps;
+FF hold -25.7 ps, worst ``s_right_tdata[62]`` to
+``u_right_buffer.beat_data[62]``, which sign-off reads at -4.6 ps);
+``idle_power_ratio`` PASS, 0.1279 (idle 3.3094 mW with 2.6591 mW in the
+clock network, workload 25.8680 mW with 10.4725 mW); ``scan_shift`` FAIL,
+top chain 2 again one bit early; ``cells`` PASS (top 224,680 cells flat, no
+SLVT, none banned); ``floorplan`` PASS at the top, FAIL on the lane's 58.0%;
+``x_after_reset`` PASS.
+
+What is left, and its cause
+---------------------------
+
+* Setup at the clock-gate enables and the port skew: the top's tree. The
+  wire-repair buffers that follow the tree builder make some branches
+  100 ps and more late, and the routed top's registers run 80 ps after the
+  lanes'. The tree stage balances on placement parasitics with M5's
+  resistance; a balance against routed clock wires, or wire buffers placed
+  by the tree builder itself on the leaf nets, is the next attempt.
+* Hold at ``s_right_tdata[62]``: an input-port path, 4.6 ps short at FF;
+  the ECO's flavour swaps found no cell to slow on it.
+* Flat timing's input-port hold (-25.7 ps at FF) against sign-off's
+  (-4.6 ps) on the same path: not explained yet.
+* Scan chain 2: see ``signoff/pending``.

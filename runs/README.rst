@@ -511,6 +511,17 @@ run is in this folder.
      - 42,139
      - 4,115.1
 
+   * - run B: a second slew repair after the full re-route
+     - ``78f25dc``
+     - top
+     - whole sign-off (SIGNOFF FAIL on a stale pending row; open: slack, clocks, record)
+     - -42.1
+     - -272.0
+     - -4.6 FF
+     - 0
+     - 0
+     - 42,255
+     - 4,127.7
 Records:
 
 * ``2026-12-22-schedule.rst``: the pixel schedule at 3, 4 and 5 samples

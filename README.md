@@ -17,15 +17,15 @@ the band between them and the lanes.
 
 ![Top clock tree over its placement](doc/ste_top_clock.png)
 
-The top's clock tree over its final placement in run A of
+The top's clock tree over its final placement in run B of
 `runs/2026-12-24-top-global-route.rst` (the top routed with the flow of
-`4bad148` on the clean rebuild's lane), drawn by `make pictures-final`'s
+`78f25dc` on the clean rebuild's lane), drawn by `make pictures-final`'s
 scripts from `8_final.odb`: each line joins a clock driver to a load, dark
 green at the `clk` port on the west edge to orange at the leaves, lanes and
 SRAMs in magenta.
 
 Routed pictures (klayout, from the GDS): `doc/ste_lane_routed.png` (lane of
-the clean rebuild, M1 to M6) and `doc/ste_top_routed.png` (run A's top, with
+the clean rebuild, M1 to M6) and `doc/ste_top_routed.png` (run B's top, with
 its lanes flat, M2 to M6; M7 to M9 left out, where the power straps hide the
 rest).
 
@@ -46,21 +46,19 @@ hold +13.2 ps at FF. The project's floorplan check fails on the final lane:
 58.0% utilization against its window of 46 to 56% (the outline gives 53% at
 RTL freeze; the tree, hold and repair buffers come later).
 
-**The top is not signed off.** Its latest routed build is run A of
+**The top is not signed off.** Its latest routed build is run B of
 `runs/2026-12-24-top-global-route.rst`: the top routed with the flow of
-`4bad148` (tree wire buffers 45 um apart, a hold repair to 25 ps at the end
-of the tree stage, setup repaired again after the re-route), on the clean
-rebuild's lane, but not from a clean rebuild. Its whole `signoff run` ended
-SIGNOFF FAIL: setup -55.0 ps at SS at 15 clock-gate enables, hold -1.8 ps
-at FF at one image input, port skew 71.9 ps at SS at one register, and 23
-pins over their slew limits (lane data inputs). Its drop is met (1.59% on
-VSS) and its idle ratio is met (0.1280). The cause left for the timing
+`78f25dc` (tree wire buffers 45 um apart, a hold repair to 25 ps at the end
+of the tree stage, setup and slew repaired again after the re-route), on
+the clean rebuild's lane, but not from a clean rebuild. Its whole `signoff
+run` ended SIGNOFF FAIL; the failed item was a pending row left from run A
+(since removed), and the open ones are setup -42.1 ps at SS at 11 clock-gate enables, hold -4.6 ps at FF at
+one image input, port skew 71.1 ps at SS at one register. Its drop (1.59%
+on VSS), slew and idle ratio (0.1279) are met. The cause left for the timing
 misses is the top's clock tree: branches with wire-repair buffers added
-after balancing are up to 140 ps late, and on routed wires the top's
+after balancing run 100 ps and more late, and on routed wires the top's
 registers are clocked 80 ps after the lanes' on average, where the tree
-stage balanced them within 10 ps. The slew misses come from the
-global-route stage, which routed the whole top again after its incremental
-route overflowed.
+stage balanced them within 10 ps.
 
 No clean rebuild of the top has reached sign-off yet, so the issue's clean
 `make signoff` is still to be done once the top closes.
@@ -69,30 +67,30 @@ No clean rebuild of the top has reached sign-off yet, so the issue's clean
 records are in `runs/`.
 
 Lane figures come from the whole sign-off run of the clean rebuild
-(`f25443b`), top figures from run A (flow of `4bad148`, lane of the clean
+(`f25443b`), top figures from run B (flow of `78f25dc`, lane of the clean
 rebuild), unless a row says otherwise.
 
 | target | required | measured | run and commit | state |
 |---|---|---|---|---|
-| function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | lane: clean rebuild, `f25443b`; top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | lane: clean rebuild, `f25443b`; top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | met |
-| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | lane: clean rebuild, `f25443b`; top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | met, survivors in `runs/2026-12-22-mutants.rst` |
+| function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | lane: clean rebuild, `f25443b`; top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | lane: clean rebuild, `f25443b`; top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
+| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | lane: clean rebuild, `f25443b`; top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met, survivors in `runs/2026-12-22-mutants.rst` |
 | samples a cycle | 3 to 5 | 3 | bench workload, lane sign-off in the clean rebuild (`f25443b`) | met |
 | cycles a candidate | at most 10 | 9 | bench workload, lane sign-off in the clean rebuild (`f25443b`) | met |
 | cycles a pixel, row starts included | at most 50 | 48 | bench workload, lane sign-off in the clean rebuild (`f25443b`) | met |
 | lane utilization | 53%, fixed at RTL freeze | 52.97% derived for the outline; 58.0% on the clean rebuild's final lane, tree and hold buffers included | outline: `runs/2026-12-24-lane-pass-and-top-ports.rst`; `scripts/check_floorplan.tcl` on the clean rebuild's lane (`f25443b`) | outline met; the floorplan check's window of 46 to 56% fails on the final lane |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +14.6 ps, hold +13.2 ps at FF, drop 0.19%, routing, LVS, DRC, slew, equivalence, gate simulation, crossings, clocks, power | lane sign-off in the clean rebuild, `f25443b` | met |
-| scan shift | every chain shifts | lane 4 of 4; top 19 of 20 (chain 2 gives its first bit one cycle early) | `make scan-shift` on the clean rebuild's lane and run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | open |
-| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final`, clean rebuild's lane and run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | met |
-| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 68,480 cells, top 224,511 flat) | `scripts/check_cells.py`, clean rebuild's lane and run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | met |
-| top setup and hold, both modes | no negative slack | setup -55.0 ps at SS at 15 clock-gate enables; hold -1.8 ps at FF at `u_right_buffer.beat_data[62]` | top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | open |
-| top clocks | port registers within 55.6 ps of their mean | 71.9 ps at SS at `u_plane_merge.rows_seen[15]` (1 of 274 registers; TT 49.4, FF 44.3), clock slew met (29.1 ps) | top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | open |
-| top static IR drop | at most 1.7% | 1.43% on VDD, 1.59% on VSS (at the lanes) | top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | met |
-| top routing, DRC, LVS, equivalence, gate simulation, crossings, levels | pass | all pass; routed clean after the first pass | top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | met |
-| top slew | within the limits | 23 pins over at SS, worst `u_lane3/prow_data[38]` 285 ps against 100 | top sign-off of run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) | open |
-| idle power | at most 15% of the workload | 12.80% (idle 3.3105 mW, workload 25.8693 mW at TT) | `make idle-power` on run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) and the clean rebuild's lane, sign-off SPEF | met |
-| flat timing | no negative slack with both levels flat | SS setup -55.0 ps (27 endpoints), SS hold -39.5 ps, FF hold -23.3 ps (input-port paths) | `make flat-timing` on run A (`runs/2026-12-24-top-global-route.rst`, flow of `4bad148`) and the clean rebuild's lane, sign-off SPEF | open |
-| CI | about 20 minutes | 484 s, passed (482 s at `aa39ad2`) | `.ci/run` in a fresh clone with an empty HOME at `7a66a98` | met |
+| scan shift | every chain shifts | lane 4 of 4; top 19 of 20 (chain 2 gives its first bit one cycle early) | `make scan-shift` on the clean rebuild's lane and run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | open |
+| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final`, clean rebuild's lane and run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
+| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 68,480 cells, top 224,680 flat) | `scripts/check_cells.py`, clean rebuild's lane and run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
+| top setup and hold, both modes | no negative slack | setup -42.1 ps at SS at 11 clock-gate enables; hold -4.6 ps at FF at `u_right_buffer.beat_data[62]` | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | open |
+| top clocks | port registers within 55.6 ps of their mean | 71.1 ps at SS at `u_plane_merge.rows_seen[15]` (1 of 274 registers; TT 48.8, FF 43.8), clock slew met | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | open |
+| top static IR drop | at most 1.7% | 1.43% on VDD, 1.59% on VSS (at the lanes) | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
+| top routing, DRC, LVS, equivalence, gate simulation, crossings, levels | pass | all pass; routed clean after the first pass | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
+| top slew and capacitance | within the limits | none over (worst `u_lane3/prow_data[53]`, 94.1 ps against 100 at SS); run A, without the second slew repair, had 23 over | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
+| idle power | at most 15% of the workload | 12.79% (idle 3.3094 mW, workload 25.8680 mW at TT) | `make idle-power` on run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) and the clean rebuild's lane, sign-off SPEF | met |
+| flat timing | no negative slack with both levels flat | SS setup -42.1 ps (21 endpoints), SS hold -37.8 ps, FF hold -25.7 ps (input-port paths) | `make flat-timing` on run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) and the clean rebuild's lane, sign-off SPEF | open |
+| CI | about 20 minutes | 588 s, passed (484 s at `7a66a98`, on an idle machine) | `.ci/run` in a fresh clone with an empty HOME at `78f25dc`, beside flow runs | met |
 
 The lane and the top are both larger than the first estimates. Most of the
 excess is flip-flops that the specification fixes (input buffers, pixel
