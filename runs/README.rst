@@ -510,7 +510,6 @@ run is in this folder.
      - 0
      - 42,139
      - 4,115.1
-
    * - run B: a second slew repair after the full re-route
      - ``78f25dc``
      - top
@@ -522,6 +521,7 @@ run is in this folder.
      - 0
      - 42,255
      - 4,127.7
+
 Records:
 
 * ``2026-12-22-schedule.rst``: the pixel schedule at 3, 4 and 5 samples
