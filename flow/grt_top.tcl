@@ -44,6 +44,10 @@ detailed_placement
 # antenna step's incremental route in grt.tcl stopped on the same overflow.
 proc close_incremental {report} {
   if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+    # Any other error stops the stage, as it would without the catch.
+    if {![string match *GRT-0116* $message]} {
+      error $message
+    }
     puts "grt_top: the incremental route ended with overflow ($message); routing again in full"
     global_route -congestion_iterations 50 -verbose
     return 0
