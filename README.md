@@ -90,7 +90,7 @@ rebuild), unless a row says otherwise.
 | top slew and capacitance | within the limits | none over (worst `u_lane3/prow_data[53]`, 94.1 ps against 100 at SS); run A, without the second slew repair, had 23 over | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
 | idle power | at most 15% of the workload | 12.79% (idle 3.3094 mW, workload 25.8680 mW at TT) | `make idle-power` on run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) and the clean rebuild's lane, sign-off SPEF | met |
 | flat timing | no negative slack with both levels flat | SS setup -42.1 ps (21 endpoints), SS hold -37.8 ps, FF hold -25.7 ps (input-port paths) | `make flat-timing` on run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) and the clean rebuild's lane, sign-off SPEF | open |
-| CI | about 20 minutes | 588 s, passed (484 s at `7a66a98`, on an idle machine) | `.ci/run` in a fresh clone with an empty HOME at `78f25dc`, beside flow runs | met |
+| CI | about 20 minutes | 518 s, passed (588 s at `78f25dc` beside flow runs; 484 s at `7a66a98`) | `.ci/run` in a fresh clone with an empty HOME at `ffee806` | met |
 
 The lane and the top are both larger than the first estimates. Most of the
 excess is flip-flops that the specification fixes (input buffers, pixel
