@@ -107,3 +107,40 @@ $(HANDOFF_DIR)/cells/approved_cells.py: scripts/approved_cells.py
 $(addprefix $(HANDOFF_DIR)/,verilog/ste_top.v verilog/ste_lane.v odb/ste_top.odb odb/ste_lane.odb cells/approved.txt cells/dont_use.txt cells/approved_cells.py):
 	mkdir -p $(@D)
 	cp $< $@
+
+# Liberty views against flat timing on the port paths
+# Each corner is timed twice, through the view in a wrapper and flat with
+# both levels' netlists and SPEF, under the same plain constraints. The
+# check fails on any port whose worst setup or hold slack differs by more
+# than HANDOFF_LIBERTY_TOLERANCE ps.
+HANDOFF_LIBERTY_TOLERANCE ?= 5
+HANDOFF_LIBERTY_CORNERS ?= ss tt ff
+HANDOFF_COMPARE = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) WORK_DIR=$(HANDOFF_DIR)/logs \
+	TOP_NETLIST=$(HANDOFF_TOP)/8_final.v LANE_NETLIST=$(HANDOFF_LANE)/8_final.v
+upper = $(shell tr a-z A-Z <<< $(1))
+
+.PHONY: handoff-liberty-check handoff-liberty-check-self-test
+handoff-liberty-check: $(foreach corner,$(HANDOFF_LIBERTY_CORNERS),$(HANDOFF_DIR)/logs/liberty_vs_flat_$(corner).txt)
+	@cat $^ | grep '^liberty_vs_flat: \(PASS\|FAIL\)'
+	@! grep -q '^liberty_vs_flat: FAIL' $^
+
+$(HANDOFF_DIR)/logs/liberty_vs_flat_%.txt: $(HANDOFF_DIR)/lib/ste_top_%.lib scripts/liberty_vs_flat.tcl scripts/liberty_vs_flat.py
+	mkdir -p $(@D)
+	$(HANDOFF_COMPARE) CORNER=$(call upper,$*) VIEW=liberty LIB=$< OUT=$(@D)/liberty_$*.tsv \
+	  sta -no_init -no_splash -exit scripts/liberty_vs_flat.tcl > $(@D)/liberty_vs_flat_$*_liberty.log 2>&1
+	$(HANDOFF_COMPARE) CORNER=$(call upper,$*) VIEW=flat OUT=$(@D)/flat_$*.tsv OUT_DERATED=$(@D)/flat_$*_derated.tsv \
+	  TOP_SPEF=$(HANDOFF_TOP_SPEF_$(call upper,$*)) LANE_SPEF=$(HANDOFF_LANE_SPEF_$(call upper,$*)) \
+	  sta -no_init -no_splash -exit scripts/liberty_vs_flat.tcl > $(@D)/liberty_vs_flat_$*_flat.log 2>&1
+	python3 scripts/liberty_vs_flat.py --corner $(call upper,$*) --tolerance $(HANDOFF_LIBERTY_TOLERANCE) \
+	  --liberty $(@D)/liberty_$*.tsv --flat $(@D)/flat_$*.tsv --flat-derated $(@D)/flat_$*_derated.tsv > $@.new || true
+	cat $@.new
+	mv $@.new $@
+
+# The slow view against the fast flat timing must fail
+handoff-liberty-check-self-test: $(HANDOFF_DIR)/logs/liberty_vs_flat_ss.txt $(HANDOFF_DIR)/logs/liberty_vs_flat_ff.txt
+	python3 scripts/liberty_vs_flat.py --corner SS-against-FF --tolerance $(HANDOFF_LIBERTY_TOLERANCE) \
+	  --liberty $(HANDOFF_DIR)/logs/liberty_ss.tsv --flat $(HANDOFF_DIR)/logs/flat_ff.tsv \
+	  > $(HANDOFF_DIR)/logs/liberty_vs_flat_self_test.txt || true
+	tail -n 1 $(HANDOFF_DIR)/logs/liberty_vs_flat_self_test.txt
+	grep -q '^liberty_vs_flat: FAIL' $(HANDOFF_DIR)/logs/liberty_vs_flat_self_test.txt
+	@echo "handoff-liberty-check-self-test: PASS, the slow view fails against fast flat timing"
