@@ -10,12 +10,22 @@ SCAN_TRACE = python3 scripts/scan_chains.py --cells $(XRESET_CELLS) $(addprefix 
 .PHONY: scan-shift scan-shift-ste_lane scan-shift-ste_top scan-shift-self-test
 
 # Copy the kit's cell models, with an L flavour of each
-$(SCAN_DIR)/cells.stamp: $(SCAN_MODELS)
+# Every flop and latch output is given 10 ps, one step of the models'
+# precision. The clock tree has no delay here, so without it a flop whose
+# clock passes more buffers and gates than its neighbour's takes the
+# neighbour's new bit on the same edge, as at the lite_clk to clk step of
+# top chain 2.
+$(SCAN_DIR)/cells.stamp: $(SCAN_MODELS) mk/scan_shift.mk
 	mkdir -p $(SCAN_DIR)/cells
-	for file in $^; do \
-	  cp $$file $(SCAN_DIR)/cells/R_$$(basename $$file); \
-	  sed 's/_ASAP7_75t_R/_ASAP7_75t_L/g' $$file > $(SCAN_DIR)/cells/L_$$(basename $$file); \
+	for file in $(SCAN_MODELS); do \
+	  sed 's/^\(\s*buf\) (\(QN\?\), \(int_fwire_IQN\?\));/\1 #0.01 (\2, \3);/' $$file \
+	    > $(SCAN_DIR)/cells/R_$$(basename $$file); \
+	  sed 's/_ASAP7_75t_R/_ASAP7_75t_L/g' $(SCAN_DIR)/cells/R_$$(basename $$file) \
+	    > $(SCAN_DIR)/cells/L_$$(basename $$file); \
 	done
+	count=$$(cat $(SCAN_DIR)/cells/R_*.v | grep -c '^\s*buf #0.01 (Q'); \
+	echo "scan_shift: $$count flop and latch models with a 10 ps output delay"; \
+	[ $$count -gt 0 ]
 	touch $@
 
 # Trace and shift one level
