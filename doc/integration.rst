@@ -6,20 +6,50 @@ which holds four placed copies of the hardened lane ``ste_lane`` in a row on
 its south edge and four line-buffer SRAMs under its north edge. You connect
 it to the image rectifier, the memory fabric, the AXI4-Lite interconnect and
 the chip's clock controller, and you feed its power grid from bumps on M9.
-This page lists what the chip must provide and what the block assumes. The
-ports and registers are described in the interface description, and the
+The ports and registers are described in the interface description, and the
 stream orders in the specification.
 
-Unless a table says otherwise, the figures on this page come from run B of
-``runs/2026-12-24-top-global-route.rst``: the top built with the flow of
-``78f25dc`` on the lane of the clean rebuild at ``f25443b``. That top is not
-signed off (see the last section).
+The figures on this page come from two builds. Lane figures come from the
+clean rebuild at ``c389f1f``, in which ``make signoff`` rebuilt both levels
+from an empty build folder and the lane signed off (record "Clean rebuild at
+c389f1f" in ``runs/``). That rebuild's top had not reached sign-off when
+this page was written, so top figures come from run B of the record "The
+top's global route" (the top routed with the flow of ``78f25dc`` on the lane
+of the clean rebuild at ``f25443b``, signed off at ``374835f``), which is
+not signed off. The last section lists what is open.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - supply
+     - temperature
+     - used for
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup and hold
+   * - TT
+     - 0.70 V
+     - 25 C
+     - power, port skew, hold
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+Every check adds 5% of on-chip variation (10% on the SRAMs), 33 ps of setup
+uncertainty and 8 ps of hold uncertainty. One set of extraction rules serves
+every corner.
 
 Ports
 -----
 
-Every output is registered at its pin. Signals enter and leave on M4 (west
-and east edges) and M5 (north edge), at least two tracks apart.
+Signals enter and leave on M4 on the west and east edges and on M5 on the
+north edge, at least two tracks apart. The south edge has no signal pins.
 
 .. list-table::
    :header-rows: 1
@@ -40,15 +70,15 @@ and east edges) and M5 (north edge), at least two tracks apart.
      - ``s_left_*``, ``s_right_*``
      - 136
      - west
-   * - plane rows in (AXI4-Stream in)
+   * - plane rows and returned up rows (AXI4-Stream in)
      - ``s_plane_*``
      - 71
      - west
-   * - winners out (AXI4-Stream out)
+   * - winners (AXI4-Stream out)
      - ``m_plane_*``
      - 71
      - west
-   * - register interface (AXI4-Lite) and its reset
+   * - registers (AXI4-Lite) and their reset
      - ``s_axil_*``
      - 113
      - north
@@ -65,62 +95,95 @@ and east edges) and M5 (north edge), at least two tracks apart.
      - 42
      - east
 
-The south edge has no signal pins. ``s_left_tlast``, ``s_right_tlast`` and
-``s_plane_tlast`` are not read, because rows are counted from the configured
-width.
+Every output comes from a register next to its pin, except
+``scan_out[19:4]``, which is the lanes' scan output gated by ``test_mode``,
+and the constant outputs below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - state
+     - reason
+   * - ``s_axil_bresp``, ``s_axil_rresp``
+     - constant 0
+     - every register access completes with OKAY
+   * - ``m_plane_tdata[63:55]``, ``m_plane_tdest[2]``
+     - constant 0
+     - a winner fills bits 54:0, and TDEST names one of four lanes
+   * - ``s_left_tlast``, ``s_right_tlast``, ``s_plane_tlast``
+     - not read
+     - rows are counted from the configured width
+   * - ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]``
+     - not read
+     - the registers are 32-bit words
+   * - ``s_axil_awprot``, ``s_axil_arprot``
+     - not read
+     - every access has the same rights
 
 Clocks
 ------
 
 Drive ``clk`` at 900 MHz (1,111 ps) from the chip's core clock. The block's
-clock tree starts at the pin, and the mean arrival of ``clk`` at the top's
-registers is 822.5 ps at SS, 607.6 ps at TT and 487.3 ps at FF. Every port
-budget below counts from that mean arrival, so your clock tree must deliver
-the edge that launches or captures at the block's ports that much earlier at
-the pin.
+clock tree starts at the pin. The mean arrival of ``clk`` at the top's
+registers is 822.5 ps at SS, 607.6 ps at TT and 487.3 ps at
+FF, and that of ``lite_clk`` 822.6, 597.7 and 471.4 ps. The
+port budgets below count from these arrivals, so your clock must reach the
+registers that talk to the block's ports that much earlier than the block's
+pin.
 
-Drive ``lite_clk_en`` from the clock controller in the ``clk`` domain, high
-in the ``clk`` cycle that starts at each rising edge of the AXI4-Lite
-master's 450 MHz clock and low in the cycle after. The block gates ``clk``
-with a registered copy of ``lite_clk_en``, so its internal ``lite_clk``
-rises two ``clk`` edges after the cycle that enabled it, together with the
-master's next rising edge. The AXI4-Lite ports then follow the master's
-phase. An enable one cycle later puts ``lite_clk`` in antiphase to the
-master, and the master can then repeat a write that the block has already
-taken.
+Drive ``lite_clk_en`` from the clock controller in the ``clk`` domain. It
+must be high in the ``clk`` cycle that starts at each rising edge of the
+AXI4-Lite master's 450 MHz clock and low in the cycle after. The block gates
+``clk`` with a registered copy of the enable. If the enable is high in the
+cycle that starts at ``clk`` edge 0, the block's ``lite_clk`` rises at edge
+2, together with the master's next rising edge, and the AXI4-Lite ports
+follow the master's phase. An enable one cycle later puts ``lite_clk`` in
+antiphase to the master, and the master can then repeat a write that the
+block has already taken.
 
 In shift mode, run ``clk`` at 100 MHz.
 
 Resets
 ------
 
-Both resets are synchronous and active low, and each must be held for at
-least 16 ``clk`` cycles with ``lite_clk_en`` toggling.
+Both resets are synchronous and active low. Hold ``rst_n`` for at least 16
+``clk`` cycles. Hold ``s_axil_aresetn`` for at least 16 ``clk`` cycles with
+``lite_clk_en`` toggling, which gives the register interface eight
+``lite_clk`` edges.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
      - effect
-     - what the stream partners must do
    * - ``rst_n`` alone
-     - aborts the frame, holds every TREADY and TVALID low, opens every lane clock gate; registers stay readable and report the core in reset
-     - The fabric must abandon the aborted frame before software writes the next start. A source can keep a beat that it held on TVALID during the reset, because the block drops every beat until the one with TUSER high.
+     - The frame is aborted, every stream's TREADY and TVALID are held low and every lane clock gate is opened. The registers stay readable and report the core in reset.
    * - ``s_axil_aresetn`` alone
-     - returns the registers to their reset values and holds the AXI4-Lite ready and valid outputs low; a running frame finishes, and its completion is not reported
-     - none
+     - The registers return to their reset values and the AXI4-Lite ready and valid outputs are held low. A running frame finishes, and its completion is not reported.
    * - both
-     - both of the above
-     - as for ``rst_n``
+     - Both of the above.
+
+After a core reset alone, the stream inputs stay not ready until software
+writes the next start. The fabric must abandon the aborted frame before that
+start, because it may be waiting for winners that the block will never send.
+A source can keep a beat that it held on TVALID during the reset, and the
+image sources can even go on with the rest of the aborted frame. The block
+drops every beat of a stream until the one with TUSER high, at a cost of at
+most one cycle a beat.
+
+Streams
+-------
 
 Set TUSER on the first beat of every frame on ``s_left``, ``s_right`` and
 ``s_plane``. The fabric must return the winners of pass rows 3, 7, 11 and so
-on from ``m_plane_*`` within ``(W - 10) * 48`` cycles of their output to keep
-lane 0 from stalling, and it must never reorder the plane input. It may read
-a plane only after its latest write has completed, including where the pass
-order reverses and for lane 0's up row, because the block cannot tell a
-stale plane from a new one. The block stalls but loses no data when a
-stream is slow.
+on, which leave on ``m_plane_*``, as up rows on ``s_plane_*`` with TDEST 4,
+within ``(W - 10) * 48`` cycles of their output, to keep lane 0 from
+stalling. It must never reorder the plane input, and it may read a plane only
+after its latest write has completed, including where the pass order
+reverses and for lane 0's up row, because the block cannot tell a stale plane
+from a new one. The block stalls but loses no data when a stream is slow.
+The beat orders are given in the specification.
 
 Port budgets
 ------------
@@ -128,7 +191,8 @@ Port budgets
 The block assumes that each input arrives, and each output is taken, within
 the budget below after the mean clock arrival given under Clocks. Hold
 assumes 0 ps outside at every port. The inputs are timed with a ``BUFx4``
-driver and the outputs with a 4 fF load.
+driver and the outputs with a 4 fF load, and every pin is held to a
+transition of 320 ps.
 
 .. list-table::
    :header-rows: 1
@@ -154,118 +218,182 @@ driver and the outputs with a 4 fF load.
      - 555 ps of 1,111
      - 3,000 ps of 10,000
 
-The constraints that the hand-off writes for each mode (``make handoff``)
-state these budgets as plain SDC around the block.
+The constraints that the hand-off writes for each mode state these budgets
+against the register clock pin nearest the mean arrival. They serve with the
+block's netlist or database, not with its Liberty view.
 
-Power
------
+Power grid and bumps
+--------------------
 
-The block has one supply, VDD at 0.7 V nominal, and VSS. The core's grid
-runs on M1 to M7 and its straps on M8 (2.0 um wide, 8 um pitch) and M9
-(1.6 um wide, 25 um pitch). The chip feeds it through 16 um bumps on a
-50 um pitch for each rail: VDD bumps on the M9 straps at x = 9.632 um plus
-multiples of 50 um, VSS bumps at x = 31.432 um plus multiples of 50 um,
-each rail's rows 50 um apart. The feed points that the drop analysis uses
-are written by ``make bump-sources`` from the top's grid.
-
-Of the chip's 2% static drop, the block uses at most 1.7% at the top and
-0.3% inside each lane. The top read 1.43% on VDD and 1.59% on VSS, and the
-lane 0.19% in the clean rebuild at ``f25443b``.
+The block has one supply, VDD, and its ground, VSS. Its rails run on M1 and
+M2 and its straps on M5 to M9. M8 straps are 2.0 um wide on an 8 um pitch and
+M9 straps 1.6 um wide on a 25 um pitch. The chip feeds M9 through 16 um
+bumps. The drop analysis feeds each bump at nine points 2 um apart along the
+strap under it. ``make bump-sources`` writes these points from the top's
+grid and fails unless they equal the ones in the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - standard cells
-     - of which clock network
-   * - workload (a full frame, TT)
-     - 25.868 mW
-     - 10.473 mW
-   * - idle (clocks running between frames, TT)
-     - 3.309 mW
-     - 2.659 mW
+   * - rail
+     - bumps
+     - bump centres x (um)
+     - bump centres y (um)
+   * - VDD
+     - 50
+     - 9.632 + 50 i, i = 0 to 9
+     - 19.34 + 50 j, j = 0 to 4
+   * - VSS
+     - 36
+     - 31.432 + 50 i, i = 0 to 8
+     - 44.34 + 50 j, j = 0 to 3
 
-The idle run draws 12.8% of the workload's standard-cell power
-(``make idle-power``). Sign-off's power analysis of the same top gives
-157.0 mW in all, of which 153.2 mW is in the SRAMs, whose models are
-typical-only, so that figure is an estimate.
+The block's static drop must stay within 2% of the supply on each rail,
+shared out as 1.7% at the top and 0.3% inside each lane. The analysis is
+static, with ideal supplies at the bump points, so the package and the
+chip's own grid come on top. It rests on the SRAMs' typical-only power, so
+the figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - share
+   * - top
+     - 1.43%
+     - 1.59%
+     - 1.7%
+   * - lane
+     - 0.19%
+     - 0.18%
+     - 0.3%
+
+Power
+-----
+
+.. list-table:: Standard-cell power, TT
+   :header-rows: 1
+
+   * - run
+     - all standard cells
+     - of which clock network
+   * - workload
+     - 25.8680 mW
+     - 10.4725 mW
+   * - idle, clocks running between frames
+     - 3.3094 mW
+     - 2.6591 mW
+
+The workload is a 64 x 32 frame with 24 disparities, 152,074 cycles. The
+idle run draws 12.79% of the workload's standard-cell power
+(``make idle-power``). Sign-off's power analysis of the top in the same
+workload at TT gives 157.0 mW in all. Of that, 119.0 mW is
+the four lanes (29.75 mW each, SRAMs included) and the rest of the
+153.2 mW of macros is the four line-buffer SRAMs. The SRAMs' power
+comes from their typical-only views, so every power figure that includes
+them is an estimate.
 
 Scan and test
 -------------
 
 Scan is full and muxed. There are 20 chains: the top's own four on
-``scan_in[3:0]`` and ``scan_out[3:0]``, and four in each lane on
-``scan_in[4k+7:4k+4]`` and ``scan_out[4k+7:4k+4]`` for lane ``k``. In
-shift mode, hold ``test_mode`` and ``scan_en`` high, which also opens every
-clock gate. In func mode, hold both low. The lanes' chains reach the test
-ports only while ``test_mode`` is high.
+``scan_in[3:0]`` and ``scan_out[3:0]``, and lane ``k``'s four on
+``scan_in[4k+7:4k+4]`` and ``scan_out[4k+7:4k+4]``. In shift mode hold
+``test_mode`` and ``scan_en`` high, which opens every clock gate, and run
+``clk`` at 100 MHz. In func mode hold both low. The lanes' chains reach the
+test ports only while ``test_mode`` is high.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
-     - length
+     - flops
      - output
    * - top chains 0, 1, 2
-     - 1,067 flops each
+     - 1,067 each
      - inverted
    * - top chain 3
-     - 1,066 flops
+     - 1,066
      - not inverted
-   * - lane chains 0, 1, 2 (each lane)
-     - 1,158 flops each
+   * - lane chains 0, 1, 2, in every lane
+     - 1,158 each
      - not inverted
-   * - lane chain 3 (each lane)
-     - 1,155 flops
+   * - lane chain 3, in every lane
+     - 1,155
      - inverted
 
-Chain lengths come from ``make scan-shift``, which traces every chain in the
-final netlists. The scan flops have only an inverted output, so a chain
-inverts once for every inverting stage, as the table shows.
+The scan flops have only an inverting output, so whether a chain inverts
+depends on the inverters in its path. ``make scan-shift`` traces every chain
+in the final netlists and shifts a pattern through each in a simulation.
 
 Cells and models
 ----------------
 
 Every standard cell comes from the approved cell list, which
 ``scripts/approved_cells.py`` writes at build time from the installed
-Liberty files (``build/cells/approved.txt`` and ``dont_use.txt``, copied to
-the hand-off). It drops xp33 drives, AOI and OAI cells with three devices in
-series, and SLVT flops, latches and clock gates. The final netlists contain
-no dropped cell and no SLVT cell.
+Liberty files into ``build/cells``. It drops every xp33 drive, every AND-OR
+and OR-AND cell with three or more transistors in series in its pull-up or
+pull-down, and every SLVT flop, latch and clock gate. The hand-off copies the
+list and the script. The final netlists of both levels contain no dropped cell and no SLVT
+cell (``scripts/check_cells.py``).
 
-The SRAMs (``fakeram7`` models) have a typical view only. Sign-off times
-them at every corner with 10% of derate in place of 5%, and their power and
-timing figures are estimates.
+The SRAMs have a typical view only: ``fakeram7_256x256`` at the top and
+``fakeram_256x128`` and ``fakeram_256x64`` in the lanes. Sign-off times them
+at every corner with 10% of derate, and every timing, power and drop figure
+that rests on them is an estimate. They have no layout in the kit, so the GDS
+holds their abstracts only.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff``: the top's GDS with
-the lanes merged, its LEF abstract (pins, obstructions to M7, power pins on
-M8 and M9), Liberty at SS, TT and FF, the Verilog netlists of both levels,
-SPEF of both levels at each corner, the constraints of each mode, both
-OpenROAD databases and the cell list. ``MANIFEST.txt`` gives the commit and
-a checksum of each view.
+``make handoff`` writes the views into ``build/handoff`` without rebuilding
+any stage that is current: the top's GDS with the lanes merged, its LEF
+abstract (pins, obstructions to M7, power pins on M8 and M9), Liberty at SS,
+TT and FF, the Verilog netlists of both levels, SPEF of both levels at each
+corner, the constraints of each mode, both OpenROAD databases and the cell
+list with its script. ``MANIFEST.txt`` gives the commit and a checksum of
+each view.
 
 The Liberty views carry no on-chip variation, because the tool that writes
-them leaves the derates out, so apply your own 5% to the block as you do to
-your logic. Each output has a single delay arc, taken from its latest path.
-Its early path is up to 46.9 ps (SS) and 21.6 ps (FF) faster, so time hold
-at a receiver of the block's outputs with the flat netlists and SPEF, or
-allow that margin. ``make handoff-liberty-check`` compares the views with
-flat timing port by port (``runs/2026-12-25-liberty-views.rst``).
+them leaves the derates out. Apply your own 5% to the block as to your
+logic. Each output has one delay arc, taken from its latest path, and its
+early path is up to 46.9 ps (SS) and 21.6 ps (FF) faster. Time hold at the
+receivers of the block's outputs with the flat netlists and SPEF, or allow
+that margin. Ports that reach a lane differ from flat timing by up to
+23.6 ps. ``make handoff-liberty-check`` compares the views with flat timing
+port by port (record "Top Liberty views against flat timing" in ``runs/``,
+on the views of an earlier top at ``d4e2041``).
 
-What was not checked
---------------------
+What is open and what was not checked
+-------------------------------------
 
-The top in these views is not signed off:
+The top is not signed off. These items are open, with figures from run B:
 
-* Setup misses by 42.1 ps at SS at 11 clock-gate enables inside the top,
-  hold by 4.6 ps at FF at ``s_right_tdata[62]``, and the port registers'
-  clock skew reaches 71.1 ps at SS against a limit of 55.6 ps. The top's
-  register tree runs late on long branches.
-* Flat timing of both levels misses at SS and FF, and top scan chain 2
-  gives its first bit one cycle early in simulation.
-* The SRAM models have no layout, so their contents are not in the GDS and
-  DRC and LVS see only their abstracts.
-* Signal integrity, electromigration and dynamic drop were not analysed.
+* Setup misses by 42.1 ps at SS at 11 clock-gate enables inside the top.
+  They are driven from the credit counter of the second link FIFO, whose
+  clock arrives about 300 ps after the gates' clocks.
+* Hold misses by 4.6 ps at FF at ``s_right_tdata[62]``. Give that input at
+  least 5 ps of delay outside the block.
+* The port registers' clock arrivals reach 71.1 ps from their mean at SS
+  (``u_plane_merge.rows_seen[15]``), against 55.6 ps. The budgets above
+  assume the mean.
+* Flat timing of both levels misses setup by 42.1 ps at SS and hold by
+  37.8 ps at SS and 25.7 ps at FF.
+* The Liberty views differ from flat timing as described under Views.
+* The clean rebuild's top at ``c389f1f`` had not reached sign-off.
+
+These were not checked, or only in part:
+
+* Equivalence and the RTL comparison ran with ``scan_en`` and ``test_mode``
+  low, and do not compare ``scan_out``. Hold on the scan chains rests on
+  static timing in shift mode, and no simulation with SDF delays was run.
+* DRC ran on 231 of 1,152 of the top's windows and
+  36 of 132 of the lane's, drawn at random. Markers of the rules
+  that stock blocks break too are not judged.
+* The kit has no LVS deck and no antenna rules. LVS traced the metal and
+  vias to the cells' pins and extracted no devices, and at the top it did
+  not look inside the lanes.
+* The drop analysis is static, and power leaves out glitches.
+* Crossings were not searched in shift mode.
