@@ -521,6 +521,28 @@ run is in this folder.
      - 0
      - 42,255
      - 4,127.7
+   * - clean rebuild at ``c389f1f``, lane
+     - ``c389f1f``
+     - lane
+     - detailed route, ECO, GDS, whole sign-off (SIGNOFF PASS, also with ``--release``)
+     - +32.5 (sign-off)
+     - 0
+     - +11.4 FF (sign-off)
+     - 0
+     - 0
+     - 37,200
+     - 4,184.8
+   * - clean rebuild at ``c389f1f``, top
+     - ``c389f1f`` on the rebuilt lane
+     - top
+     - global route (first setup repair unfinished at 05:10, 100 minutes in)
+     - -98.0 (tree stage); -581.3 (global route)
+     - -3,675.7 (tree stage); -57,950.3 (global route)
+     - +9.1 FF (tree stage); -20.6 FF (global route)
+     - 0
+     -
+     - 37,871 (tree stage, before its second hold repair added 3,356 cells)
+     - 3,949.3
 
 Records:
 
@@ -538,3 +560,6 @@ Records:
 * ``2026-12-24-clock-plan.rst``: the top's clock tree before and after its redesign, the late port registers' branches and the delay-chain trial
 * ``2026-12-24-clean-rebuild.rst``: ``make signoff`` from an empty build folder
 * ``2026-12-24-top-global-route.rst``: why the top's global-route hold repair took hours, the tree-stage hold margin, setup after the re-route, and runs A and B of the top to sign-off
+* ``2026-12-25-liberty-views.rst``: the top's Liberty views against flat timing, port by port
+* ``2026-12-25-scan-chain-2.rst``: the scan chain that shifted one bit early in simulation, and the cell models' output delay
+* ``2026-12-25-clean-rebuild.rst``: ``make signoff`` from an empty build folder at ``c389f1f``, the lane's SIGNOFF PASS and the top's tree and global route

@@ -1,0 +1,122 @@
+Clean rebuild at c389f1f
+========================
+
+``make signoff`` ran in a fresh clone of ``c389f1f`` whose ``build/`` was a
+link to an empty folder, on this machine (15 cores, 48 GiB). It started at
+02:27 UTC on 2026-12-25. Nothing was changed in the clone while it ran. The
+lock item reads "not applicable" there, since the clone has no locked limits
+beside it.
+
+Lane
+----
+
+.. list-table:: ``ste_lane`` stages, seconds
+   :header-rows: 1
+
+   * - synthesis
+     - floorplan
+     - grid
+     - scan
+     - placement
+     - tree
+     - global route
+     - detailed route
+     - ECO
+     - final
+     - three views
+   * - 31
+     - 5
+     - 15
+     - 5
+     - 87
+     - 111
+     - 600
+     - 1,108
+     - 105
+     - 26
+     - 67
+
+The lane's stages took 36 minutes, and its whole ``signoff run`` (6 threads,
+954 s to its last check) ended:
+
+::
+
+   SIGNOFF PASS ste_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=4184.8 wire_length_um=1.8662e+05 power_mw=29.749 period_ns=1.111
+            setup_slack_ns=0.032536 hold_slack_ns=0.011372 timed_endpoints=19666
+
+Setup is +32.5 ps at SS and hold +11.4 ps at FF, with the ``record`` item
+passing (20 of 20). The lane of the clean rebuild at ``f25443b``, from the
+same lane inputs, gave +14.6 ps and +13.2 ps: the lane's stages do not repeat
+exactly from one build to the next, and its view's insertion delay moved
+from 290.1 to 287.7 ps at SS. ``signoff run signoff/ste_lane.toml
+--release`` on the same databases also ended SIGNOFF PASS.
+
+Top
+---
+
+The top's stages up to the tree took 25 minutes (synthesis 17 s, floorplan
+5 s, grid 128 s, scan 6 s, placement 109 s, tree 1,247 s), and its
+global-route stage started at 03:29.
+
+The tree stage ended far from run B of the record "The top's global route",
+whose flow is the same:
+
+.. list-table:: Top after the tree stage, placement parasitics, SS
+   :header-rows: 1
+
+   * - run
+     - lane
+     - setup
+     - failing endpoints
+     - hold buffers of the tree stage's repair
+   * - run B
+     - clean rebuild at ``f25443b``
+     - -24.4 ps
+     - 5
+     - 66
+   * - this rebuild
+     - this rebuild
+     - -98.0 ps
+     - 115
+     - 942
+
+Two groups of paths make the difference (``scripts/clock_spread.tcl`` on
+both tree-stage databases):
+
+* ``u_plane_merge.pointer[0]`` to the ``m_plane_tdata`` port registers,
+  down to -94.2 ps. The select register's clock passes three of the tree
+  builder's delay buffers (``delaybuf_68_clk`` to ``delaybuf_70_clk``) that
+  the clock gates of the port registers do not, and those registers are
+  captured near 718 ps.
+* ``g_link[2].u_link_fifo.u_credits.count[2]`` to 11 clock-gate enables,
+  down to -97.7 ps, against -13.4 ps in run B. The counter's clock runs
+  through three wire-repair buffers to 989 ps, and the gates are clocked
+  near 740 ps.
+
+Both lanes come from the same lane inputs, yet their builds differ (setup
++32.5 ps against +14.6 ps), and the lane view's insertion delay moved by
+2.4 ps. The top's tree stage follows such small changes into different
+trees, so the top's flow does not repeat from one lane build to the next.
+
+On global-route parasitics the top read -581.3 ps at SS (547 endpoints)
+and -44.4 ps of setup even at FF. The worst path, from ``prow_data[32]``
+into ``u_lane3``, crosses one 300 um net of 66 fF whose wire takes 615 ps.
+The setup repair that follows (485 endpoints) legalizes the placement
+between its steps. At 05:10, 100 minutes into the stage, that repair had not finished, and the
+release was written from the builds before it.
+
+Verdicts
+--------
+
+* ``ste_lane``: SIGNOFF PASS (28 passed), and SIGNOFF PASS with
+  ``--release``, from an empty build folder in 36 minutes of flow and
+  16 minutes of sign-off.
+* ``ste_top``: no verdict, because the top had not reached its final stage.
+* Own scripts: ``cells`` PASS on the lane (68,480 cells, no SLVT, none
+  banned) and ``floorplan`` FAIL on the lane (58.0% against the check's
+  window of 46 to 56%), each run by hand on the lane's final database. The
+  make target runs the own scripts after both levels' sign-off, so
+  ``scan_shift``, ``x_after_reset``, ``idle_power_ratio``, ``flat_timing``
+  and the top's ``cells`` and ``floorplan`` have no result from this run.
+
