@@ -94,17 +94,35 @@ both tree-stage databases):
   through three wire-repair buffers to 989 ps, and the gates are clocked
   near 740 ps.
 
-Both lanes come from the same lane inputs, yet their builds differ (setup
-+32.5 ps against +14.6 ps), and the lane view's insertion delay moved by
-2.4 ps. The top's tree stage follows such small changes into different
+A second run of the tree stage from this rebuild's placement and lane
+views, at the same 4 threads, gave the same figures to the tenth of a
+picosecond (-98.0 ps, -3,675.7 ps, 115 endpoints), so the top's stage
+repeats from its inputs. Both lanes come from the same lane inputs, yet
+their builds differ (setup +32.5 ps against +14.6 ps), and the lane view's
+insertion delay moved by 2.4 ps. The top's tree stage follows such small changes into different
 trees, so the top's flow does not repeat from one lane build to the next.
 
 On global-route parasitics the top read -581.3 ps at SS (547 endpoints)
 and -44.4 ps of setup even at FF. The worst path, from ``prow_data[32]``
 into ``u_lane3``, crosses one 300 um net of 66 fF whose wire takes 615 ps.
 The setup repair that follows (485 endpoints) legalizes the placement
-between its steps. At 05:10, 100 minutes into the stage, that repair had not finished, and the
-release was written from the builds before it.
+between its steps. At 05:30, two hours into the stage, that repair had not
+finished, and the release was written from the builds before it.
+
+Why the lane builds differ
+--------------------------
+
+The two clean rebuilds' lane databases are equal up to the grid stage and
+differ from the scan stage on, although each stage's stamp shows the same
+inputs. Run three times on this rebuild's ``3_pdn.odb``, ``flow/scan.tcl``
+wrote three different databases (two of them equal). It removes the tie
+cells left without loads in the order of ``lsort -unique`` on their nets'
+handles, and a handle's text is the object's address, which changes from
+run to run. With ``remove_dead_ties`` in ``flow/chains.tcl`` taking the nets
+in name order, three runs wrote the same database, and the placement that
+followed gave the same database twice. The top's scan stage uses the same
+procedure. The fix changes a stage input of both levels, so it is committed
+after release 1.0, whose flow is the one rebuilt here.
 
 Verdicts
 --------

@@ -535,7 +535,7 @@ run is in this folder.
    * - clean rebuild at ``c389f1f``, top
      - ``c389f1f`` on the rebuilt lane
      - top
-     - global route (first setup repair unfinished at 05:10, 100 minutes in)
+     - global route (first setup repair unfinished at 05:30, two hours in)
      - -98.0 (tree stage); -581.3 (global route)
      - -3,675.7 (tree stage); -57,950.3 (global route)
      - +9.1 FF (tree stage); -20.6 FF (global route)
