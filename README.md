@@ -19,15 +19,82 @@ the band between them and the lanes.
 
 The top's clock tree over its final placement in run B of
 `runs/2026-12-24-top-global-route.rst` (the top routed with the flow of
-`78f25dc` on the clean rebuild's lane), drawn by `make pictures-final`'s
+`78f25dc` on the lane of the clean rebuild at `f25443b`), drawn by `make pictures-final`'s
 scripts from `8_final.odb`: each line joins a clock driver to a load, dark
 green at the `clk` port on the west edge to orange at the leaves, lanes and
 SRAMs in magenta.
 
 Routed pictures (klayout, from the GDS): `doc/ste_lane_routed.png` (lane of
-the clean rebuild, M1 to M6) and `doc/ste_top_routed.png` (run B's top, with
+the clean rebuild at `f25443b`, M1 to M6) and `doc/ste_top_routed.png` (run B's top, with
 its lanes flat, M2 to M6; M7 to M9 left out, where the power straps hide the
 rest).
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. **The design is not signed
+off.** The lane is signed off from a clean rebuild. The top is not, and its
+clean rebuild did not reach sign-off in the time that the release had.
+
+Figures come from two builds:
+
+- the clean rebuild at `c389f1f` (`runs/2026-12-25-clean-rebuild.rst`):
+  `make signoff` in a fresh clone with an empty build folder, started at
+  02:27 UTC on 2026-12-25 on this machine (15 cores, 48 GiB). It rebuilt the
+  lane from synthesis to GDS in 36 minutes, and the lane's whole
+  `signoff run` (16 minutes) ended SIGNOFF PASS, as did
+  `signoff run signoff/ste_lane.toml --release` on the same databases. The
+  top's stages up to the end of its tree stage took 25 minutes once the
+  lane's views were written, and its global-route stage, started at 03:29,
+  was still in its first setup repair at 05:30, two hours into the stage.
+  So the top has no verdict from this rebuild, and no `--release` run of
+  the top was made. The time of a whole clean rebuild is not known: the lane
+  takes under an hour with its sign-off, and the top had taken more than two
+  hours;
+- run B of `runs/2026-12-24-top-global-route.rst` for the top: the top
+  routed with the flow of `78f25dc` (the same top flow as `c389f1f`) on the
+  lane of the earlier clean rebuild at `f25443b`, and signed off at
+  `374835f`. It is the best top so far, and it is not a clean rebuild.
+
+Open, each with its best figure and what limits it (`signoff/pending`):
+
+| item | best figure | where | what limits it |
+|---|---|---|---|
+| top setup | -42.1 ps at SS, 11 endpoints | run B | clock-gate enables fed from a link FIFO's credit counter whose clock runs through three wire-repair buffers, about 300 ps after the gates' |
+| top hold | -4.6 ps at FF at `s_right_tdata[62]` | run B | the capturing register sits on a branch of the top's register tree 91 ps after the registers' mean |
+| top port skew | 71.1 ps at SS against 55.6 ps (1 of 274 port registers) | run B | wire-repair buffers added after the tree is balanced |
+| flat timing | SS setup -42.1 ps, SS hold -37.8 ps, FF hold -25.7 ps | run B with the `f25443b` lane | the same tree; flat timing's mean arrival includes the lanes' registers, 21.1 ps earlier than the top's |
+| clean top | no sign-off | clean rebuild at `c389f1f` | the tree stage ended at -98.0 ps (115 endpoints, against -24.4 ps in run B) and the first global route at -581.3 ps, with one 300 um net of 615 ps. The scan stage removes dead tie nets in the order of their handles' addresses, so no two builds of the lane are the same, and the top's tree follows the lane into a different tree (mended after this release) |
+| floorplan check | lane 58.0% against a window of 46 to 56% | clean rebuild's lane | the outline gives 53% at RTL freeze, and the tree, hold and repair buffers come later |
+| Liberty views | differ from flat timing on 163 port checks at SS | run B's views | one arc for each output, from its latest path, and no derates in the arcs |
+
+Three attempts were made at the top's clock tree before this release: the
+stock tree with padding (`e2e3aa1`: port skew 95.4 ps, setup -17.5 ps), the
+planned tree with one trunk and small delay cells (`ce2d497` to `f25443b`:
+global route did not finish), and wire buffers 45 um apart with hold repair
+at the tree stage and repairs after the re-route (`78f25dc`, run B: the
+figures above).
+
+Banned cells: none in either final netlist. SLVT share: 0% at both levels
+(lane 68,480 cells in the clean rebuild at `c389f1f`; top 224,680 cells flat
+in run B). Idle ratio: 0.1279 at TT (idle 3.3094 mW against 25.8680 mW for
+the workload, run B, `make idle-power`). Every other target is met, on the
+build that the table below names.
+
+### Hand-off views
+
+After `make signoff`, `make handoff` writes the views into `build/handoff`
+and rebuilds nothing that is current: the top's GDS with the lanes merged,
+its LEF abstract, Liberty at SS, TT and FF, both levels' netlists and SPEF
+at each corner, the constraints of each mode, both OpenROAD databases and
+the approved cell list with its script, with `MANIFEST.txt` giving the
+commit and a checksum of each. `make handoff-liberty-check` then compares
+the Liberty views with flat timing port by port. To write the views of a
+build kept elsewhere, run `make handoff-views` with `HANDOFF_TOP`,
+`HANDOFF_LANE`, `HANDOFF_CELLS`, `HANDOFF_TOP_SIGNOFF`, `HANDOFF_LANE_SIGNOFF`
+and `HANDOFF_DIR` pointing at it. Run B's views were written that way
+(20 views in 2.5 minutes). The clean rebuild's top has no final database, so
+no view of it exists. `doc/integration.rst` tells an integrator what the
+block needs.
 
 ## Status
 
@@ -37,59 +104,30 @@ Both outlines are derived from it and held by the locked limits as goals
 (lane die 12,067.1 um2 against 12,068; top die 113,936.3 um2 against
 113,937).
 
-**The lane is signed off from a clean rebuild.** `make signoff` in a fresh
-clone with an empty build folder (`runs/2026-12-24-clean-rebuild.rst`; all
-its stages ran from the content of `f25443b`) rebuilt the lane from
-synthesis to GDS, and its whole `signoff run` ended SIGNOFF PASS: 28 checks
-pass, none is open, the record item included. Setup is +14.6 ps at SS and
-hold +13.2 ps at FF. The project's floorplan check fails on the final lane:
-58.0% utilization against its window of 46 to 56% (the outline gives 53% at
-RTL freeze; the tree, hold and repair buffers come later).
-
-**The top is not signed off.** Its latest routed build is run B of
-`runs/2026-12-24-top-global-route.rst`: the top routed with the flow of
-`78f25dc` (tree wire buffers 45 um apart, a hold repair to 25 ps at the end
-of the tree stage, setup and slew repaired again after the re-route), on
-the clean rebuild's lane, but not from a clean rebuild. Its whole `signoff
-run` ended SIGNOFF FAIL; the failed item was a pending row left from run A
-(since removed), and the open ones are setup -42.1 ps at SS at 11 clock-gate enables, hold -4.6 ps at FF at
-one image input, port skew 71.1 ps at SS at one register. Its drop (1.59%
-on VSS), slew and idle ratio (0.1279) are met. The cause left for the timing
-misses is the top's clock tree: branches with wire-repair buffers added
-after balancing run 100 ps and more late, and on routed wires the top's
-registers are clocked 80 ps after the lanes' on average, where the tree
-stage balanced them within 10 ps.
-
-No clean rebuild of the top has reached sign-off yet, so the issue's clean
-`make signoff` is still to be done once the top closes.
-
 `signoff/pending` lists every open check with its figure. The run table and
-records are in `runs/`.
-
-Lane figures come from the whole sign-off run of the clean rebuild
-(`f25443b`), top figures from run B (flow of `78f25dc`, lane of the clean
-rebuild), unless a row says otherwise.
+records are in `runs/`. Lane figures below come from the clean rebuild at
+`c389f1f` and top figures from run B, unless a row says otherwise.
 
 | target | required | measured | run and commit | state |
 |---|---|---|---|---|
-| function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | lane: clean rebuild, `f25443b`; top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | lane: clean rebuild, `f25443b`; top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
-| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | lane: clean rebuild, `f25443b`; top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met, survivors in `runs/2026-12-22-mutants.rst` |
-| samples a cycle | 3 to 5 | 3 | bench workload, lane sign-off in the clean rebuild (`f25443b`) | met |
-| cycles a candidate | at most 10 | 9 | bench workload, lane sign-off in the clean rebuild (`f25443b`) | met |
-| cycles a pixel, row starts included | at most 50 | 48 | bench workload, lane sign-off in the clean rebuild (`f25443b`) | met |
-| lane utilization | 53%, fixed at RTL freeze | 52.97% derived for the outline; 58.0% on the clean rebuild's final lane, tree and hold buffers included | outline: `runs/2026-12-24-lane-pass-and-top-ports.rst`; `scripts/check_floorplan.tcl` on the clean rebuild's lane (`f25443b`) | outline met; the floorplan check's window of 46 to 56% fails on the final lane |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +14.6 ps, hold +13.2 ps at FF, drop 0.19%, routing, LVS, DRC, slew, equivalence, gate simulation, crossings, clocks, power | lane sign-off in the clean rebuild, `f25443b` | met |
-| scan shift | every chain shifts | lane 4 of 4; top 19 of 20 (chain 2 gives its first bit one cycle early) | `make scan-shift` on the clean rebuild's lane and run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | open |
-| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final`, clean rebuild's lane and run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
-| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 68,480 cells, top 224,680 flat) | `scripts/check_cells.py`, clean rebuild's lane and run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
+| function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | lane: clean rebuild, `c389f1f`; top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | lane: clean rebuild, `c389f1f`; top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
+| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | lane: clean rebuild, `c389f1f`; top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met, survivors in `runs/2026-12-22-mutants.rst` |
+| samples a cycle | 3 to 5 | 3 | bench workload, lane sign-off in the clean rebuild (`c389f1f`) | met |
+| cycles a candidate | at most 10 | 9 | bench workload, lane sign-off in the clean rebuild (`c389f1f`) | met |
+| cycles a pixel, row starts included | at most 50 | 48 | bench workload, lane sign-off in the clean rebuild (`c389f1f`) | met |
+| lane utilization | 53%, fixed at RTL freeze | 52.97% derived for the outline; 58.0% on the clean rebuild's final lane, tree and hold buffers included | outline: `runs/2026-12-24-lane-pass-and-top-ports.rst`; `scripts/check_floorplan.tcl` on the clean rebuild's lane (`c389f1f`) | outline met; the floorplan check's window of 46 to 56% fails on the final lane |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release`: setup +32.5 ps, hold +11.4 ps at FF, drop 0.19%, routing, LVS, DRC, slew, equivalence, gate simulation, crossings, clocks, power | lane sign-off in the clean rebuild, `c389f1f` | met |
+| scan shift | every chain shifts | lane 4 of 4; top 20 of 20, once the simulation's cell models give flop outputs 10 ps (`runs/2026-12-25-scan-chain-2.rst`) | `make scan-shift` at `edb35e8` on run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) and the `f25443b` lane | met |
+| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final`, the `f25443b` lane and run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
+| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 68,480 cells, top 224,680 flat) | `scripts/check_cells.py`, the `c389f1f` lane and run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
 | top setup and hold, both modes | no negative slack | setup -42.1 ps at SS at 11 clock-gate enables; hold -4.6 ps at FF at `u_right_buffer.beat_data[62]` | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | open |
 | top clocks | port registers within 55.6 ps of their mean | 71.1 ps at SS at `u_plane_merge.rows_seen[15]` (1 of 274 registers; TT 48.8, FF 43.8), clock slew met | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | open |
 | top static IR drop | at most 1.7% | 1.43% on VDD, 1.59% on VSS (at the lanes) | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
 | top routing, DRC, LVS, equivalence, gate simulation, crossings, levels | pass | all pass; routed clean after the first pass | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
 | top slew and capacitance | within the limits | none over (worst `u_lane3/prow_data[53]`, 94.1 ps against 100 at SS); run A, without the second slew repair, had 23 over | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
-| idle power | at most 15% of the workload | 12.79% (idle 3.3094 mW, workload 25.8680 mW at TT) | `make idle-power` on run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) and the clean rebuild's lane, sign-off SPEF | met |
-| flat timing | no negative slack with both levels flat | SS setup -42.1 ps (21 endpoints), SS hold -37.8 ps, FF hold -25.7 ps (input-port paths) | `make flat-timing` on run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) and the clean rebuild's lane, sign-off SPEF | open |
+| idle power | at most 15% of the workload | 12.79% (idle 3.3094 mW, workload 25.8680 mW at TT) | `make idle-power` on run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) and the `f25443b` lane, sign-off SPEF | met |
+| flat timing | no negative slack with both levels flat | SS setup -42.1 ps (21 endpoints), SS hold -37.8 ps, FF hold -25.7 ps (input-port paths) | `make flat-timing` on run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) and the `f25443b` lane, sign-off SPEF | open |
 | CI | about 20 minutes | 518 s, passed (588 s at `78f25dc` beside flow runs; 484 s at `7a66a98`) | `.ci/run` in a fresh clone with an empty HOME at `ffee806` | met |
 
 The lane and the top are both larger than the first estimates. Most of the
@@ -120,7 +158,8 @@ figures.
 | `make pictures-final` | draws both routed levels from their GDS (klayout) and the top's clock tree over its final placement |
 | `make clock-report` | clock arrivals at the top's registers, port registers, lane pins, SRAMs and `lite_clk` registers, flat, per corner |
 | `make flow-vs-signoff` | the flow's final timing against sign-off's on the top's worst paths |
-| `make handoff` | writes the integration views (abstract, Liberty, SDC, SPEF) from the final databases |
+| `make handoff` | writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC by mode, databases, cell list) from the final databases into `build/handoff` |
+| `make handoff-liberty-check` | compares the hand-off Liberty views with flat timing, port by port, at SS, TT and FF |
 
 `.ci/run` installs what is missing and calls `make ci`. Each flow stage saves
 a database under `build/` and runs again only when the content of its inputs
