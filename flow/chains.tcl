@@ -46,7 +46,7 @@ proc stitch_chains {block chains} {
       }
     }
   }
-  remove_dead_ties $block [lsort -unique $tie_nets]
+  remove_dead_ties $block $tie_nets
 }
 
 # Find the buffer that a port's net has on its other end
@@ -68,9 +68,17 @@ proc port_buffer {net pin} {
 }
 
 # Remove tie cells and nets that drive nothing any more
+# The nets are taken in name order. Their handles' text is an address, so an
+# order of handles changed the written database from one run to the next.
 proc remove_dead_ties {block nets} {
+  set named {}
   foreach net $nets {
-    if {$net eq "NULL"} continue
+    if {$net ne "NULL"} {
+      dict set named [$net getName] $net
+    }
+  }
+  foreach name [lsort [dict keys $named]] {
+    set net [dict get $named $name]
     set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { incr loads }

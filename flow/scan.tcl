@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
   lappend tie_nets $net
   incr moved
 }
-remove_dead_ties $block [lsort -unique $tie_nets]
+remove_dead_ties $block $tie_nets
 puts "scan: $moved clock gate test enables on test_mode"
 
 # Connect the new cells' supplies

@@ -104,6 +104,11 @@ Both outlines are derived from it and held by the locked limits as goals
 (lane die 12,067.1 um2 against 12,068; top die 113,936.3 um2 against
 113,937).
 
+After release 1.0, `flow/chains.tcl` removes the scan stage's dead tie nets
+in name order, so that the stage writes the same database on every run
+(`runs/2026-12-25-clean-rebuild.rst`). It changes a stage input of both
+levels, and no build has been made with it yet.
+
 `signoff/pending` lists every open check with its figure. The run table and
 records are in `runs/`. Lane figures below come from the clean rebuild at
 `c389f1f` and top figures from run B, unless a row says otherwise.
@@ -128,7 +133,7 @@ records are in `runs/`. Lane figures below come from the clean rebuild at
 | top slew and capacitance | within the limits | none over (worst `u_lane3/prow_data[53]`, 94.1 ps against 100 at SS); run A, without the second slew repair, had 23 over | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
 | idle power | at most 15% of the workload | 12.79% (idle 3.3094 mW, workload 25.8680 mW at TT) | `make idle-power` on run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) and the `f25443b` lane, sign-off SPEF | met |
 | flat timing | no negative slack with both levels flat | SS setup -42.1 ps (21 endpoints), SS hold -37.8 ps, FF hold -25.7 ps (input-port paths) | `make flat-timing` on run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) and the `f25443b` lane, sign-off SPEF | open |
-| CI | about 20 minutes | 518 s, passed (588 s at `78f25dc` beside flow runs; 484 s at `7a66a98`) | `.ci/run` in a fresh clone with an empty HOME at `ffee806` | met |
+| CI | about 20 minutes | 480 s, passed (518 s at `ffee806`) | `.ci/run` in a fresh clone with an empty HOME at `b786987`, release 1.0 | met |
 
 The lane and the top are both larger than the first estimates. Most of the
 excess is flip-flops that the specification fixes (input buffers, pixel
