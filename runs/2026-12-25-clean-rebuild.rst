@@ -138,3 +138,38 @@ Verdicts
   ``scan_shift``, ``x_after_reset``, ``idle_power_ratio``, ``flat_timing``
   and the top's ``cells`` and ``floorplan`` have no result from this run.
 
+A second clean rebuild at a73d4e4
+---------------------------------
+
+With the scan stage mended, ``make signoff`` ran again in a fresh clone of
+``a73d4e4`` with an empty build folder, from 05:40. The lane's stages took
+37 minutes and its whole ``signoff run`` ended SIGNOFF PASS (28 passed,
+setup +24.9 ps at SS, hold +10.4 ps at FF, ``record`` 20 of 20). The top's
+tree stage ended at -52.7 ps at SS over 75 endpoints (-1,403.0 ps in all),
+and its first global route read -348.4 ps over 348 endpoints (run B
+-212.5 ps over 275, this record's first rebuild -581.3 ps over 547). Its
+global-route stage started its setup repair at 07:10 and was still in it
+when this record was written at 07:15. The run stops with this session, so
+this rebuild has no top result either.
+
+.. list-table:: The top in three builds of the same top flow, SS
+   :header-rows: 1
+
+   * - build
+     - tree stage
+     - first global route
+   * - run B, lane of ``f25443b``
+     - -24.4 ps, 5 endpoints
+     - -212.5 ps, 275 endpoints
+   * - clean rebuild at ``c389f1f``
+     - -98.0 ps, 115 endpoints
+     - -581.3 ps, 547 endpoints
+   * - clean rebuild at ``a73d4e4``
+     - -52.7 ps, 75 endpoints
+     - -348.4 ps, 348 endpoints
+
+Every build of this flow carries hundreds of failing endpoints into the
+global-route repair, which is where the top's time goes. The next step is
+the tree and placement around the two path classes above, judged at the
+first global route, before another clean rebuild.
+

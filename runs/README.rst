@@ -543,6 +543,28 @@ run is in this folder.
      -
      - 37,871 (tree stage, before its second hold repair added 3,356 cells)
      - 3,949.3
+   * - clean rebuild at ``a73d4e4``, lane
+     - ``a73d4e4``
+     - lane
+     - detailed route, ECO, GDS, whole sign-off (SIGNOFF PASS)
+     - +24.9 (sign-off)
+     - 0
+     - +10.4 FF (sign-off)
+     - 0
+     - 0
+     -
+     - 4,184.8
+   * - clean rebuild at ``a73d4e4``, top
+     - ``a73d4e4`` on the rebuilt lane
+     - top
+     - global route (setup repair started at 07:10; stopped with the session)
+     - -52.7 (tree stage); -348.4 (global route)
+     - -1,403.0 (tree stage); -16,154.1 (global route)
+     - -7.6 FF (global route)
+     - 0
+     -
+     -
+     -
 
 Records:
 
@@ -562,4 +584,4 @@ Records:
 * ``2026-12-24-top-global-route.rst``: why the top's global-route hold repair took hours, the tree-stage hold margin, setup after the re-route, and runs A and B of the top to sign-off
 * ``2026-12-25-liberty-views.rst``: the top's Liberty views against flat timing, port by port
 * ``2026-12-25-scan-chain-2.rst``: the scan chain that shifted one bit early in simulation, and the cell models' output delay
-* ``2026-12-25-clean-rebuild.rst``: ``make signoff`` from an empty build folder at ``c389f1f``, the lane's SIGNOFF PASS and the top's tree and global route
+* ``2026-12-25-clean-rebuild.rst``: ``make signoff`` from an empty build folder at ``c389f1f`` and at ``a73d4e4``, the lane's SIGNOFF PASS, the top's tree and global route, and the scan stage that did not repeat
