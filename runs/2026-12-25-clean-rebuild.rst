@@ -144,32 +144,45 @@ A second clean rebuild at a73d4e4
 With the scan stage mended, ``make signoff`` ran again in a fresh clone of
 ``a73d4e4`` with an empty build folder, from 05:40. The lane's stages took
 37 minutes and its whole ``signoff run`` ended SIGNOFF PASS (28 passed,
-setup +24.9 ps at SS, hold +10.4 ps at FF, ``record`` 20 of 20). The top's
-tree stage ended at -52.7 ps at SS over 75 endpoints (-1,403.0 ps in all),
-and its first global route read -348.4 ps over 348 endpoints (run B
--212.5 ps over 275, this record's first rebuild -581.3 ps over 547). Its
-global-route stage started its setup repair at 07:10 and was still in it
-when this record was written at 07:15. The run stops with this session, so
-this rebuild has no top result either.
+setup +24.9 ps at SS, hold +10.4 ps at FF, ``record`` 20 of 20).
 
-.. list-table:: The top in three builds of the same top flow, SS
+This time the top's stages went through. Its tree stage ended at -52.7 ps
+at SS over 75 endpoints, the first global route read -348.4 ps over 348
+endpoints, and the global-route stage closed in 1,412 s (its incremental
+route ended with overflow and the top was routed again in full, as in
+run B). Detailed routing took 1,073 s and ended with no violation, and the
+ECO swapped 366 cells.
+
+.. list-table:: The top in three builds of the same top flow, SS setup and FF hold, ps
    :header-rows: 1
 
    * - build
      - tree stage
      - first global route
+     - end of global route
+     - after the ECO
    * - run B, lane of ``f25443b``
-     - -24.4 ps, 5 endpoints
-     - -212.5 ps, 275 endpoints
+     - -24.4 (5 endpoints)
+     - -212.5 (275)
+     - -77.8 (37)
+     - -42.1 at sign-off
    * - clean rebuild at ``c389f1f``
-     - -98.0 ps, 115 endpoints
-     - -581.3 ps, 547 endpoints
+     - -98.0 (115)
+     - -581.3 (547)
+     - not reached
+     - not reached
    * - clean rebuild at ``a73d4e4``
-     - -52.7 ps, 75 endpoints
-     - -348.4 ps, 348 endpoints
+     - -52.7 (75)
+     - -348.4 (348)
+     - -81.5 (38), hold -1.5 FF
+     - -60.9 (20), hold -11.3 FF (6 endpoints), flow's own extraction
+
+The top's whole ``signoff run`` and the own scripts started at 07:38 and
+were still running when this record was written at 07:45, so this rebuild
+has no top verdict here.
 
 Every build of this flow carries hundreds of failing endpoints into the
-global-route repair, which is where the top's time goes. The next step is
-the tree and placement around the two path classes above, judged at the
-first global route, before another clean rebuild.
-
+global-route repair, and the top's closure rests on how the tree comes out
+for the lane at hand. The next step is the tree and placement around the two
+path classes above, judged at the first global route, before another clean
+rebuild.

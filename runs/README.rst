@@ -557,12 +557,12 @@ run is in this folder.
    * - clean rebuild at ``a73d4e4``, top
      - ``a73d4e4`` on the rebuilt lane
      - top
-     - global route (setup repair started at 07:10; stopped with the session)
-     - -52.7 (tree stage); -348.4 (global route)
-     - -1,403.0 (tree stage); -16,154.1 (global route)
-     - -7.6 FF (global route)
+     - detailed route (no violation), ECO, GDS; whole sign-off still running
+     - -52.7 (tree stage); -348.4 (first global route); -81.5 (end of global route); -60.9 (after the ECO)
+     - -1,403.0 (tree stage); -458.1 (after the ECO)
+     - -1.5 FF (end of global route); -11.3 FF (after the ECO)
      - 0
-     -
+     - 0
      -
      -
 
