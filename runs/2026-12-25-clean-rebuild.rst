@@ -175,11 +175,24 @@ ECO swapped 366 cells.
      - -52.7 (75)
      - -348.4 (348)
      - -81.5 (38), hold -1.5 FF
-     - -60.9 (20), hold -11.3 FF (6 endpoints), flow's own extraction
+     - -60.9 (20), hold -11.3 FF (5), at sign-off; port skew 37.0
 
-The top's whole ``signoff run`` and the own scripts started at 07:38 and
-were still running when this record was written at 07:45, so this rebuild
-has no top verdict here.
+The top's whole ``signoff run`` (10 threads) ended:
+
+::
+
+   SIGNOFF FAIL ste_top (not signed off): 26 passed; failed: clocks; open: slack, record
+
+The one failed item is the pending row for port skew, which nothing fails
+under any more: port skew is 37.0 ps at SS against 55.6 ps in this build.
+Open are setup -60.9 ps at SS (20 endpoints, worst
+``g_link[2].u_link_fifo.count[1]`` to the clock gate ``_30137_``), hold
+-11.3 ps at FF (5 endpoints, worst ``u_lane1/nbr_out_data[11]`` to
+``g_link[1].u_link_fifo.entries[43]``) and the record. Drop is 1.60% on the
+worse rail. Own scripts on these netlists: ``scan_shift`` PASS (all 20
+chains), ``x_after_reset`` PASS, ``cells`` PASS, ``floorplan`` PASS at the
+top and FAIL at the lane (58.0%). ``idle_power_ratio`` and ``flat_timing``
+had not run when this record was written at 08:05.
 
 Every build of this flow carries hundreds of failing endpoints into the
 global-route repair, and the top's closure rests on how the tree comes out

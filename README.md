@@ -108,10 +108,11 @@ After release 1.0, `flow/chains.tcl` removes the scan stage's dead tie nets
 in name order, so that the stage writes the same database on every run
 (`runs/2026-12-25-clean-rebuild.rst`). It changes a stage input of both
 levels. A second clean rebuild with it, at `a73d4e4`, signed off the lane
-again (setup +24.9 ps, hold +10.4 ps) and routed the top with no violation;
-after its ECO the flow reads -60.9 ps at SS and -11.3 ps of hold at FF, and
-its whole sign-off was still running when these records were written at
-07:45 (`runs/2026-12-25-clean-rebuild.rst`).
+again (setup +24.9 ps, hold +10.4 ps) and took the top through its whole
+sign-off: SIGNOFF FAIL, with setup -60.9 ps at SS, hold -11.3 ps at FF and
+the record open, port skew met at 37.0 ps (the failed item is the port-skew
+pending row, since removed), and scan shift, x after reset, cells and the
+top's floorplan passing (`runs/2026-12-25-clean-rebuild.rst`).
 
 `signoff/pending` lists every open check with its figure. The run table and
 records are in `runs/`. Lane figures below come from the clean rebuild at
