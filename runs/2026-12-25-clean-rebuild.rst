@@ -175,7 +175,7 @@ ECO swapped 366 cells.
      - -52.7 (75)
      - -348.4 (348)
      - -81.5 (38), hold -1.5 FF
-     - -60.9 (20), hold -11.3 FF (5), at sign-off; port skew 37.0
+     - -60.9 (20), hold -11.3 FF (5), at sign-off; port skew 35.6 at SS
 
 The top's whole ``signoff run`` (10 threads) ended:
 
@@ -184,7 +184,8 @@ The top's whole ``signoff run`` (10 threads) ended:
    SIGNOFF FAIL ste_top (not signed off): 26 passed; failed: clocks; open: slack, record
 
 The one failed item is the pending row for port skew, which nothing fails
-under any more: port skew is 37.0 ps at SS against 55.6 ps in this build.
+under any more: port skew is 35.6 ps at SS, 36.3 ps at TT and 37.0 ps at FF
+against 55.6 ps in this build.
 Open are setup -60.9 ps at SS (20 endpoints, worst
 ``g_link[2].u_link_fifo.count[1]`` to the clock gate ``_30137_``), hold
 -11.3 ps at FF (5 endpoints, worst ``u_lane1/nbr_out_data[11]`` to

@@ -557,7 +557,7 @@ run is in this folder.
    * - clean rebuild at ``a73d4e4``, top
      - ``a73d4e4`` on the rebuilt lane
      - top
-     - detailed route (no violation), ECO, GDS, whole sign-off (SIGNOFF FAIL on the stale port-skew row; open: slack, record; port skew 37.0 ps)
+     - detailed route (no violation), ECO, GDS, whole sign-off (SIGNOFF FAIL on the stale port-skew row; open: slack, record; port skew 35.6 ps at SS, 37.0 ps at FF)
      - -52.7 (tree stage); -348.4 (first global route); -81.5 (end of global route); -60.9 (after the ECO)
      - -1,403.0 (tree stage); -458.1 (after the ECO)
      - -1.5 FF (end of global route); -11.3 FF (after the ECO)

@@ -61,7 +61,7 @@ Open, each with its best figure and what limits it (`signoff/pending`):
 |---|---|---|---|
 | top setup | -42.1 ps at SS, 11 endpoints | run B | clock-gate enables fed from a link FIFO's credit counter whose clock runs through three wire-repair buffers, about 300 ps after the gates' |
 | top hold | -4.6 ps at FF at `s_right_tdata[62]` | run B | the capturing register sits on a branch of the top's register tree 91 ps after the registers' mean |
-| top port skew | 71.1 ps at SS against 55.6 ps (1 of 274 port registers) | run B | wire-repair buffers added after the tree is balanced |
+| top port skew | 71.1 ps at SS against 55.6 ps (1 of 274 port registers); met at 35.6 ps in the later clean rebuild at `a73d4e4` | run B | wire-repair buffers added after the tree is balanced |
 | flat timing | SS setup -42.1 ps, SS hold -37.8 ps, FF hold -25.7 ps | run B with the `f25443b` lane | the same tree; flat timing's mean arrival includes the lanes' registers, 21.1 ps earlier than the top's |
 | clean top | no sign-off | clean rebuild at `c389f1f` | the tree stage ended at -98.0 ps (115 endpoints, against -24.4 ps in run B) and the first global route at -581.3 ps, with one 300 um net of 615 ps. The scan stage removes dead tie nets in the order of their handles' addresses, so no two builds of the lane are the same, and the top's tree follows the lane into a different tree (mended after this release) |
 | floorplan check | lane 58.0% against a window of 46 to 56% | clean rebuild's lane | the outline gives 53% at RTL freeze, and the tree, hold and repair buffers come later |
@@ -110,7 +110,7 @@ in name order, so that the stage writes the same database on every run
 levels. A second clean rebuild with it, at `a73d4e4`, signed off the lane
 again (setup +24.9 ps, hold +10.4 ps) and took the top through its whole
 sign-off: SIGNOFF FAIL, with setup -60.9 ps at SS, hold -11.3 ps at FF and
-the record open, port skew met at 37.0 ps (the failed item is the port-skew
+the record open, port skew met at 35.6 ps at SS (the failed item is the port-skew
 pending row, since removed), and scan shift, x after reset, cells and the
 top's floorplan passing (`runs/2026-12-25-clean-rebuild.rst`).
 
@@ -131,8 +131,8 @@ records are in `runs/`. Lane figures below come from the clean rebuild at
 | scan shift | every chain shifts | lane 4 of 4; top 20 of 20, once the simulation's cell models give flop outputs 10 ps (`runs/2026-12-25-scan-chain-2.rst`) | `make scan-shift` at `edb35e8` on run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) and the `f25443b` lane | met |
 | x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final`, the `f25443b` lane and run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
 | SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 68,480 cells, top 224,680 flat) | `scripts/check_cells.py`, the `c389f1f` lane and run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
-| top setup and hold, both modes | no negative slack | setup -42.1 ps at SS at 11 clock-gate enables; hold -4.6 ps at FF at `u_right_buffer.beat_data[62]` | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | open |
-| top clocks | port registers within 55.6 ps of their mean | 71.1 ps at SS at `u_plane_merge.rows_seen[15]` (1 of 274 registers; TT 48.8, FF 43.8), clock slew met | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | open |
+| top setup and hold, both modes | no negative slack | setup -42.1 ps at SS at 11 clock-gate enables; hold -4.6 ps at FF at `u_right_buffer.beat_data[62]`. Clean rebuild: setup -60.9 ps at SS (20 endpoints), hold -11.3 ps at FF (5 endpoints) | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`); clean rebuild at `a73d4e4` (`runs/2026-12-25-clean-rebuild.rst`) | open |
+| top clocks | port registers within 55.6 ps of their mean | 35.6 ps at SS, 36.3 ps at TT, 37.0 ps at FF (0 of 274 registers over), clock slew met; run B had 71.1 ps at SS | top sign-off of the clean rebuild at `a73d4e4` (`runs/2026-12-25-clean-rebuild.rst`) | met |
 | top static IR drop | at most 1.7% | 1.43% on VDD, 1.59% on VSS (at the lanes) | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
 | top routing, DRC, LVS, equivalence, gate simulation, crossings, levels | pass | all pass; routed clean after the first pass | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
 | top slew and capacitance | within the limits | none over (worst `u_lane3/prow_data[53]`, 94.1 ps against 100 at SS); run A, without the second slew repair, had 23 over | top sign-off of run B (`runs/2026-12-24-top-global-route.rst`, flow of `78f25dc`) | met |
