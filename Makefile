@@ -163,7 +163,7 @@ top-place: top-scan
 # parasitics (see flow/cts_hold_top.tcl for why).
 TOP_CTS_HOLD_MARGIN ?= 25
 top-cts: top-place
-	$(call stage,ste_top,6_cts,build/ste_top/5_place.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/clock_plan_top.tcl flow/lane_clock.tcl flow/chains.tcl flow/cts_hold_top.tcl constraints/ste_top.sdc,\
+	$(call stage,ste_top,6_cts,build/ste_top/5_place.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ss.clock build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/clock_plan_top.tcl flow/lane_clock.tcl flow/chains.tcl flow/cts_hold_top.tcl constraints/ste_top.sdc,\
 	  { DESIGN=ste_top BUILD_DIR=build/ste_top $(OPENROAD) flow/cts.tcl && \
 	  DESIGN=ste_top BUILD_DIR=build/ste_top CTS_HOLD_MARGIN=$(TOP_CTS_HOLD_MARGIN) $(OPENROAD) flow/cts_hold_top.tcl; })
 

@@ -53,6 +53,43 @@ proc repair_on_global_route {} {
   repair_timing -hold -hold_margin $::hold_margin
   detailed_placement
 }
+# Take hold buffers down to the smallest size that keeps the margins
+# Hold repair inserts the buffer with the most delay for its area, HB4xp67,
+# on every short path, however little it lacks. In the lane of the clean
+# rebuild at 68c3682 the 4,781 hold buffers, all HB4xp67 and 3,632 of them
+# on scan shift paths into SI pins, took 488 um2, 6.7 points of the lane's
+# final 58.0% utilization, where the floorplan check allows 56%. At FF most
+# of their paths had 40 to 60 ps of hold slack against the 10 ps that the
+# lane keeps, and an HB1xp67 in place of an HB4xp67 gives up 28.5 ps on
+# average there (53.3 ps at SS, where the slack is larger still). So each
+# hold buffer goes to the smallest size whose paths keep the hold margin at
+# both corners and the setup margin at SS, or stays as it is.
+proc downsize_hold_buffers {hold_margin setup_margin} {
+  set sizes {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![string match hold* $name] || ![regexp {^HB4xp67_ASAP7_75t_(\w+)$} $master -> vt]} continue
+    set kept 4
+    foreach size {1 2 3} {
+      replace_cell $name HB${size}xp67_ASAP7_75t_$vt
+      set hold [get_property [get_pins $name/Y] slack_min]
+      set setup [get_property [get_pins $name/Y] slack_max]
+      if {[string is double -strict $hold] && [string is double -strict $setup] &&
+          $hold >= $hold_margin && $setup >= $setup_margin} {
+        set kept $size
+        break
+      }
+    }
+    if {$kept == 4} {
+      replace_cell $name $master
+    }
+    dict incr sizes HB${kept}xp67
+  }
+  puts "grt: hold buffers by size after sizing down: [lsort -stride 2 $sizes]"
+  detailed_placement
+}
+
 # The top repairs outside incremental routing, in which repair_timing stopped
 # with GRT-0229 (an edge usage of 65535), and then routes again in full; its
 # steps are in a file of their own.
@@ -61,6 +98,7 @@ if {$design eq "ste_top"} {
 } else {
   global_route -start_incremental
   repair_on_global_route
+  downsize_hold_buffers $::hold_margin 10
   global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
 }
 check_placement -verbose

@@ -160,14 +160,23 @@ foreach pin $root_pins {
 }
 detailed_placement
 
-# Read the lanes' insertion delay from their slow view
-set view [open $::env(LANE_DIR)/views/ste_lane_ss.lib]
+# Read the lanes' mean register clock arrival from their slow view's side file
+# The view's longest clock tree path served here until 68c3682. The lane's
+# registers are spread over some 90 ps, and in that clean rebuild, balanced
+# here with the longest path 25.7 ps behind the top's registers, the lanes'
+# registers ran 18.3 ps before the top's on average at SS in flat timing
+# (18.7 ps at FF). Flat timing takes the port budgets' reference from the
+# mean of all registers, the lanes' among them, so its stream input hold
+# read 8.6 ps short at FF where sign-off, which counts the top's registers
+# alone, passed them, and the plane rows into u_lane3 lost the same
+# picoseconds of setup.
+set view [open $::env(LANE_DIR)/views/ste_lane_ss.clock]
 set text [read $view]
 close $view
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> lane_insertion]} {
-  error "no max_clock_tree_path in the lane's slow view"
+if {![regexp {mean ([0-9.]+)} $text -> lane_insertion]} {
+  error "no mean clock arrival in the lane's slow view's side file"
 }
-puts [format "cts: lane insertion delay %.1f ps at SS" $lane_insertion]
+puts [format "cts: lane registers %.1f ps behind the lane clock pin on average at SS" $lane_insertion]
 
 # Measure the clock at the lane pins and at the top's registers
 set ::clock_tree_built 1
@@ -249,18 +258,23 @@ proc spread_chain {trunk roots} {
   }
 }
 
-# Balance the lanes' registers 20 ps behind the top's registers
+# Balance the lanes' registers to the top's registers
 # Buffers go in one at a time, ahead of the top's roots or ahead of the
 # lanes' branch, both at the trunk's end, until the lanes' registers are
-# within 10 ps of 20 ps behind the top's. On the routed a73d4e4 top, with
-# the two balanced here to 3.9 ps, the lanes' clock pins ran 0 to 14 ps
-# earlier against the top's registers than this stage estimates, and the
-# paths between the levels read: top to lane setup -19.6 ps at SS (plane
-# rows into u_lane3), lane to top hold -11.3 ps at FF (u_lane1's neighbour
-# output into its link FIFO), while lane to top setup kept +52.0 ps at SS
-# and top to lane hold +56.1 ps at FF. A later lane clock moves both misses
-# toward the side that has room.
-set lane_lag 20.0
+# within 10 ps of the top's on average. Until 68c3682 the lanes were
+# measured by their longest clock path and held 20 ps behind the top's
+# registers here; on the routed a73d4e4 top, balanced that way to 3.9 ps,
+# the paths between the levels read top to lane setup -19.6 ps at SS (plane
+# rows into u_lane3) and lane to top hold -11.3 ps at FF, with lane to top
+# setup at +52.0 ps at SS and top to lane hold at +56.1 ps at FF. Measured
+# by their mean (see above) the lanes were then some 60 ps early, and in
+# the 68c3682 rebuild some 41 ps early here and 17 ps early once extracted,
+# where the lanes' clock pins came out 28.0 ps later than this stage
+# estimates and the top's registers 3.9 ps later. So the lanes are held
+# 24 ps ahead of the top's registers here, to meet them once routed. With
+# the means equal, flat timing's port reference is the top's own, as
+# sign-off's is.
+set lane_lag -24.0
 set lane_pins [list [[$block findInst lane_clock] findITerm A]]
 set chain 0
 while {1} {
