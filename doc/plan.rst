@@ -549,9 +549,11 @@ clock pins are then hung on the ungated register tree at the level that puts
 them at least 30 ps ahead of the mean register arrival.
 
 At the top, the lanes' registers sit behind their gates by the lane's own
-insertion delay, which the lane's Liberty view gives as
-``max_clock_tree_path`` (289 ps at SS for the lane built at ``ce2d497``). Every
-branch of the top's tree comes off one trunk:
+insertion delay. The lane's view stage writes their clock arrivals beside
+the view: earliest, mean and latest, with derates, at each corner (at SS for
+the lane built at ``68c3682``: 191.6, 220.6 and 263.9 ps, where the view's
+``max_clock_tree_path`` reads 288.0 ps without derates). The top balances
+against the mean. Every branch of the top's tree comes off one trunk:
 
 * a repeated trunk of BUFx12f, 30 um a stage, from the ``clk`` port on the
   west edge to the middle of the lane gate row, where the branches split;
@@ -568,13 +570,17 @@ branch of the top's tree comes off one trunk:
 The trunk is common to every register, so the delay that balances the lanes
 against the top is what the lanes' branch and ICG do not give, and it sits
 at the split point as BUFx2 cells, the smallest approved buffer. The chains
-grow one cell at a time until the lanes' registers are within 10 ps of 20 ps
-behind the top's registers at SS on placement parasitics. Balanced to 3.9 ps
-at that stage, the lanes' clock pins of the routed ``a73d4e4`` top ran 0 to
-14 ps earlier against the top's registers, and its paths from the top into
-the lanes missed setup by 19.6 ps at SS while those from the lanes missed
-hold by 11.3 ps at FF; the other two sides kept 52.0 ps of setup and
-56.1 ps of hold. Every
+grow one cell at a time until the lanes' registers, by their mean, are
+within 10 ps of 24 ps ahead of the top's registers at SS on placement
+parasitics. The lead is what routing takes back: on the final database of
+the clean rebuild at ``68c3682``, extracted, the lanes' clock pins came out
+28.0 ps later against the tree stage's estimate and the top's registers
+3.9 ps later. With the means equal once routed, flat timing takes its port
+reference from a register clocked with the top's own, as sign-off does.
+Until that rebuild the lanes were measured by the view's longest clock path
+and held 20 ps behind the top's registers; the routed lanes' registers then
+ran 18.3 ps ahead of the top's at SS and 18.7 ps at FF, and flat timing
+missed stream input hold at FF by 8.6 ps while sign-off passed it. Every
 picosecond cut from the lane's insertion delay would be a picosecond less
 delay at the top. The lane's tree was rebuilt on its placement with the
 tree builder's insertion-delay balancing off and with sink clusters of 30
@@ -648,6 +654,23 @@ between the taps keep them out from placement on.
 Between frames the lanes' clocks are stopped, and the top's clock runs only
 to its port registers, the register file and the sequencer. This idle state
 draws at most 15% of the standard-cell power of a frame.
+
+Lane timing views
+~~~~~~~~~~~~~~~~~
+
+The top is built and signed off on the lane's Liberty views, one for each of
+SS, TT and FF, each written in a session with that corner alone and from
+constraints without a driving cell. ``write_timing_model`` sets the derates
+aside and times each input with the edge that the constraints give it, an
+ideal one, and writes scalar checks. So the view stage measures every input's
+setup and hold check again with the derates on, as a table over input edges
+of 5, 25, 50 and 100 ps, and gives every input but ``clk`` a 100 ps
+transition limit, which the top's repair keeps. On the top of the clean
+rebuild at ``68c3682``, timed with the scalar view, the plane rows into
+``u_lane3`` passed by 15.9 ps at SS where flat timing read -25.1 ps; with the
+table they read -28.2 ps. The clock-to-output arcs are still the model's own,
+without derates: the top's paths from the lanes read a few ps better in the
+top's own timing than in flat timing.
 
 Scan and test
 -------------

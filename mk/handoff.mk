@@ -27,7 +27,7 @@ HANDOFF_LANE_SPEF_FF ?= $(call handoff_spef,$(HANDOFF_LANE_SIGNOFF),FF,$(HANDOFF
 HANDOFF_SESSION = DESIGN=ste_top BUILD_DIR=$(HANDOFF_TOP) LANE_DIR=$(HANDOFF_LANE) ODB=$(HANDOFF_TOP)/8_final.odb \
 	WORK_DIR=$(HANDOFF_DIR)/logs
 HANDOFF_VIEWS := gds/ste_top.gds lef/ste_top.lef \
-	$(foreach corner,ss tt ff,lib/ste_top_$(corner).lib spef/ste_top_$(corner).spef spef/ste_lane_$(corner).spef) \
+	$(foreach corner,ss tt ff,lib/ste_top_$(corner).lib lib/ste_top_$(corner)_early.lib spef/ste_top_$(corner).spef spef/ste_lane_$(corner).spef) \
 	verilog/ste_top.v verilog/ste_lane.v constraints/ste_top_func.sdc constraints/ste_top_shift.sdc \
 	odb/ste_top.odb odb/ste_lane.odb cells/approved.txt cells/dont_use.txt cells/approved_cells.py
 
@@ -58,6 +58,10 @@ $(HANDOFF_DIR)/lef/ste_top.lef: $(HANDOFF_TOP)/8_final.odb $(HANDOFF_LANE)/views
 	$(HANDOFF_SESSION) LEF=$@ $(OPENROAD) scripts/handoff_abstract.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/lef.log
 
 # Timing models, one corner a session
+# Each session writes the view and its early view for hold analysis, whose
+# own rule only checks that it is there.
+$(HANDOFF_DIR)/lib/ste_top_%_early.lib: $(HANDOFF_DIR)/lib/ste_top_%.lib
+	test -f $@
 $(HANDOFF_DIR)/lib/ste_top_%.lib: $(HANDOFF_DIR)/spef/ste_top_%.spef $(HANDOFF_LANE)/views/ste_lane_%.lib \
 	  $(HANDOFF_TOP)/8_final.odb $(HANDOFF_LANE)/views/ste_lane.lef scripts/handoff_liberty.tcl flow/setup.tcl constraints/ste_top.sdc
 	mkdir -p $(@D) $(HANDOFF_DIR)/logs
@@ -124,9 +128,9 @@ handoff-liberty-check: $(foreach corner,$(HANDOFF_LIBERTY_CORNERS),$(HANDOFF_DIR
 	@cat $^ | grep '^liberty_vs_flat: \(PASS\|FAIL\)'
 	@! grep -q '^liberty_vs_flat: FAIL' $^
 
-$(HANDOFF_DIR)/logs/liberty_vs_flat_%.txt: $(HANDOFF_DIR)/lib/ste_top_%.lib scripts/liberty_vs_flat.tcl scripts/liberty_vs_flat.py
+$(HANDOFF_DIR)/logs/liberty_vs_flat_%.txt: $(HANDOFF_DIR)/lib/ste_top_%.lib $(HANDOFF_DIR)/lib/ste_top_%_early.lib scripts/liberty_vs_flat.tcl scripts/liberty_vs_flat.py
 	mkdir -p $(@D)
-	$(HANDOFF_COMPARE) CORNER=$(call upper,$*) VIEW=liberty LIB=$< OUT=$(@D)/liberty_$*.tsv \
+	$(HANDOFF_COMPARE) CORNER=$(call upper,$*) VIEW=liberty LIB=$< EARLY_LIB=$(word 2,$^) OUT=$(@D)/liberty_$*.tsv \
 	  sta -no_init -no_splash -exit scripts/liberty_vs_flat.tcl > $(@D)/liberty_vs_flat_$*_liberty.log 2>&1
 	$(HANDOFF_COMPARE) CORNER=$(call upper,$*) VIEW=flat OUT=$(@D)/flat_$*.tsv OUT_DERATED=$(@D)/flat_$*_derated.tsv \
 	  TOP_SPEF=$(HANDOFF_TOP_SPEF_$(call upper,$*)) LANE_SPEF=$(HANDOFF_LANE_SPEF_$(call upper,$*)) \

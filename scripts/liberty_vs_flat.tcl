@@ -33,6 +33,11 @@ puts "liberty_vs_flat: [llength $ports] port declarations"
 if {$view eq "liberty"} {
   read_corner_cells $corner
   read_liberty $::env(LIB)
+  # The early view serves the hold checks, as an integrator reads it
+  if {[info exists ::env(EARLY_LIB)] && $::env(EARLY_LIB) ne ""} {
+    read_liberty -min $::env(EARLY_LIB)
+    puts "liberty_vs_flat: $::env(EARLY_LIB) read for hold"
+  }
   set wrapper $::env(WORK_DIR)/liberty_vs_flat_wrapper.v
   set file [open $wrapper w]
   puts $file "module ste_wrapper ([join [lmap port $ports { lindex $port 2 }] {, }]);"
