@@ -82,7 +82,7 @@ lane-place: lane-scan
 	  DESIGN=ste_lane BUILD_DIR=build/ste_lane PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/place.tcl)
 
 lane-cts: lane-place
-	$(call stage,ste_lane,6_cts,build/ste_lane/5_place.odb flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/scan_reorder.tcl flow/chains.tcl constraints/ste_lane.sdc,\
+	$(call stage,ste_lane,6_cts,build/ste_lane/5_place.odb flow/setup.tcl flow/corners.tcl flow/cts.tcl constraints/ste_lane.sdc,\
 	  DESIGN=ste_lane BUILD_DIR=build/ste_lane $(OPENROAD) flow/cts.tcl)
 
 # Hold margins by level

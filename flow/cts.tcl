@@ -161,11 +161,6 @@ foreach inst $srams {
   }
 }
 
-# Stitch the lane's chains again by clock leaf
-if {$design eq "ste_lane"} {
-  source [file dirname [info script]]/scan_reorder.tcl
-}
-
 # Legalize the tree buffers
 # The port budgets follow the tree, so the constraints were read again above.
 detailed_placement
