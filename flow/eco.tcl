@@ -134,6 +134,45 @@ for {set round 1} {$round <= 5} {incr round} {
   if {!$swapped} break
 }
 
+# Delay the clock of a register that still misses setup
+# Where the failing path's cells have the faster flavour already, a register
+# whose clock pin has a delay cell of its own from the tree stage's port
+# padding gives that cell the slower flavour, some 5 ps later at SS, if its
+# input hold and output setup keep 10 ps over the margins. In the clean
+# rebuild at 99f05fe, m_plane_tdata[13] missed setup by 0.6 ps at SS on a
+# path of L cells alone, behind two BUFx2 on its clock pin.
+if {"R" in $vt_tags} {
+  set delayed 0
+  foreach end [find_timing_paths -path_delay max -scenes ss -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [$end pin]]
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+    set name [get_full_name $cell]
+    set clock_net [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match port_delay* [$driver getName]] || [llength [$clock_net getITerms]] != 2} continue
+    set master [[$driver getMaster] getName]
+    if {$master ne "BUFx2_ASAP7_75t_$fast_tag"} continue
+    set hold [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set value [get_property $pin slack_min]
+      expr {[string is double -strict $value] ? $value : 1e6}
+    }]]
+    set setup [get_property [get_pins $name/QN] slack_max]
+    if {$hold < $hold_margin + 10.0 || ![string is double -strict $setup] || $setup < $setup_margin + 10.0} {
+      puts [format "eco: %s misses setup, its clock cell %s left (hold %.1f ps, output setup %s ps)" $name [$driver getName] $hold $setup]
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    puts [format "eco: %s clocked later, %s to BUFx2_ASAP7_75t_R (hold %.1f ps, output setup %.1f ps before)" $name [$driver getName] $hold $setup]
+    incr delayed
+  }
+  puts "eco: $delayed register clocks delayed by a slower delay cell"
+}
+
 # Give the drivers of nets over the slew limit the faster flavour
 # Only an R cell with an L twin is swapped; any other stays and is reported.
 proc slew_violators {file} {
