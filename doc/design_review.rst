@@ -9,7 +9,9 @@ changed after the first full pass, and that section and the change to the
 grid under the line buffers were reviewed again on the same terms (rows 19
 to 23), and so was the later change that balances the lanes behind the
 top's registers and gives late registers branches of their own (rows 24 to
-29).
+29). The lanes' balance by their mean clock arrival, the lane views' input
+checks, the sizing of the lane's hold buffers and a re-stitch of the lane's
+chains by clock leaf were reviewed on the same terms (rows 30 to 37).
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +167,43 @@ top's registers and gives late registers branches of their own (rows 24 to
      - minor
      - Both hold: the tree script repairs to 10 ps and ``flow/cts_hold_top.tcl``, run in the same stage, repairs the top to 25 ps (``TOP_CTS_HOLD_MARGIN``). The plan names the second.
      - Read of the Makefile and both scripts. No run.
+   * - 30
+     - The lane views give each output one clocked arc, from its latest path and without derates, so the top's own timing reads hold on paths out of the lanes better than flat timing does. The flow's extra hold uncertainty sits on ``u_lane*/clk`` and covers only paths into the lanes.
+     - serious
+     - None in the plan. Flat timing times the paths out of the lanes with both levels' trees and derates.
+     - ``make flat-timing`` on the clean rebuild at ``99f05fe`` (ECO of ``81a2f8f``): FF hold +1.8 ps over every endpoint, SS hold +24.0 ps; hold through the lanes' data ports at FF +15.5 ps or more. Met in this build; no early lane view was written, so the top's flow still reads these paths better than flat timing.
+   * - 31
+     - The top's hand-off Liberty has scalar checks without derates, and a cell-delay derate that an integrator applies to the block reaches its delay arcs but not its setup and hold checks, which hold some 800 ps of the top's clock insertion.
+     - serious
+     - None in the plan. The integration notes state it.
+     - ``make handoff-liberty-check`` compares the views with flat timing without derates, so it cannot show this; its flat side also writes the derated table. Open.
+   * - 32
+     - Flat timing takes its port reference from the mean of all registers, the lanes' 18,532 among 22,606, so any offset between the lanes and the top moves it by about 0.8 of that offset, and the balance stops anywhere within 10 ps of its target at SS only.
+     - serious
+     - The lanes are balanced by their mean, 24 ps ahead of the top's registers at the tree stage, the drift that routing showed at ``68c3682``.
+     - ``make clock-report`` on the clean rebuild at ``99f05fe``: the lanes' registers 0.8 ps ahead of the top's at SS, 5.1 ps at TT and 6.4 ps at FF. ``make flat-timing``: FF hold +1.8 ps, where ``68c3682`` read -8.6 ps. Met; the margin at FF is thin.
+   * - 33
+     - The lanes are balanced before the late-register branches and the port padding move the top's mean, and are not measured again.
+     - serious
+     - None in the plan.
+     - Tree stage log and ``make clock-report`` of the clean rebuild at ``99f05fe``: balanced at 19.0 ps ahead (684.3 against 665.3 ps) before the branches, and within 0.8 ps of the top's mean at SS once routed. Met in this build; the order of the steps is unchanged.
+   * - 34
+     - The views and the lanes' mean are written with an ideal edge at the lane's ``clk`` pin, while the top drives it from an ICGx5, so a slow edge there delays every lane register in flat timing but not in the view.
+     - serious
+     - None in the plan.
+     - ``make clock-report`` and ``make flat-timing`` on the clean rebuild at ``99f05fe``: lane clock pins 533.7 to 546.0 ps at SS, lanes within 0.8 ps of the top at SS, flat setup +4.3 ps and FF hold +1.8 ps. The view's clock edge was not varied. Met in this build.
+   * - 35
+     - At the global-route margin (18 ps) a shift path between two flops of one leaf still misses hold (about 25 ps of clock-to-output at FF against 8 ps of uncertainty and the margin), so a re-stitch by leaf turns hold buffers smaller rather than removing them.
+     - serious
+     - None in the plan.
+     - The clean rebuild at ``465d051`` (chains by leaf): 4,251 hold buffers at global route against 4,781, 2,891 of them HB1, and 55.3% utilization, but a routing marker failed its lane's sign-off, and the re-stitch was reverted. Open (floorplan check at 56.05%).
+   * - 36
+     - Sizing the hold buffers down leaves thousands of paths at the global-route margin, with only the ECO's flavour swaps after it.
+     - minor
+     - None in the plan.
+     - Lane sign-off of the clean rebuild at ``99f05fe``: hold +10.6 ps at FF (``68c3682``: +10.4 ps), every mode and corner passing. Met.
+   * - 37
+     - Between frames the trunk, the H to the four lane gates, the gates' clock pins and the SRAM branch keep toggling, which the plan's idle statement leaves out.
+     - minor
+     - None in the plan.
+     - ``make idle-power`` on the clean rebuild at ``99f05fe`` (ECO of ``81a2f8f``): ratio 0.1256 at TT (idle 3.2315 mW, workload 25.7270 mW), under the 0.13 aim. The idle clock power was not split by branch.

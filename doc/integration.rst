@@ -9,11 +9,11 @@ the chip's clock controller, and you feed its power grid from bumps on M9.
 The ports and registers are described in the interface description, and the
 stream orders in the specification.
 
-The figures on this page come from the clean rebuild at ``68c3682``, in
-which ``make signoff`` rebuilt both levels from an empty build folder (record
-"Late registers of the top's tree and the lanes' balance" in ``runs/``). The
-lane signed off in it, and so did the top once its recorded figures had been
-written again on the same databases. The last section lists what is open.
+The figures on this page come from the clean rebuild at ``99f05fe``, in
+which ``make signoff`` rebuilt both levels from an empty build folder, with
+the top's ECO stage run again at ``81a2f8f`` (record "Lane views, lane
+balance and the lane's hold buffers" in ``runs/``). Both levels signed off
+on those databases. The last section lists what is open.
 
 Corners
 -------
@@ -123,8 +123,8 @@ Clocks
 
 Drive ``clk`` at 900 MHz (1,111 ps) from the chip's core clock. The block's
 clock tree starts at the pin. The mean arrival of ``clk`` at the top's
-registers is 763.9 ps at SS, 574.6 ps at TT and 467.4 ps at
-FF, and that of ``lite_clk`` 752.3, 557.5 and 447.2 ps. The
+port registers is 739.1 ps at SS, 555.4 ps at TT and 451.2 ps at
+FF, and that of ``lite_clk`` 726.0, 537.1 and 430.1 ps. The
 port budgets below count from these arrivals, so your clock must reach the
 registers that talk to the block's ports that much earlier than the block's
 pin.
@@ -260,7 +260,7 @@ the figures are estimates.
      - share
    * - top
      - 1.43%
-     - 1.60%
+     - 1.59%
      - 1.7%
    * - lane
      - 0.19%
@@ -277,18 +277,18 @@ Power
      - all standard cells
      - of which clock network
    * - workload
-     - 25.9798 mW
-     - 10.5950 mW
+     - 25.7270 mW
+     - 10.4110 mW
    * - idle, clocks running between frames
-     - 3.4228 mW
-     - 2.7792 mW
+     - 3.2315 mW
+     - 2.5901 mW
 
 The workload is a 64 x 32 frame with 24 disparities, 152,074 cycles. The
-idle run draws 13.17% of the workload's standard-cell power
+idle run draws 12.56% of the workload's standard-cell power
 (``make idle-power``). Sign-off's power analysis of the top in the same
-workload at TT gives 157.1 mW in all. Of that, 119.0 mW is
-the four lanes (29.75 mW each, SRAMs included) and the rest of the
-153.2 mW of macros is the four line-buffer SRAMs. The SRAMs' power
+workload at TT gives 156.9 mW in all. Of that, 118.9 mW is
+the four lanes (29.73 mW each, SRAMs included), and the rest of the
+macros' power is the four line-buffer SRAMs. The SRAMs' power
 comes from their typical-only views, so every power figure that includes
 them is an estimate.
 
@@ -348,21 +348,28 @@ Views
 ``make handoff`` writes the views into ``build/handoff`` without rebuilding
 any stage that is current: the top's GDS with the lanes merged, its LEF
 abstract (pins, obstructions to M7, power pins on M8 and M9), Liberty at SS,
-TT and FF, the Verilog netlists of both levels, SPEF of both levels at each
+TT and FF with an early view for hold at each, the Verilog netlists of both levels, SPEF of both levels at each
 corner, the constraints of each mode, both OpenROAD databases and the cell
 list with its script. ``MANIFEST.txt`` gives the commit and a checksum of
 each view.
 
-The Liberty views carry no on-chip variation, because the tool that writes
-them leaves the derates out. Apply your own 5% to the block as to your
-logic. Each output has one delay arc, taken from its latest path, and its
-early path is up to 43.5 ps (SS) and 19.8 ps (FF) faster. Time hold at the
-receivers of the block's outputs with the flat netlists and SPEF, or allow
-that margin. Setup in the views agrees with flat timing within 1.2 ps on
-every interface, the ports that reach a lane included. ``make
-handoff-liberty-check`` compares the views with flat timing port by port; the
-figures here come from its run on the views of the clean rebuild at
-``68c3682``.
+Each corner has two Liberty views. ``ste_top_CORNER.lib`` gives each output
+one clocked arc from its latest path, and ``ste_top_CORNER_early.lib`` is the
+same model with those arcs moved to the output's earliest path (up to
+44.6 ps earlier at SS, 29.7 ps at TT and 21.6 ps at FF). Read the first for
+setup and the second for hold, for example ``read_liberty -min``. Neither
+carries on-chip variation, because the tool that writes them leaves the
+derates out: apply your own to the block's arcs, and note that a cell-delay
+derate does not reach the views' setup and hold checks, which hold the
+block's clock insertion (about 800 ps at SS). Time the block flat with the
+netlists and SPEF where your margins are thin. ``make
+handoff-liberty-check`` compares the views with flat timing port by port;
+on the views of the clean rebuild at ``99f05fe`` (ECO of ``81a2f8f``), 61 port
+checks at SS, 57 at TT and 63 at FF differ by more than 5 ps. They are the
+plane outputs behind the lanes (up to 8.2 ps) and the test ports that enter
+the lanes (up to 64.1 ps at ``scan_en`` at SS), where the lanes' own views,
+inside the top's, carry the derates that the comparison leaves out. Every
+other port agrees within 5 ps.
 
 What is open and what was not checked
 -------------------------------------
@@ -370,15 +377,9 @@ What is open and what was not checked
 Both levels are signed off by the sign-off command. These items of the
 project's own checks are open:
 
-* Flat timing of both levels, with each level's sign-off parasitics, misses setup by 25.1 ps at SS on 14 paths
-  into ``u_lane3`` (plane rows and one configuration input) and hold by
-  8.6 ps at FF on five stream inputs. Sign-off, which times the lanes by
-  their views and counts port budgets from the top's own registers, passes
-  the same paths. Give the stream inputs at least 9 ps of delay outside the
-  block if you time it flat.
-* The lane's final utilization is 58.0%, above the floorplan check's window
-  of 46 to 56%. The outline gives 53% at RTL freeze, and the tree, hold and
-  repair buffers come later.
+* The lane's final utilization is 56.05%, above the floorplan check's
+  window of 46 to 56%. The outline gives 53% at RTL freeze, and the tree,
+  hold and repair buffers come later.
 * The Liberty views differ from flat timing as described under Views.
 
 These were not checked, or only in part:

@@ -631,6 +631,39 @@ run is in this folder.
      - 0
      - 32,295 (sign-off's placed cells)
      - 4,096.3
+   * - clean rebuild at ``99f05fe``, lane
+     - ``99f05fe``
+     - lane
+     - detailed route (no violation), ECO, GDS, whole sign-off (SIGNOFF FAIL, record only: cell area); figures written again at ``d60e030``, then SIGNOFF PASS with ``--release``
+     - -12.1 (tree stage); -97.8 (first global route); +21.2 (after the ECO and at sign-off)
+     - 0 (after the ECO)
+     - +10.6 FF (sign-off)
+     - 0
+     - 0
+     - 37,200
+     - 4,040.9
+   * - clean rebuild at ``99f05fe``, top
+     - ``99f05fe``; the ECO stage again at ``81a2f8f``
+     - top
+     - detailed route (no violation), ECO, GDS, whole sign-off (SIGNOFF FAIL: slack -0.6 ps, levels); after the ECO of ``81a2f8f`` SIGNOFF PASS with ``--release``
+     - -23.5 (tree stage); -69.6 (first global route); +4.9 (end of global route); -0.6 (after the ECO, and at sign-off); +4.3 (after the ECO of ``81a2f8f``)
+     - 0 (end of global route); -0.6 (after the ECO)
+     - +15.2 FF (end of global route); +5.8 FF (sign-off)
+     - 0
+     - 0
+     - 41,904
+     - 4,070.4
+   * - clean rebuild at ``465d051`` (chains by clock leaf), lane
+     - ``465d051``
+     - lane
+     - detailed route (1 violation), ECO, GDS, whole sign-off (SIGNOFF FAIL: routing, one M3 spacing marker; record); stopped before its top finished, change reverted
+     - +20.6 (after the ECO and at sign-off)
+     - 0
+     - +10.8 FF (sign-off)
+     - 0
+     - 1
+     - 36,665
+     - 3,984.8
 
 Records:
 
@@ -652,3 +685,4 @@ Records:
 * ``2026-12-25-scan-chain-2.rst``: the scan chain that shifted one bit early in simulation, and the cell models' output delay
 * ``2026-12-25-clean-rebuild.rst``: ``make signoff`` from an empty build folder at ``c389f1f`` and at ``a73d4e4``, the lane's SIGNOFF PASS, the top's tree and global route, and the scan stage that did not repeat
 * ``2026-12-25-top-late-registers.rst``: the top's late registers and the lanes' balance, layers by resistance at global route, and the slew repair on the final routes
+* ``2026-12-25-lane-views-and-balance.rst``: the lanes' views with derated input checks by input edge, the lanes balanced by their mean clock, the lane's hold buffers sized down, the chains stitched by clock leaf, the early Liberty views, the clean rebuilds at ``99f05fe`` and ``465d051``, and the ECO step that closed the top's last 0.6 ps
