@@ -196,7 +196,7 @@ chains by clock leaf were reviewed on the same terms (rows 30 to 37).
      - At the global-route margin (18 ps) a shift path between two flops of one leaf still misses hold (about 25 ps of clock-to-output at FF against 8 ps of uncertainty and the margin), so a re-stitch by leaf turns hold buffers smaller rather than removing them.
      - serious
      - None in the plan.
-     - The clean rebuild at ``465d051`` (chains by leaf): 4,251 hold buffers at global route against 4,781, 2,891 of them HB1, and 55.3% utilization, but a routing marker failed its lane's sign-off, and the re-stitch was reverted. Open (floorplan check at 56.05%).
+     - The clean rebuild at ``465d051`` (chains by leaf): 4,242 hold buffers at global route against 4,781, 2,889 of them HB1, and 55.3% utilization, but a routing marker failed its lane's sign-off, and the re-stitch was reverted. Open (floorplan check at 56.05%).
    * - 36
      - Sizing the hold buffers down leaves thousands of paths at the global-route margin, with only the ECO's flavour swaps after it.
      - minor

@@ -174,9 +174,9 @@ last flop. On the same placement:
      - 4,781 (2,195 HB1, 1,472 HB2, 336 HB3, 778 HB4)
      - 56.0%
    * - ``465d051`` (and stitched by leaf)
-     - 650
+     - 654
      - 1,440
-     - 4,251 (2,891 HB1, 588 HB2, 153 HB3, 619 HB4)
+     - 4,242 (2,889 HB1, 562 HB2, 167 HB3, 624 HB4)
      - 55.3%
 
 Most shift paths still need a buffer where both flops share a leaf: their
