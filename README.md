@@ -183,7 +183,7 @@ with the ECO stage of `81a2f8f`, unless a row says otherwise.
 | SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 72,490 cells, top 224,464, as `scripts/check_cells.py` counts them) | `scripts/check_cells.py` in the clean rebuild at `99f05fe` | met |
 | idle power | at most 15% of the workload | 12.56% (idle 3.2315 mW, workload 25.7270 mW at TT; clock network 2.5901 and 10.4110 mW) | `make idle-power` on the clean rebuild at `99f05fe` with the ECO of `81a2f8f`, sign-off SPEF | met, under the 13% aim |
 | flat timing | no negative slack with both levels flat | SS setup +4.3 ps, SS hold +24.0 ps, FF hold +1.8 ps | `make flat-timing` on the clean rebuild at `99f05fe` with the ECO of `81a2f8f`, sign-off SPEF | met |
-| CI | about 20 minutes | 429 s, passed | `.ci/run` in a fresh clone with an empty HOME at `79b17af` | met |
+| CI | about 20 minutes | 674 s, passed (the lane views now re-measure their input checks, some 2.5 minutes a corner) | `.ci/run` in a fresh clone with an empty HOME at `a991809` | met |
 
 The lane and the top are both larger than the first estimates. Most of the
 excess is flip-flops that the specification fixes (input buffers, pixel
