@@ -66,12 +66,13 @@ foreach port [all_outputs] {
 set file [open $::env(LIB)]
 set text [read $file]
 close $file
-set early_lib [string map {.lib _early.lib} $::env(LIB)]
+set early_lib [file rootname $::env(LIB)]_early.lib
 set lines {}
 set pin ""
 set clocked 0
 set moved 0
 set largest 0.0
+set table ""
 foreach line [split $text "\n"] {
   if {[regexp {^(\s*)library\s*\(\s*"?([^")]+)"?\s*\)} $line -> indent name]} {
     set line "${indent}library (${name}_early) \{"
@@ -89,7 +90,7 @@ foreach line [split $text "\n"] {
   } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
     set table ""
   }
-  if {$clocked && [info exists table] && $table ne "" && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent values]} {
+  if {$clocked && $table ne "" && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent values]} {
     if {![dict exists $shifts $pin $table]} {
       error "handoff: no earliest and latest arrival at $pin for a $table edge, which the model's clocked arc needs"
     }
