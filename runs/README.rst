@@ -653,6 +653,28 @@ run is in this folder.
      - 0
      - 41,904
      - 4,070.4
+   * - hold buffers sized down, on the ``68c3682`` lane's tree stage (trial)
+     - ``99f05fe`` from global route, in a clone
+     - lane
+     - detailed route (no violation), ECO, GDS, views; floorplan check 56.05% (FAIL); sign-off not finished (stopped for the clean rebuild, which ran the same stages)
+     - +21.2 (after the ECO)
+     - 0
+     - +10.6 FF (after the ECO)
+     - 0
+     - 0
+     - 37,200
+     - 4,093.2 (flow)
+   * - chains by clock leaf, on the ``68c3682`` lane's placement (trial)
+     - ``465d051`` less its keeping of the last flop, by hand
+     - lane
+     - tree stage and global route; 55.3% there; the clean rebuild at ``465d051`` followed
+     - -2.2 (end of global route)
+     - -4.1 (end of global route)
+     - +16.0 FF (end of global route)
+     - 0
+     -
+     - 36,669
+     - 4,036.9 (flow)
    * - clean rebuild at ``465d051`` (chains by clock leaf), lane
      - ``465d051``
      - lane
