@@ -90,6 +90,11 @@ lane-cts: lane-place
 # route, and flat timing reads a lane's hold a few ps worse than the lane
 # alone, so the lane repairs to 18 ps at global route and its ECO to 10 ps.
 LANE_GRT_HOLD_MARGIN ?= 18
+# Scan shift paths inside the lane are timed by the lane's sign-off alone,
+# in its shift mode, never flat, so they keep 12 ps at global route: the
+# 7.4 ps that sign-off read below the global route's figure and some 5 ps
+# more (flow/grt.tcl). The top's chains keep its functional margin.
+LANE_GRT_SHIFT_HOLD_MARGIN ?= 12
 LANE_ECO_SETUP_MARGIN ?= 10
 LANE_ECO_HOLD_MARGIN ?= 10
 # The top's ECO keeps 15 ps of setup: once the flow read the same port
@@ -101,7 +106,7 @@ TOP_ECO_HOLD_MARGIN ?= 5
 
 lane-grt: lane-cts
 	$(call stage,ste_lane,7_grt,build/ste_lane/6_cts.odb flow/setup.tcl flow/corners.tcl flow/grt.tcl constraints/ste_lane.sdc,\
-	  DESIGN=ste_lane BUILD_DIR=build/ste_lane GRT_HOLD_MARGIN=$(LANE_GRT_HOLD_MARGIN) $(OPENROAD) flow/grt.tcl)
+	  DESIGN=ste_lane BUILD_DIR=build/ste_lane GRT_HOLD_MARGIN=$(LANE_GRT_HOLD_MARGIN) GRT_SHIFT_HOLD_MARGIN=$(LANE_GRT_SHIFT_HOLD_MARGIN) $(OPENROAD) flow/grt.tcl)
 
 # Detailed routing runs at a pinned eight threads, the count it repeats at.
 lane-route: lane-grt
@@ -169,7 +174,7 @@ top-cts: top-place
 
 top-grt: top-cts
 	$(call stage,ste_top,7_grt,build/ste_top/6_cts.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/grt.tcl flow/grt_top.tcl constraints/ste_top.sdc,\
-	  DESIGN=ste_top BUILD_DIR=build/ste_top GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) $(OPENROAD) flow/grt.tcl)
+	  DESIGN=ste_top BUILD_DIR=build/ste_top GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) GRT_SHIFT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) $(OPENROAD) flow/grt.tcl)
 
 top-route: top-grt
 	$(call stage,ste_top,7_route,build/ste_top/7_grt.odb build/ste_top/7_grt.guide flow/setup.tcl flow/route.tcl,\

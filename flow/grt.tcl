@@ -47,11 +47,73 @@ report_slack global_route
 # extraction, where a lane missed setup by 11 ps and slew by 1.6 ps. The
 # hold margin comes from the make command for each level (see the Makefile).
 set hold_margin $::env(GRT_HOLD_MARGIN)
+
+# Scan shift paths keep a margin of their own
+# The hold margin allows for flat timing, which reads a lane's functional
+# hold a few ps worse than the lane alone. Flat timing and the top's
+# sign-off time the functional mode, where scan_en holds 0, so a scan shift
+# path from one register's QN to the next one's SI inside a lane is timed by
+# the lane's own sign-off alone, in its shift mode. In the clean rebuild at
+# 99f05fe, 3,633 of the lane's 4,781 hold buffers (248 of 344 um2) stood on
+# such paths, and the lane's final utilization read 56.05% against the
+# floorplan check's 56%. Those paths keep the margin between these
+# parasitics and sign-off's extraction alone (the lane read +0.6 ps of hold
+# at sign-off after an 8 ps margin here) and a few ps more: the functional
+# paths are repaired first with the SI pins' hold checks set aside, and the
+# SI pins then join at their own margin.
+set shift_hold_margin $::env(GRT_SHIFT_HOLD_MARGIN)
+# Instance names hold brackets, so the pins are found by a pattern and
+# counted against the scan flops.
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set si_pins [get_pins -hierarchical */SI]
+if {[llength $si_pins] != $scan_flops} {
+  error "grt: [llength $si_pins] SI pins found for $scan_flops scan flops"
+}
+puts "grt: [llength $si_pins] scan inputs, hold margin $hold_margin ps, on scan inputs $shift_hold_margin ps"
+
 proc repair_on_global_route {} {
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 10 -repair_tns 100
-  repair_timing -hold -hold_margin $::hold_margin
+  if {$::shift_hold_margin < $::hold_margin && [llength $::si_pins]} {
+    set_false_path -hold -to $::si_pins
+    repair_timing -hold -hold_margin $::hold_margin
+    unset_path_exceptions -hold -to $::si_pins
+    repair_timing -hold -hold_margin $::shift_hold_margin
+  } else {
+    repair_timing -hold -hold_margin $::hold_margin
+  }
   detailed_placement
+}
+
+# Whether a hold buffer feeds scan inputs alone
+# Its fanout is followed through further hold buffers.
+proc feeds_scan_inputs_only {inst} {
+  set frontier [list [[$inst findITerm Y] getNet]]
+  set loads 0
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match hold* [$load getName]]} {
+        lappend frontier [[$load findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        incr loads
+      } else {
+        return 0
+      }
+    }
+  }
+  return [expr {$loads > 0}]
 }
 # Take hold buffers down to the smallest size that keeps the margins
 # Hold repair inserts the buffer with the most delay for its area, HB4xp67,
@@ -63,20 +125,22 @@ proc repair_on_global_route {} {
 # lane keeps, and an HB1xp67 in place of an HB4xp67 gives up 28.5 ps on
 # average there (53.3 ps at SS, where the slack is larger still). So each
 # hold buffer goes to the smallest size whose paths keep the hold margin at
-# both corners and the setup margin at SS, or stays as it is.
-proc downsize_hold_buffers {hold_margin setup_margin} {
+# both corners (the scan inputs' own margin where it feeds them alone) and
+# the setup margin at SS, or stays as it is.
+proc downsize_hold_buffers {hold_margin shift_hold_margin setup_margin} {
   set sizes {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {![string match hold* $name] || ![regexp {^HB4xp67_ASAP7_75t_(\w+)$} $master -> vt]} continue
+    set margin [expr {[feeds_scan_inputs_only $inst] ? $shift_hold_margin : $hold_margin}]
     set kept 4
     foreach size {1 2 3} {
       replace_cell $name HB${size}xp67_ASAP7_75t_$vt
       set hold [get_property [get_pins $name/Y] slack_min]
       set setup [get_property [get_pins $name/Y] slack_max]
       if {[string is double -strict $hold] && [string is double -strict $setup] &&
-          $hold >= $hold_margin && $setup >= $setup_margin} {
+          $hold >= $margin && $setup >= $setup_margin} {
         set kept $size
         break
       }
@@ -98,7 +162,7 @@ if {$design eq "ste_top"} {
 } else {
   global_route -start_incremental
   repair_on_global_route
-  downsize_hold_buffers $::hold_margin 10
+  downsize_hold_buffers $::hold_margin $::shift_hold_margin 10
   global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair.rpt
 }
 check_placement -verbose
