@@ -62,11 +62,54 @@ $(HANDOFF_DIR)/lef/ste_top.lef: $(HANDOFF_TOP)/8_final.odb $(HANDOFF_LANE)/views
 # own rule only checks that it is there.
 $(HANDOFF_DIR)/lib/ste_top_%_early.lib: $(HANDOFF_DIR)/lib/ste_top_%.lib
 	test -f $@
-$(HANDOFF_DIR)/lib/ste_top_%.lib: $(HANDOFF_DIR)/spef/ste_top_%.spef $(HANDOFF_LANE)/views/ste_lane_%.lib \
-	  $(HANDOFF_TOP)/8_final.odb $(HANDOFF_LANE)/views/ste_lane.lef scripts/handoff_liberty.tcl flow/setup.tcl constraints/ste_top.sdc
+# The model's input checks and clocked output arcs are measured again by
+# scripts/handoff_ports.tcl, in one session for each output load, and
+# written into the view. The input checks come from the session at the
+# constraints' own output load. The top is timed through lane views whose
+# clocked output arcs are measured in the same way on the lane's sign-off
+# parasitics, with an early lane view for the earliest arrivals.
+HANDOFF_LOADS ?= 1 4 8 16 32 64 128
+HANDOFF_CHECK_LOAD := 4
+HANDOFF_LANE_VIEWS := $(HANDOFF_DIR)/lane/views
+handoff_ports_files = $(foreach load,$(HANDOFF_LOADS),$(HANDOFF_DIR)/logs/$(2)ports_$(1)_$(load).tcl)
+.SECONDEXPANSION:
+$(HANDOFF_DIR)/lib/ste_top_%.lib: $(HANDOFF_DIR)/spef/ste_top_%.spef $(HANDOFF_LANE_VIEWS)/ste_lane_%.lib \
+	  $(HANDOFF_TOP)/8_final.odb $(HANDOFF_LANE_VIEWS)/ste_lane.lef scripts/handoff_liberty.tcl scripts/handoff_constraints.tcl \
+	  flow/setup.tcl constraints/ste_top.sdc $$(call handoff_ports_files,$$*)
 	mkdir -p $(@D) $(HANDOFF_DIR)/logs
-	$(HANDOFF_SESSION) CORNER=$$(tr a-z A-Z <<< $*) SPEF=$< LIB=$@ $(OPENROAD) scripts/handoff_liberty.tcl \
-	  2>&1 | tee $(HANDOFF_DIR)/logs/lib_$*.log
+	$(HANDOFF_SESSION) LANE_DIR=$(HANDOFF_DIR)/lane CORNER=$$(tr a-z A-Z <<< $*) SPEF=$< LIB=$@ PORTS="$(call handoff_ports_files,$*)" \
+	  $(OPENROAD) scripts/handoff_liberty.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/lib_$*.log
+
+$(HANDOFF_LANE_VIEWS)/ste_lane.lef: $(HANDOFF_LANE)/views/ste_lane.lef
+	mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_LANE_VIEWS)/ste_lane_%_early.lib: $(HANDOFF_LANE_VIEWS)/ste_lane_%.lib
+	test -f $@
+$(HANDOFF_LANE_VIEWS)/ste_lane_%.lib: $(HANDOFF_LANE)/views/ste_lane_%.lib scripts/handoff_liberty.tcl flow/setup.tcl \
+	  $$(call handoff_ports_files,$$*,lane_)
+	mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	DESIGN=ste_lane BUILD_DIR=$(HANDOFF_LANE) WORK_DIR=$(HANDOFF_DIR)/logs CORNER=$$(tr a-z A-Z <<< $*) SOURCE_LIB=$< LIB=$@ \
+	  PORTS="$(call handoff_ports_files,$*,lane_)" $(OPENROAD) scripts/handoff_liberty.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/lane_lib_$*.log
+
+define handoff_ports
+$(HANDOFF_DIR)/logs/ports_$(1)_$(2).tcl: $(HANDOFF_DIR)/spef/ste_top_$(1).spef $(HANDOFF_LANE_VIEWS)/ste_lane_$(1).lib \
+	  $(HANDOFF_LANE_VIEWS)/ste_lane_$(1)_early.lib $(HANDOFF_TOP)/8_final.odb $(HANDOFF_LANE_VIEWS)/ste_lane.lef \
+	  scripts/handoff_ports.tcl scripts/handoff_constraints.tcl flow/setup.tcl constraints/ste_top.sdc
+	mkdir -p $$(@D)
+	$(HANDOFF_SESSION) LANE_DIR=$(HANDOFF_DIR)/lane LANE_EARLY=$(HANDOFF_LANE_VIEWS)/ste_lane_$(1)_early.lib \
+	  CORNER=$$$$(tr a-z A-Z <<< $(1)) SPEF=$$< LOAD=$(2) CHECKS=$(if $(filter $(2),$(HANDOFF_CHECK_LOAD)),1,0) \
+	  OUT=$$@ $(OPENROAD) scripts/handoff_ports.tcl > $$(@D)/ports_$(1)_$(2).log 2>&1 || { tail -n 20 $$(@D)/ports_$(1)_$(2).log; exit 1; }
+	@tail -n 1 $$(@D)/ports_$(1)_$(2).log
+
+$(HANDOFF_DIR)/logs/lane_ports_$(1)_$(2).tcl: $(HANDOFF_DIR)/spef/ste_lane_$(1).spef $(HANDOFF_LANE)/8_final.odb \
+	  scripts/handoff_ports.tcl flow/setup.tcl constraints/ste_lane.sdc
+	mkdir -p $$(@D)
+	DESIGN=ste_lane BUILD_DIR=$(HANDOFF_LANE) ODB=$(HANDOFF_LANE)/8_final.odb WORK_DIR=$(HANDOFF_DIR)/logs \
+	  CORNER=$$$$(tr a-z A-Z <<< $(1)) SPEF=$$< LOAD=$(2) CHECKS=0 \
+	  OUT=$$@ $(OPENROAD) scripts/handoff_ports.tcl > $$(@D)/lane_ports_$(1)_$(2).log 2>&1 || { tail -n 20 $$(@D)/lane_ports_$(1)_$(2).log; exit 1; }
+	@tail -n 1 $$(@D)/lane_ports_$(1)_$(2).log
+endef
+$(foreach corner,ss tt ff,$(foreach load,$(HANDOFF_LOADS),$(eval $(call handoff_ports,$(corner),$(load)))))
 
 # Parasitics
 define handoff_parasitics
@@ -114,9 +157,11 @@ $(addprefix $(HANDOFF_DIR)/,verilog/ste_top.v verilog/ste_lane.v odb/ste_top.odb
 
 # Liberty views against flat timing on the port paths
 # Each corner is timed twice, through the view in a wrapper and flat with
-# both levels' netlists and SPEF, under the same plain constraints. The
-# check fails on any port whose worst setup or hold slack differs by more
-# than HANDOFF_LIBERTY_TOLERANCE ps.
+# both levels' netlists and SPEF, under the same plain constraints and the
+# sign-off derates: the view's checks carry the derates inside, and its arcs
+# take them from the session, as an integrator's do. The check fails on any
+# port whose worst setup or hold slack differs by more than
+# HANDOFF_LIBERTY_TOLERANCE ps.
 HANDOFF_LIBERTY_TOLERANCE ?= 5
 HANDOFF_LIBERTY_CORNERS ?= ss tt ff
 HANDOFF_COMPARE = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) WORK_DIR=$(HANDOFF_DIR)/logs \
@@ -132,11 +177,11 @@ $(HANDOFF_DIR)/logs/liberty_vs_flat_%.txt: $(HANDOFF_DIR)/lib/ste_top_%.lib $(HA
 	mkdir -p $(@D)
 	$(HANDOFF_COMPARE) CORNER=$(call upper,$*) VIEW=liberty LIB=$< EARLY_LIB=$(word 2,$^) OUT=$(@D)/liberty_$*.tsv \
 	  sta -no_init -no_splash -exit scripts/liberty_vs_flat.tcl > $(@D)/liberty_vs_flat_$*_liberty.log 2>&1
-	$(HANDOFF_COMPARE) CORNER=$(call upper,$*) VIEW=flat OUT=$(@D)/flat_$*.tsv OUT_DERATED=$(@D)/flat_$*_derated.tsv \
+	$(HANDOFF_COMPARE) CORNER=$(call upper,$*) VIEW=flat OUT=$(@D)/flat_$*.tsv OUT_PLAIN=$(@D)/flat_$*_plain.tsv \
 	  TOP_SPEF=$(HANDOFF_TOP_SPEF_$(call upper,$*)) LANE_SPEF=$(HANDOFF_LANE_SPEF_$(call upper,$*)) \
 	  sta -no_init -no_splash -exit scripts/liberty_vs_flat.tcl > $(@D)/liberty_vs_flat_$*_flat.log 2>&1
 	python3 scripts/liberty_vs_flat.py --corner $(call upper,$*) --tolerance $(HANDOFF_LIBERTY_TOLERANCE) \
-	  --liberty $(@D)/liberty_$*.tsv --flat $(@D)/flat_$*.tsv --flat-derated $(@D)/flat_$*_derated.tsv > $@.new || true
+	  --liberty $(@D)/liberty_$*.tsv --flat $(@D)/flat_$*.tsv --flat-plain $(@D)/flat_$*_plain.tsv > $@.new || true
 	cat $@.new
 	mv $@.new $@
 

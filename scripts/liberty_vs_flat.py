@@ -45,13 +45,13 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--flat", required=True)
-    parser.add_argument("--flat-derated", help="the flat table with the sign-off derates, shown beside")
+    parser.add_argument("--flat-plain", help="the flat table without derates, shown beside")
     parser.add_argument("--tolerance", type=float, default=5.0, help="largest difference in ps")
     args = parser.parse_args()
 
     liberty = read_table(args.liberty)
     flat = read_table(args.flat)
-    derated = read_table(args.flat_derated) if args.flat_derated else {}
+    plain = read_table(args.flat_plain) if args.flat_plain else {}
     failures = []
     if set(liberty) != set(flat):
         failures.append(f"port lists differ: {len(liberty)} against {len(flat)}")
@@ -60,7 +60,7 @@ def main():
     summary = {}
     for port in sorted(set(liberty) & set(flat)):
         entry = summary.setdefault(group_of(port), {"ports": 0, "setup": [], "hold": [], "worst": (0.0, ""),
-                                                    "derated_setup": [], "derated_hold": []})
+                                                    "plain_setup": [], "plain_hold": []})
         entry["ports"] += 1
         for check, column in (("setup", "setup_ps"), ("hold", "hold_ps")):
             mine, theirs = value(liberty[port][column]), value(flat[port][column])
@@ -70,8 +70,8 @@ def main():
             if mine is None:
                 continue
             entry[check].append((mine, theirs))
-            if port in derated and value(derated[port][column]) is not None:
-                entry["derated_" + check].append(value(derated[port][column]))
+            if port in plain and value(plain[port][column]) is not None:
+                entry["plain_" + check].append(value(plain[port][column]))
             difference = mine - theirs
             if abs(difference) > abs(entry["worst"][0]):
                 entry["worst"] = (difference, f"{port} {check}")
@@ -79,8 +79,8 @@ def main():
                 failures.append(f"{port} {check} {mine:.1f} ps in the view, {theirs:.1f} ps flat")
 
     # Print the table by interface
-    print(f"liberty_vs_flat: {args.corner}, worst slack in ps with an ideal edge at the clk pin, no derates;"
-          " in parentheses flat with the sign-off derates")
+    print(f"liberty_vs_flat: {args.corner}, worst slack in ps with an ideal edge at the clk pin and the sign-off derates;"
+          " in parentheses flat without derates")
     print(f"{'interface':<24} {'ports':>5} {'setup view':>11} {'setup flat':>20} {'hold view':>10} {'hold flat':>20}  largest difference")
     for name in [group[0] for group in GROUPS] + ["other"]:
         if name not in summary:
@@ -93,8 +93,8 @@ def main():
                 cells += ["-", "-"]
                 continue
             flat_text = f"{min(p[1] for p in pairs):.1f}"
-            if entry["derated_" + check]:
-                flat_text += f" ({min(entry['derated_' + check]):.1f})"
+            if entry["plain_" + check]:
+                flat_text += f" ({min(entry['plain_' + check]):.1f})"
             cells += [f"{min(p[0] for p in pairs):.1f}", flat_text]
         difference, where = entry["worst"]
         print(f"{name:<24} {entry['ports']:>5} {cells[0]:>11} {cells[1]:>20} {cells[2]:>10} {cells[3]:>20}  {difference:+.1f} ({where})")

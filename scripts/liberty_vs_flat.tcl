@@ -94,20 +94,21 @@ proc write_slacks {path ports} {
   close $file
   return $timed
 }
-set timed [write_slacks $out [concat $inputs [all_outputs]]]
-puts "liberty_vs_flat: $view $corner, $timed port checks timed without derates, written to $out"
-
-# Time the flat netlists again with the sign-off derates
-# write_timing_model leaves set_timing_derate out of its arcs, so the view
-# is compared without derates, and this second table shows what on-chip
-# variation takes from each port on top of the view.
+# Time the ports, flat also without derates
+# The view's setup and hold checks carry the derates inside the block, as
+# the lanes' views do, and its arcs take them from the session, as an
+# integrator's do. Both sessions are compared with the sign-off derates on.
+# The flat netlists are timed once more without them, and that table is
+# shown beside, to tell what on-chip variation takes from each port.
 if {$view eq "flat"} {
-  set_timing_derate -early 0.95 -cell_delay
-  set_timing_derate -late 1.05 -cell_delay
-  set_timing_derate -early 0.95 -net_delay
-  set_timing_derate -late 1.05 -net_delay
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
-  set timed [write_slacks $::env(OUT_DERATED) [concat $inputs [all_outputs]]]
-  puts "liberty_vs_flat: $view $corner, $timed port checks timed with derates, written to $::env(OUT_DERATED)"
+  set timed [write_slacks $::env(OUT_PLAIN) [concat $inputs [all_outputs]]]
+  puts "liberty_vs_flat: $view $corner, $timed port checks timed without derates, written to $::env(OUT_PLAIN)"
 }
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+set timed [write_slacks $out [concat $inputs [all_outputs]]]
+puts "liberty_vs_flat: $view $corner, $timed port checks timed with derates, written to $out"
