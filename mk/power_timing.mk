@@ -59,6 +59,33 @@ flat-timing:
 	if [ $$status = 0 ]; then echo "flat_timing: PASS at SS and FF"; else echo "flat_timing: FAIL at SS or FF"; fi; \
 	exit $$status
 
+# Hold of the scan shift paths in place, at FF and SS
+# The lanes' own scan shift paths keep a smaller hold margin than their
+# functional paths (flow/grt.tcl). This run times them, and the top's, with
+# both levels' netlists and sign-off parasitics. It is not part of make
+# signoff.
+FLAT_SHIFT_HOLD = TOP_NETLIST=$(FINAL_TOP_NETLIST) LANE_NETLIST=$(FINAL_LANE_NETLIST) \
+	TREE_BUILT=$(TREE_BUILT) sta -no_init -no_splash -exit scripts/flat_shift_hold.tcl
+
+flat-shift-hold:
+	mkdir -p build/flat
+	status=0; \
+	CORNER=FF TOP_SPEF=$(call top_spef,FF) LANE_SPEF=$(call lane_spef,FF) $(FLAT_SHIFT_HOLD) > build/flat/shift_FF.log 2>&1 || status=1; \
+	grep '^flat_shift_hold:' build/flat/shift_FF.log; \
+	CORNER=SS TOP_SPEF=$(call top_spef,SS) LANE_SPEF=$(call lane_spef,SS) $(FLAT_SHIFT_HOLD) > build/flat/shift_SS.log 2>&1 || status=1; \
+	grep '^flat_shift_hold:' build/flat/shift_SS.log; \
+	exit $$status
+
+# A hold uncertainty of 60 ps in place of 8 must fail at FF
+flat-shift-hold-self-test:
+	mkdir -p build/flat
+	CORNER=FF TOP_SPEF=$(call top_spef,FF) LANE_SPEF=$(call lane_spef,FF) HOLD_UNCERTAINTY_PS=60 \
+	  $(FLAT_SHIFT_HOLD) > build/flat/shift_self_test.log 2>&1 || true
+	grep '^flat_shift_hold:' build/flat/shift_self_test.log
+	grep -q '^flat_shift_hold: FAIL FF' build/flat/shift_self_test.log
+	grep -q ', [1-9][0-9]* negative$$' build/flat/shift_self_test.log
+	@echo "flat-shift-hold-self-test: a 60 ps hold uncertainty fails, as it must"
+
 # A 700 ps clock must fail setup at the slow corner
 flat-timing-self-test:
 	mkdir -p build/flat
