@@ -171,17 +171,17 @@ chains by clock leaf were reviewed on the same terms (rows 30 to 37).
      - The lane views give each output one clocked arc, from its latest path and without derates, so the top's own timing reads hold on paths out of the lanes better than flat timing does. The flow's extra hold uncertainty sits on ``u_lane*/clk`` and covers only paths into the lanes.
      - serious
      - None in the plan. Flat timing times the paths out of the lanes with both levels' trees and derates.
-     - ``make flat-timing`` on the clean rebuild at ``99f05fe`` (ECO of ``81a2f8f``): FF hold +1.8 ps over every endpoint, SS hold +24.0 ps; hold through the lanes' data ports at FF +15.5 ps or more. Met in this build; no early lane view was written, so the top's flow still reads these paths better than flat timing.
+     - ``make flat-timing`` on the clean rebuild at ``cf17612``: FF hold +7.4 ps over every endpoint, SS hold +24.4 ps (``99f05fe``: +1.8 and +24.0 ps); ``make flat-shift-hold``: shift hold into every scan input from clk +10.1 ps in the lanes and +16.8 ps at the top at FF. Met in this build. The hand-off now measures the lanes' output arcs and writes an early lane view for the top's hand-off views; the flow's own lane views, which the top is built and signed off with, still keep the model's arcs.
    * - 31
      - The top's hand-off Liberty has scalar checks without derates, and a cell-delay derate that an integrator applies to the block reaches its delay arcs but not its setup and hold checks, which hold some 800 ps of the top's clock insertion.
      - serious
      - None in the plan. The integration notes state it.
-     - ``make handoff-liberty-check`` compares the views with flat timing without derates, so it cannot show this; its flat side also writes the derated table. Open.
+     - The hand-off measures each input check of the top with the sign-off derates (``scripts/handoff_ports.tcl``), and ``make handoff-liberty-check`` now compares both sides with the derates: on the clean rebuild at ``cf17612`` every port but four lane scan outputs agrees within 0.1 ps (row 39). The integration notes state that the checks carry the block's derates and the arcs do not. Met for the checks.
    * - 32
      - Flat timing takes its port reference from the mean of all registers, the lanes' 18,532 among 22,606, so any offset between the lanes and the top moves it by about 0.8 of that offset, and the balance stops anywhere within 10 ps of its target at SS only.
      - serious
      - The lanes are balanced by their mean, 24 ps ahead of the top's registers at the tree stage, the drift that routing showed at ``68c3682``.
-     - ``make clock-report`` on the clean rebuild at ``99f05fe``: the lanes' registers 0.8 ps ahead of the top's at SS, 5.1 ps at TT and 6.4 ps at FF. ``make flat-timing``: FF hold +1.8 ps, where ``68c3682`` read -8.6 ps. Met; the margin at FF is thin.
+     - ``make clock-report`` on the clean rebuild at ``99f05fe``: the lanes' registers 0.8 ps ahead of the top's at SS, 5.1 ps at TT and 6.4 ps at FF; at ``cf17612``, 6.4 ps behind at SS, 1.7 and 4.9 ps ahead at TT and FF. ``make flat-timing``: FF hold +1.8 ps at ``99f05fe``, +7.4 ps at ``cf17612`` (``68c3682``: -8.6 ps). Met; the offset moves by some 7 ps between rebuilds that differ in the lane alone.
    * - 33
      - The lanes are balanced before the late-register branches and the port padding move the top's mean, and are not measured again.
      - serious
@@ -196,7 +196,7 @@ chains by clock leaf were reviewed on the same terms (rows 30 to 37).
      - At the global-route margin (18 ps) a shift path between two flops of one leaf still misses hold (about 25 ps of clock-to-output at FF against 8 ps of uncertainty and the margin), so a re-stitch by leaf turns hold buffers smaller rather than removing them.
      - serious
      - None in the plan.
-     - The clean rebuild at ``465d051`` (chains by leaf): 4,242 hold buffers at global route against 4,781, 2,889 of them HB1, and 55.3% utilization, but a routing marker failed its lane's sign-off, and the re-stitch was reverted. Open (floorplan check at 56.05%).
+     - The clean rebuild at ``465d051`` (chains by leaf): 4,242 hold buffers at global route against 4,781, 2,889 of them HB1, and 55.3% utilization, but a routing marker failed its lane's sign-off, and the re-stitch was reverted. The clean rebuild at ``cf17612`` gives the shift paths a margin of their own instead (row 38): 3,730 hold buffers, floorplan check 55.0% (PASS). Met.
    * - 36
      - Sizing the hold buffers down leaves thousands of paths at the global-route margin, with only the ECO's flavour swaps after it.
      - minor
@@ -206,4 +206,14 @@ chains by clock leaf were reviewed on the same terms (rows 30 to 37).
      - Between frames the trunk, the H to the four lane gates, the gates' clock pins and the SRAM branch keep toggling, which the plan's idle statement leaves out.
      - minor
      - None in the plan.
-     - ``make idle-power`` on the clean rebuild at ``99f05fe`` (ECO of ``81a2f8f``): ratio 0.1256 at TT (idle 3.2315 mW, workload 25.7270 mW), under the 0.13 aim. The idle clock power was not split by branch.
+     - ``make idle-power`` on the clean rebuild at ``99f05fe`` (ECO of ``81a2f8f``): ratio 0.1256 at TT (idle 3.2315 mW, workload 25.7270 mW), under the 0.13 aim; 0.1243 at ``cf17612``. The idle clock power was not split by branch.
+   * - 38
+     - The lane's scan shift paths keep 12 ps of hold margin at global route, against 18 ps for its functional paths, on the ground that only the lane's sign-off times them; in place, a lane's shift path sees the top's clock edge at the lane pin, as its functional paths do, which the smaller margin does not allow for.
+     - serious
+     - None in the plan.
+     - ``make flat-shift-hold`` (both levels flat, sign-off SPEF, shift mode, ``test_mode`` left free) on the clean rebuild at ``cf17612``: lanes +10.1 ps at FF and +24.4 ps at SS over 18,516 scan inputs, top +16.8 and +41.7 ps; lane sign-off shift hold +10.1 ps at FF. Met. The 193 scan inputs launched on lite_clk are not judged there (the generated clock has no source latency in that session); the top's sign-off passes them in shift mode. The run is not part of ``make signoff``.
+   * - 39
+     - A Liberty view lumps at a block pin the wire that continues outside it, so a pin driven by a small buffer onto a long net reads slower in the view than flat.
+     - minor
+     - None in the plan.
+     - ``make handoff-liberty-check`` on the clean rebuild at ``cf17612``: ``scan_out[4]``, ``[8]``, ``[12]`` and ``[16]`` at setup differ by up to 11.5 ps at SS, the view pessimistic, at every corner; every other port within 0.1 ps. Open (``signoff/pending``: ``handoff_liberty``).

@@ -9,11 +9,11 @@ the chip's clock controller, and you feed its power grid from bumps on M9.
 The ports and registers are described in the interface description, and the
 stream orders in the specification.
 
-The figures on this page come from the clean rebuild at ``99f05fe``, in
-which ``make signoff`` rebuilt both levels from an empty build folder, with
-the top's ECO stage run again at ``81a2f8f`` (record "Lane views, lane
-balance and the lane's hold buffers" in ``runs/``). Both levels signed off
-on those databases. The last section lists what is open.
+The figures on this page come from the clean rebuild at ``cf17612``, in
+which ``make signoff`` rebuilt both levels from an empty build folder and
+signed both off, with every one of the project's own checks passing
+(record "Scan shift margin, measured port views and the clean rebuild at
+cf17612" in ``runs/``). The last section lists what is open.
 
 Corners
 -------
@@ -123,8 +123,8 @@ Clocks
 
 Drive ``clk`` at 900 MHz (1,111 ps) from the chip's core clock. The block's
 clock tree starts at the pin. The mean arrival of ``clk`` at the top's
-port registers is 739.1 ps at SS, 555.4 ps at TT and 451.2 ps at
-FF, and that of ``lite_clk`` 726.0, 537.1 and 430.1 ps. The
+port registers is 740.1 ps at SS, 557.6 ps at TT and 454.2 ps at
+FF, and that of ``lite_clk`` 729.7, 540.8 and 434.1 ps. The
 port budgets below count from these arrivals, so your clock must reach the
 registers that talk to the block's ports that much earlier than the block's
 pin.
@@ -259,7 +259,7 @@ the figures are estimates.
      - VSS
      - share
    * - top
-     - 1.43%
+     - 1.42%
      - 1.59%
      - 1.7%
    * - lane
@@ -277,17 +277,17 @@ Power
      - all standard cells
      - of which clock network
    * - workload
-     - 25.7270 mW
-     - 10.4110 mW
+     - 25.5573 mW
+     - 10.3473 mW
    * - idle, clocks running between frames
-     - 3.2315 mW
-     - 2.5901 mW
+     - 3.1765 mW
+     - 2.5376 mW
 
 The workload is a 64 x 32 frame with 24 disparities, 152,074 cycles. The
-idle run draws 12.56% of the workload's standard-cell power
+idle run draws 12.43% of the workload's standard-cell power
 (``make idle-power``). Sign-off's power analysis of the top in the same
-workload at TT gives 156.9 mW in all. Of that, 118.9 mW is
-the four lanes (29.73 mW each, SRAMs included), and the rest of the
+workload at TT gives 156.7 mW in all. Of that, 118.8 mW is
+the four lanes (29.71 mW each, SRAMs included), and the rest of the
 macros' power is the four line-buffer SRAMs. The SRAMs' power
 comes from their typical-only views, so every power figure that includes
 them is an estimate.
@@ -354,22 +354,37 @@ list with its script. ``MANIFEST.txt`` gives the commit and a checksum of
 each view.
 
 Each corner has two Liberty views. ``ste_top_CORNER.lib`` gives each output
-one clocked arc from its latest path, and ``ste_top_CORNER_early.lib`` is the
-same model with those arcs moved to the output's earliest path (up to
-44.6 ps earlier at SS, 29.7 ps at TT and 21.6 ps at FF). Read the first for
-setup and the second for hold, for example ``read_liberty -min``. Neither
-carries on-chip variation, because the tool that writes them leaves the
-derates out: apply your own to the block's arcs, and note that a cell-delay
-derate does not reach the views' setup and hold checks, which hold the
-block's clock insertion (about 800 ps at SS). Time the block flat with the
-netlists and SPEF where your margins are thin. ``make
-handoff-liberty-check`` compares the views with flat timing port by port;
-on the views of the clean rebuild at ``99f05fe`` (ECO of ``81a2f8f``), 61 port
-checks at SS, 57 at TT and 63 at FF differ by more than 5 ps. They are the
-plane outputs behind the lanes (up to 8.2 ps) and the test ports that enter
-the lanes (up to 64.1 ps at ``scan_en`` at SS), where the lanes' own views,
-inside the top's, carry the derates that the comparison leaves out. Every
-other port agrees within 5 ps.
+its clocked and combinational arcs at the latest arrival, and
+``ste_top_CORNER_early.lib`` the same arcs at the earliest arrival. Read the
+first for setup and the second for hold, for example ``read_liberty -min``.
+The tool that writes the model, ``write_timing_model``, leaves the derates
+out and fell short of the real arrival on long port nets, so the hand-off
+measures the ports again (``scripts/handoff_ports.tcl``) and writes the
+figures into both views:
+
+* Each input's setup and hold check is measured with the sign-off derates
+  (5% on cells and wires, 10% on the SRAMs), as the data's arrival at the
+  capturing register or lane pin less its clock latency plus the library
+  check, with an ideal input edge and no clock uncertainty. A derate that
+  you apply does not reach these checks, so they carry the block's own.
+* Each output arc is measured without derates at output loads of 1, 4, 8,
+  16, 32, 64 and 128 fF, one session for each load, and written as a table
+  over the output pin's capacitance in the view plus that load, which is how
+  a timer indexes it. Apply your own derates to these arcs.
+* Paths through the lanes are timed with lane views whose output arcs are
+  measured the same way on the lane's sign-off parasitics, with an early
+  lane view for the earliest arrivals.
+
+``make handoff-liberty-check`` times the views in a wrapper and both levels
+flat with their sign-off SPEF, each with an ideal clock edge, a 4 fF load
+and the sign-off derates, and compares every port's worst setup and hold
+slack. On the views of the clean rebuild at ``cf17612``, 4 port checks at
+each of SS, TT and FF differ by more than 5 ps, all at setup on
+``scan_out[4]``, ``[8]``, ``[12]`` and ``[16]``, where the view is
+pessimistic by up to 11.5 ps: each leaves a lane's chain through a small
+buffer onto a wire that crosses the lane's pin, and a Liberty view lumps
+that wire at the pin. Every other port agrees within 0.1 ps. Time the
+block flat with the netlists and SPEF where your margins are thin.
 
 What is open and what was not checked
 -------------------------------------
@@ -377,9 +392,6 @@ What is open and what was not checked
 Both levels are signed off by the sign-off command. These items of the
 project's own checks are open:
 
-* The lane's final utilization is 56.05%, above the floorplan check's
-  window of 46 to 56%. The outline gives 53% at RTL freeze, and the tree,
-  hold and repair buffers come later.
 * The Liberty views differ from flat timing as described under Views.
 
 These were not checked, or only in part:

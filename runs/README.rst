@@ -686,6 +686,28 @@ run is in this folder.
      - 1
      - 36,665
      - 3,984.8
+   * - clean rebuild at ``cf17612`` (scan shift paths at 12 ps of hold margin), lane
+     - ``cf17612``
+     - lane
+     - detailed route (no violation), ECO, GDS, whole sign-off in ``make signoff``: SIGNOFF PASS; floorplan check 55.0% (PASS)
+     - -12.1 (tree stage); -97.8 (first global route); +8.9 (end of global route); +19.2 (sign-off)
+     - 0 (end of global route)
+     - +11.5 FF (end of global route); +10.1 FF (sign-off)
+     - 0
+     - 0
+     - 36,149
+     - 3,964.1
+   * - clean rebuild at ``cf17612``, top
+     - ``cf17612``
+     - top
+     - detailed route (no violation), ECO, GDS, whole sign-off in ``make signoff``: SIGNOFF PASS; every own check passed, status 0 after 125 minutes
+     - -20.7 (tree stage); -56.3 (first global route); +9.8 (end of global route); -72.5 (routed); +16.0 (after the ECO and at sign-off)
+     - 0 (after the ECO)
+     - +15.1 FF (end of global route); +7.4 FF (sign-off)
+     - 0
+     - 0
+     - 41,559
+     - 4,038.0
 
 Records:
 
@@ -708,3 +730,4 @@ Records:
 * ``2026-12-25-clean-rebuild.rst``: ``make signoff`` from an empty build folder at ``c389f1f`` and at ``a73d4e4``, the lane's SIGNOFF PASS, the top's tree and global route, and the scan stage that did not repeat
 * ``2026-12-25-top-late-registers.rst``: the top's late registers and the lanes' balance, layers by resistance at global route, and the slew repair on the final routes
 * ``2026-12-25-lane-views-and-balance.rst``: the lanes' views with derated input checks by input edge, the lanes balanced by their mean clock, the lane's hold buffers sized down, the chains stitched by clock leaf, the early Liberty views, the clean rebuilds at ``99f05fe`` and ``465d051``, and the ECO step that closed the top's last 0.6 ps
+* ``2026-12-25-shift-margin-and-port-views.rst``: the lane's scan shift paths at a hold margin of their own, the hand-off views' measured ports, and the clean rebuild at ``cf17612`` in which ``make signoff`` passed

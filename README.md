@@ -18,7 +18,7 @@ the band between them and the lanes.
 ![Top clock tree over its placement](doc/ste_top_clock.png)
 
 The top's clock tree over its final placement in the clean rebuild at
-`99f05fe` (ECO of `81a2f8f`), drawn by `make pictures-final`'s scripts from `8_final.odb`: each
+`cf17612`, drawn by `make pictures-final`'s scripts from `8_final.odb`: each
 line joins a clock driver to a load, dark green at the `clk` port on the
 west edge to orange at the leaves, lanes and SRAMs in magenta.
 
@@ -29,51 +29,46 @@ straps hide the rest).
 
 ## Status
 
-Figures in this section come from the clean rebuild at `99f05fe`
-(`runs/2026-12-25-lane-views-and-balance.rst`): `make signoff` in a fresh
-clone with an empty build folder, started at 14:54 UTC on 2026-12-25 on this
-machine (15 cores, 48 GiB), which ended after 163 minutes with status 1. The
-flow took 36 minutes for the lane to GDS, 11 for its three views and 71 for
-the top, with a second rebuild sharing the machine for an hour of it. The
-top then missed setup by 0.6 ps at one endpoint, in sign-off and in flat
-timing alike. The clone was moved to `81a2f8f`, whose ECO stage gives that
-register's own clock delay cell the slower flavour, and `make top-final`
-ran the ECO stages and the top's GDS again (the lane's ECO wrote the same
-database). The sign-off runs below were made on those databases, the
-lane's figures written again with `--record` first (`d60e030`).
+**Both levels are signed off.** Figures in this section come from the clean
+rebuild at `cf17612` (`runs/2026-12-25-shift-margin-and-port-views.rst`):
+`make signoff` in a fresh clone with an empty build folder, started at
+19:34 UTC on 2026-12-25 on this machine (15 cores, 48 GiB), which ended
+after 125 minutes with status 0. The flow took 29 minutes for the lane to
+GDS, 10 for its three views and 47 for the top.
 
-- `ste_lane`: SIGNOFF PASS with `--release` (28 passed; setup +21.2 ps at
-  SS, hold +10.6 ps at FF, drop 0.19%, 29.73 mW). In the target's own run
-  it passed every item but `record`, whose cell area had fallen from
-  4,184.8 to 4,040.9 um2.
-- `ste_top`: SIGNOFF PASS with `--release` (29 passed; setup +4.3 ps at SS,
-  hold +5.8 ps at FF, +16.4 ps at TT and +25.9 ps at SS in both modes, port
-  skew 49.6 ps at SS against 55.6 ps, clock slew 43.1 ps, drop 1.43% on VDD
-  and 1.59% on VSS, 156.9 mW). In the target's own run it failed `slack`
-  (-0.6 ps, before the ECO of `81a2f8f`) and `levels` (the lane's report).
-- Own checks on the final netlists: `flat_timing` PASS (SS setup +4.3 ps,
-  SS hold +24.0 ps, FF hold +1.8 ps), `idle_power_ratio` PASS (0.1256 at
-  TT: idle 3.2315 mW against 25.7270 mW for the workload), `scan_shift`
-  PASS (20 chains at the top, 4 in the lane), `x_after_reset` PASS,
-  `cells` PASS (no banned cell, no SLVT cell at either level),
-  `floorplan` PASS at the top (8.3%) and FAIL at the lane (56.05% against
-  the check's window of 46 to 56%). `make handoff` wrote all 23 views of
-  this build.
+- `ste_lane`: SIGNOFF PASS (28 passed; setup +19.2 ps at SS, hold +10.1 ps
+  at FF in both modes, drop 0.19%, 29.71 mW).
+- `ste_top`: SIGNOFF PASS (29 passed; setup +16.0 ps at SS, hold +7.4 ps at
+  FF, +21.5 ps at TT and +29.0 ps at SS in both modes, port skew 47.1 ps at
+  SS against 55.6 ps, clock slew 45.9 ps, drop 1.42% on VDD and 1.59% on
+  VSS, 156.7 mW).
+- Own checks on the final netlists, in the same run: `flat_timing` PASS (SS
+  setup +11.8 ps, SS hold +24.4 ps, FF hold +7.4 ps), `idle_power_ratio`
+  PASS (0.1243 at TT: idle 3.1765 mW against 25.5573 mW for the workload),
+  `scan_shift` PASS (20 chains at the top, 4 in the lane), `x_after_reset`
+  PASS, `cells` PASS (no banned cell, no SLVT cell at either level),
+  `floorplan` PASS at the lane (55.0%) and at the top (8.3%).
+- After the run, on the same databases: `make handoff` wrote all 23 views
+  (5 minutes); `make flat-shift-hold` passed (shift hold into every scan
+  input from clk +10.1 ps in the lanes and +16.8 ps at the top at FF);
+  both levels' figures were written again into `runs/signoff.csv` with
+  `signoff run --record`, whose record item had passed in the run itself.
 
-Open, each with its best figure and what limits it (`signoff/pending`):
+The lane's floorplan check, open at 56.05% after the clean rebuild at
+`99f05fe`, passes since its scan shift paths keep a hold margin of their
+own at global route (12 ps against 18 ps for functional paths, which flat
+timing reads a few ps worse than the lane alone): 3,730 hold buffers
+against 4,781.
+
+Open, with its best figure and what limits it (`signoff/pending`):
 
 | item | best figure | where | what limits it |
 |---|---|---|---|
-| floorplan check | lane 56.05% against a window of 46 to 56% | clean rebuild at `99f05fe` | hold buffers on the scan shift paths (4,781 in all, sized down to 2,195 HB1, 1,472 HB2, 336 HB3 and 778 HB4); the chains stitched again by clock leaf gave 55.3% in the rebuild at `465d051`, whose lane failed routing on one M3 spacing marker |
-| Liberty views | 61, 57 and 63 port checks over 5 ps at SS, TT and FF (162, 166 and 159 at `68c3682`, all output hold, now served by the early views): the plane outputs behind the lanes (up to 8.2 ps) and the test ports into the lanes (up to 64.1 ps at `scan_en` at SS) | views of the clean rebuild at `99f05fe` (`make handoff-liberty-check`) | both classes are timed through the lanes' views; the check compares without derates, while the lanes' input checks now carry them, and the lanes' output arcs differ from flat timing by a few ps |
-| clean rebuild | the target's own run ended with status 1 | clean rebuild at `99f05fe` | the lane's record (its figures had moved), the top's 0.6 ps setup miss closed afterwards by the ECO stage of `81a2f8f`, and the lane's floorplan check |
+| Liberty views | 4 port checks over 5 ps at each of SS, TT and FF (61, 57 and 63 at `99f05fe`), all at setup on `scan_out[4]`, `[8]`, `[12]` and `[16]`, the view pessimistic by up to 11.5 ps at SS; every other port within 0.1 ps | views of the clean rebuild at `cf17612` (`make handoff-liberty-check`, both sides with the sign-off derates) | each leaves a lane's chain through a small buffer onto a wire that crosses the lane's pin, and a Liberty view lumps that wire at the pin; three attempts are recorded (early views, derated lane checks, measured ports) |
 
-Three attempts at flat timing are recorded before this one: the clean
-rebuild at `a73d4e4` (SS setup -66.4 ps, FF hold -51.1 ps), the tree of
-`e3abe3f` on that placement (-33.8 ps, -31.2 ps) and the clean rebuild at
-`68c3682` (-25.1 ps, -8.6 ps). It passes at `99f05fe` with the lanes'
-views measuring their input checks with derates and by input edge, and the
-lanes balanced to the top's registers by their mean clock arrival.
+Two aims beyond the limits are missed, each within its limit: port skew 8.5 ps of margin at SS against an aim of 10 ps (the
+plane row register `u_left_buffer.row[4]`), and 1.59% of drop on VSS
+against an aim of 1.5%.
 
 ## Release 1.0
 
@@ -155,34 +150,37 @@ The flow changes after release 1.0 that moved the figures are recorded in
 `runs/2026-12-25-clean-rebuild.rst` (the scan stage's dead tie nets in name
 order, so that every stage repeats exactly),
 `runs/2026-12-25-top-late-registers.rst` (the top's late registers, layers
-by resistance at global route and the slew repair on the final routes) and
+by resistance at global route and the slew repair on the final routes),
 `runs/2026-12-25-lane-views-and-balance.rst` (the lanes' views, the lanes'
 balance by their mean clock, the lane's hold buffers and the ECO step for a
-register's own clock delay cell). `signoff/pending` lists every open item
-with its figure. Figures below come from the clean rebuild at `99f05fe`
-with the ECO stage of `81a2f8f`, unless a row says otherwise.
+register's own clock delay cell) and
+`runs/2026-12-25-shift-margin-and-port-views.rst` (the scan shift paths'
+own hold margin, the hand-off views' measured ports). `signoff/pending`
+lists every open item with its figure. Figures below come from the clean
+rebuild at `cf17612` (`make signoff`, status 0), unless a row says
+otherwise.
 
 | target | required | measured | run and commit | state |
 |---|---|---|---|---|
-| function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | sign-off of both levels, clean rebuild at `99f05fe` | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off of both levels, clean rebuild at `99f05fe` | met |
-| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | sign-off of both levels, clean rebuild at `68c3682` (the RTL and bench are unchanged since; both levels' mutants items pass at `99f05fe`) | met, survivors in `runs/2026-12-22-mutants.rst` |
-| samples a cycle | 3 to 5 | 3 | bench workload, lane sign-off, clean rebuild at `99f05fe` | met |
-| cycles a candidate | at most 10 | 9 | bench workload, lane sign-off, clean rebuild at `99f05fe` | met |
-| cycles a pixel, row starts included | at most 50 | 48 | bench workload, lane sign-off, clean rebuild at `99f05fe` | met |
-| lane utilization | 53%, fixed at RTL freeze | 52.97% derived for the outline; 56.05% on the final lane, tree and hold buffers included | outline: `runs/2026-12-24-lane-pass-and-top-ports.rst`; `scripts/check_floorplan.tcl` in the clean rebuild at `99f05fe` | outline met; the floorplan check's window of 46 to 56% fails on the final lane by 0.05 points |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`: setup +21.2 ps at SS, hold +10.6 ps at FF, drop 0.19% | lane sign-off, clean rebuild at `99f05fe`, figures written again at `d60e030` | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (29 passed) | top sign-off, clean rebuild at `99f05fe` with the ECO of `81a2f8f`, after the lane's run | met |
-| top setup and hold, both modes | no negative slack | setup +4.3 ps at SS; hold +5.8 ps at FF, +16.4 ps at TT, +25.9 ps at SS | top sign-off, clean rebuild at `99f05fe` with the ECO of `81a2f8f` | met |
-| top clocks | port registers within 55.6 ps of their mean, clock slew at most 60 ps | port skew 49.6 ps at SS, 33.6 ps at TT, 24.4 ps at FF (0 of 273 over); clock slew 43.1 ps at TT | top sign-off, clean rebuild at `99f05fe` with the ECO of `81a2f8f` | met (the 10 ps aim at SS is missed: 6.0 ps of margin, at the plane row registers) |
-| top static IR drop | at most 1.7% | 1.43% on VDD, 1.59% on VSS (at the lanes) | top sign-off, clean rebuild at `99f05fe` | met |
-| top routing, DRC, LVS, equivalence, gate simulation, crossings, levels | pass | all pass; detailed routing ended with no violation | top sign-off, clean rebuild at `99f05fe` with the ECO of `81a2f8f` | met |
-| top slew and capacitance | within the limits | none over (worst 316.5 ps at SS against 320, `place17820/A`; lane inputs 83.0 ps at TT against 100) | top sign-off, clean rebuild at `99f05fe` | met |
-| scan shift | every chain shifts | lane 4 of 4; top 20 of 20 | `make scan-shift` in the clean rebuild at `99f05fe` | met |
-| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final` in the clean rebuild at `99f05fe` | met |
-| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 72,490 cells, top 224,464, as `scripts/check_cells.py` counts them) | `scripts/check_cells.py` in the clean rebuild at `99f05fe` | met |
-| idle power | at most 15% of the workload | 12.56% (idle 3.2315 mW, workload 25.7270 mW at TT; clock network 2.5901 and 10.4110 mW) | `make idle-power` on the clean rebuild at `99f05fe` with the ECO of `81a2f8f`, sign-off SPEF | met, under the 13% aim |
-| flat timing | no negative slack with both levels flat | SS setup +4.3 ps, SS hold +24.0 ps, FF hold +1.8 ps | `make flat-timing` on the clean rebuild at `99f05fe` with the ECO of `81a2f8f`, sign-off SPEF | met |
+| function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | sign-off of both levels, clean rebuild at `cf17612` | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off of both levels, clean rebuild at `cf17612` | met |
+| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | sign-off of both levels, clean rebuild at `68c3682` (the RTL and bench are unchanged since; both levels' mutants items pass at `cf17612`) | met, survivors in `runs/2026-12-22-mutants.rst` |
+| samples a cycle | 3 to 5 | 3 | bench workload, lane sign-off, clean rebuild at `cf17612` | met |
+| cycles a candidate | at most 10 | 9 | bench workload, lane sign-off, clean rebuild at `cf17612` | met |
+| cycles a pixel, row starts included | at most 50 | 48 | bench workload, lane sign-off, clean rebuild at `cf17612` | met |
+| lane utilization | 53%, fixed at RTL freeze | 52.97% derived for the outline; 55.0% on the final lane, tree and hold buffers included | outline: `runs/2026-12-24-lane-pass-and-top-ports.rst`; `scripts/check_floorplan.tcl` in the clean rebuild at `cf17612` | met; the floorplan check (window 46 to 56%) passes |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +19.2 ps at SS, hold +10.1 ps at FF, drop 0.19% | lane sign-off in `make signoff`, clean rebuild at `cf17612` | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed) | top sign-off in `make signoff`, clean rebuild at `cf17612` | met |
+| top setup and hold, both modes | no negative slack | setup +16.0 ps at SS; hold +7.4 ps at FF, +21.5 ps at TT, +29.0 ps at SS | top sign-off, clean rebuild at `cf17612` | met |
+| top clocks | port registers within 55.6 ps of their mean, clock slew at most 60 ps | port skew 47.1 ps at SS, 32.2 ps at TT, 23.6 ps at FF (0 of 273 over); clock slew 45.9 ps at TT | top sign-off, clean rebuild at `cf17612` | met (the 10 ps aim at SS is missed: 8.5 ps of margin, at the plane row register `u_left_buffer.row[4]`) |
+| top static IR drop | at most 1.7% | 1.42% on VDD, 1.59% on VSS (at the lanes) | top sign-off, clean rebuild at `cf17612` | met (the 1.5% aim on VSS is missed) |
+| top routing, DRC, LVS, equivalence, gate simulation, crossings, levels | pass | all pass; detailed routing ended with no violation | top sign-off, clean rebuild at `cf17612` | met |
+| top slew and capacitance | within the limits | none over (closest: lane input `u_lane1/cfg_weights[6]` 93.2 ps at SS against 100) | top sign-off, clean rebuild at `cf17612` | met |
+| scan shift | every chain shifts | lane 4 of 4; top 20 of 20 | `make scan-shift` in the clean rebuild at `cf17612` | met |
+| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final` in the clean rebuild at `cf17612` | met |
+| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 71,126 cells, top 223,780, as `scripts/check_cells.py` counts them) | `scripts/check_cells.py` in the clean rebuild at `cf17612` | met |
+| idle power | at most 15% of the workload | 12.43% (idle 3.1765 mW, workload 25.5573 mW at TT; clock network 2.5376 and 10.3473 mW) | `make idle-power` in the clean rebuild at `cf17612`, sign-off SPEF | met, under the 13% aim |
+| flat timing | no negative slack with both levels flat | SS setup +11.8 ps, SS hold +24.4 ps, FF hold +7.4 ps; shift mode, scan inputs from clk: FF hold +10.1 ps in the lanes, +16.8 ps at the top | `make flat-timing` in the clean rebuild at `cf17612`, sign-off SPEF; `make flat-shift-hold` on the same databases | met |
 | CI | about 20 minutes | 674 s, passed (the lane views now re-measure their input checks, some 2.5 minutes a corner) | `.ci/run` in a fresh clone with an empty HOME at `a991809` | met |
 
 The lane and the top are both larger than the first estimates. Most of the
@@ -205,6 +203,7 @@ figures.
 | `make top-cts` ... `make top-final` | the same stages for the top, with the lanes as hardened blocks |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` whole at each level and the project's own checks |
 | `make scan-shift`, `make idle-power`, `make flat-timing` | the project's own checks on the final netlists, each with a `-self-test` target that must fail |
+| `make flat-shift-hold` | hold of every scan shift path with both levels flat, in the shift mode, at FF and SS (not part of `make signoff`), with a `-self-test` target |
 | `make floorplan-check-ste_lane` | holds a placed level to its floorplan and scan targets, then shows the check failing on broken copies |
 | `make cells-check-ste_lane` | counts banned cells and the SLVT share of a placed level, then shows the check failing on two bad netlists |
 | `make bump-sources` | writes the top's bump feed points from its power grid and fails unless they equal the ones in `signoff/ste_top.toml` |
@@ -214,7 +213,7 @@ figures.
 | `make clock-report` | clock arrivals at the top's registers, port registers, lane pins, SRAMs and `lite_clk` registers, flat, per corner |
 | `make flow-vs-signoff` | the flow's final timing against sign-off's on the top's worst paths |
 | `make handoff` | writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC by mode, databases, cell list) from the final databases into `build/handoff` |
-| `make handoff-liberty-check` | compares the hand-off Liberty views with flat timing, port by port, at SS, TT and FF |
+| `make handoff-liberty-check` | compares the hand-off Liberty views with flat timing, port by port, at SS, TT and FF, both with the sign-off derates |
 
 `.ci/run` installs what is missing and calls `make ci`. Each flow stage saves
 a database under `build/` and runs again only when the content of its inputs
