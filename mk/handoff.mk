@@ -85,7 +85,7 @@ $(HANDOFF_LANE_VIEWS)/ste_lane.lef: $(HANDOFF_LANE)/views/ste_lane.lef
 	cp $< $@
 $(HANDOFF_LANE_VIEWS)/ste_lane_%_early.lib: $(HANDOFF_LANE_VIEWS)/ste_lane_%.lib
 	test -f $@
-$(HANDOFF_LANE_VIEWS)/ste_lane_%.lib: $(HANDOFF_LANE)/views/ste_lane_%.lib scripts/handoff_liberty.tcl flow/setup.tcl \
+$(HANDOFF_LANE_VIEWS)/ste_lane_%.lib: $(HANDOFF_LANE)/views/ste_lane_%.lib scripts/handoff_liberty.tcl scripts/handoff_constraints.tcl flow/setup.tcl \
 	  $$(call handoff_ports_files,$$*,lane_)
 	mkdir -p $(@D) $(HANDOFF_DIR)/logs
 	DESIGN=ste_lane BUILD_DIR=$(HANDOFF_LANE) WORK_DIR=$(HANDOFF_DIR)/logs CORNER=$$(tr a-z A-Z <<< $*) SOURCE_LIB=$< LIB=$@ \
@@ -102,7 +102,7 @@ $(HANDOFF_DIR)/logs/ports_$(1)_$(2).tcl: $(HANDOFF_DIR)/spef/ste_top_$(1).spef $
 	@tail -n 1 $$(@D)/ports_$(1)_$(2).log
 
 $(HANDOFF_DIR)/logs/lane_ports_$(1)_$(2).tcl: $(HANDOFF_DIR)/spef/ste_lane_$(1).spef $(HANDOFF_LANE)/8_final.odb \
-	  scripts/handoff_ports.tcl flow/setup.tcl constraints/ste_lane.sdc
+	  scripts/handoff_ports.tcl scripts/handoff_constraints.tcl flow/setup.tcl constraints/ste_lane.sdc
 	mkdir -p $$(@D)
 	DESIGN=ste_lane BUILD_DIR=$(HANDOFF_LANE) ODB=$(HANDOFF_LANE)/8_final.odb WORK_DIR=$(HANDOFF_DIR)/logs \
 	  CORNER=$$$$(tr a-z A-Z <<< $(1)) SPEF=$$< LOAD=$(2) CHECKS=0 \

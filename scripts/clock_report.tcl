@@ -16,13 +16,7 @@
 set corner $::env(CORNER)
 sta::set_thread_count $::env(THREADS)
 source [file dirname [info script]]/flat_design.tcl
-read_corner_cells $corner
-set lanes [link_flat $::env(LANE_NETLIST) $::env(TOP_NETLIST)]
-if {[llength $lanes] != 4} {
-  puts "clock_report: FAIL found [llength $lanes] lane instances, not 4"
-  exit 1
-}
-read_flat_parasitics clock_report $lanes
+set lanes [open_flat_design clock_report $corner]
 set ::clock_tree_built 1
 source constraints/ste_top.sdc
 puts "clock_report: corner $corner, mode $mode"

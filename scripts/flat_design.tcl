@@ -36,3 +36,18 @@ proc read_flat_parasitics {prefix lanes} {
   }
   puts "$prefix: read $::env(TOP_SPEF) and $::env(LANE_SPEF) for each lane"
 }
+
+# Open the flat design of one corner and return the lane instances
+# The corner's cells, the top linked with its lanes from TOP_NETLIST and
+# LANE_NETLIST, and the parasitics. Anything but four lanes stops the
+# session with a FAIL line under the prefix.
+proc open_flat_design {prefix corner} {
+  read_corner_cells $corner
+  set lanes [link_flat $::env(LANE_NETLIST) $::env(TOP_NETLIST)]
+  if {[llength $lanes] != 4} {
+    puts "$prefix: FAIL found [llength $lanes] lane instances, not 4"
+    exit 1
+  }
+  read_flat_parasitics $prefix $lanes
+  return $lanes
+}

@@ -16,13 +16,7 @@
 set corner $::env(CORNER)
 sta::set_thread_count $::env(THREADS)
 source [file dirname [info script]]/flat_design.tcl
-read_corner_cells $corner
-set lanes [link_flat $::env(LANE_NETLIST) $::env(TOP_NETLIST)]
-if {[llength $lanes] != 4} {
-  puts "flat_shift_hold: FAIL found [llength $lanes] lane instances, not 4"
-  exit 1
-}
-read_flat_parasitics flat_shift_hold $lanes
+set lanes [open_flat_design flat_shift_hold $corner]
 set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built $::env(TREE_BUILT)
 source constraints/ste_top.sdc

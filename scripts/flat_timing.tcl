@@ -6,16 +6,10 @@ set lane_netlist $::env(LANE_NETLIST)
 sta::set_thread_count $::env(THREADS)
 puts "flat_timing: corner $corner, $top_netlist and $lane_netlist"
 source [file dirname [info script]]/flat_design.tcl
-read_corner_cells $corner
 
-# Link the lanes as netlists
-set lanes [link_flat $lane_netlist $top_netlist]
-if {[llength $lanes] != 4} {
-  puts "flat_timing: FAIL found [llength $lanes] lane instances, not 4"
-  exit 1
-}
+# Link the lanes as netlists, with their parasitics
+set lanes [open_flat_design flat_timing $corner]
 puts "flat_timing: linked, lanes $lanes"
-read_flat_parasitics flat_timing $lanes
 
 # Read the constraints of the functional mode
 set ::clock_tree_built $::env(TREE_BUILT)
