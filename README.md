@@ -181,7 +181,7 @@ otherwise.
 | SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 71,126 cells, top 223,780, as `scripts/check_cells.py` counts them) | `scripts/check_cells.py` in the clean rebuild at `cf17612` | met |
 | idle power | at most 15% of the workload | 12.43% (idle 3.1765 mW, workload 25.5573 mW at TT; clock network 2.5376 and 10.3473 mW) | `make idle-power` in the clean rebuild at `cf17612`, sign-off SPEF | met, under the 13% aim |
 | flat timing | no negative slack with both levels flat | SS setup +11.8 ps, SS hold +24.4 ps, FF hold +7.4 ps; shift mode, scan inputs from clk: FF hold +10.1 ps in the lanes, +16.8 ps at the top | `make flat-timing` in the clean rebuild at `cf17612`, sign-off SPEF; `make flat-shift-hold` on the same databases | met |
-| CI | about 20 minutes | 620 s, passed | `.ci/run` in a fresh clone with an empty HOME at `62d33ab` | met |
+| CI | about 20 minutes | 621 s, passed | `.ci/run` in a fresh clone with an empty HOME at `e8d1414` | met |
 
 The lane and the top are both larger than the first estimates. Most of the
 excess is flip-flops that the specification fixes (input buffers, pixel
