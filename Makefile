@@ -53,7 +53,8 @@ OPENROAD = openroad -no_init -no_splash -exit
 
 .PHONY: cases model-check schedule pictures pictures-final bump-sources x-after-reset cells lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-views \
 	top-synth top-floorplan top-pdn top-scan top-place top-cts top-grt top-route top-eco top-final ci ci-flow ci-early \
-	ci-function-ste_lane ci-function-ste_top signoff signoff-run-ste_lane signoff-run-ste_top netlist-checks clean-lane clean-top
+	ci-function-ste_lane ci-function-ste_top signoff signoff-run-ste_lane signoff-run-ste_top netlist-checks clean-lane clean-top \
+	signoff-release signoff-release-ste_lane signoff-release-ste_top
 
 # Approved cells
 cells:
@@ -319,6 +320,17 @@ signoff:
 	$(MAKE) -k -j2 -Oline idle-power flat-timing || status=1; \
 	echo "signoff: finished in $$(( ($$(date +%s) - start) / 60 )) minutes, status $$status"; \
 	exit $$status
+
+# The release bars on the databases that make signoff left, each level in a
+# run of its own with its own folder, side by side
+signoff-release:
+	$(MAKE) -k -j2 -Oline signoff-release-ste_lane signoff-release-ste_top
+
+signoff-release-ste_lane:
+	signoff run signoff/ste_lane.toml --release --out build/signoff/ste_lane_release -j $(SIGNOFF_LANE_THREADS)
+
+signoff-release-ste_top:
+	signoff run signoff/ste_top.toml --release --out build/signoff/ste_top_release -j $(SIGNOFF_TOP_THREADS)
 
 clean-lane:
 	rm -rf build/ste_lane

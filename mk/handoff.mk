@@ -33,9 +33,12 @@ HANDOFF_VIEWS := gds/ste_top.gds lef/ste_top.lef \
 
 # Views from the final stages
 # The stages run first and skip themselves when current. The views are then
-# made in a second make, so that it sees the dates that the stages left.
+# made in a second make, so that it sees the dates that the stages left. That
+# make runs HANDOFF_JOBS sessions side by side: the 42 port sessions take
+# about 5 minutes so; one at a time, the first 10 took 20 minutes.
+HANDOFF_JOBS ?= 8
 handoff: top-final lane-views
-	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-views
 
 handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	@echo "handoff: writing $(HANDOFF_DIR)/MANIFEST.txt"
