@@ -9,11 +9,13 @@ the chip's clock controller, and you feed its power grid from bumps on M9.
 The ports and registers are described in the interface description, and the
 stream orders in the specification.
 
-The figures on this page come from the clean rebuild at ``cf17612``, in
-which ``make signoff`` rebuilt both levels from an empty build folder and
-signed both off, with every one of the project's own checks passing
-(record "Scan shift margin, measured port views and the clean rebuild at
-cf17612" in ``runs/``). The last section lists what is open.
+The figures on this page come from the clean rebuild of release 1.1 at
+``e9ed6a6``, in which ``make signoff`` rebuilt both levels from an empty
+build folder and signed both off, with every one of the project's own
+checks passing, and from ``make handoff`` and ``make
+handoff-liberty-check`` on its databases (record "Release 1.1: new-user
+trial and the clean rebuild at e9ed6a6" in ``runs/``). The last section
+lists what is open.
 
 Corners
 -------
@@ -378,7 +380,7 @@ figures into both views:
 ``make handoff-liberty-check`` times the views in a wrapper and both levels
 flat with their sign-off SPEF, each with an ideal clock edge, a 4 fF load
 and the sign-off derates, and compares every port's worst setup and hold
-slack. On the views of the clean rebuild at ``cf17612``, 4 port checks at
+slack. On the views of the release 1.1 rebuild, 4 port checks at
 each of SS, TT and FF differ by more than 5 ps, all at setup on
 ``scan_out[4]``, ``[8]``, ``[12]`` and ``[16]``, where the view is
 pessimistic by up to 11.5 ps: each leaves a lane's chain through a small

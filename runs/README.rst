@@ -708,6 +708,28 @@ run is in this folder.
      - 0
      - 41,559
      - 4,038.0
+   * - release 1.1 rebuild at ``e9ed6a6`` (fresh clone laid out as CI's, ``lock`` judged), lane
+     - ``e9ed6a6``
+     - lane
+     - detailed route (no violation), ECO, GDS, whole sign-off in ``make signoff``: SIGNOFF PASS, 29 passed; also with ``--release``; every stage's figures equal those of ``cf17612``
+     - -12.1 (tree stage); -97.8 (first global route); +8.9 (end of global route); +19.2 (sign-off)
+     - 0 (end of global route)
+     - +11.5 FF (end of global route); +10.1 FF (sign-off)
+     - 0
+     - 0
+     - 36,149
+     - 3,964.1
+   * - release 1.1 rebuild at ``e9ed6a6``, top
+     - ``e9ed6a6``
+     - top
+     - detailed route (no violation), ECO, GDS, whole sign-off in ``make signoff``: SIGNOFF PASS, 30 passed; also with ``--release``; every own check passed, status 0 after 130 minutes
+     - -20.7 (tree stage); -56.3 (first global route); +9.8 (end of global route); -72.5 (routed); +16.0 (after the ECO and at sign-off)
+     - 0 (after the ECO)
+     - +15.1 FF (end of global route); +7.4 FF (sign-off)
+     - 0
+     - 0
+     - 41,559
+     - 4,038.0
 
 Records:
 
@@ -731,3 +753,4 @@ Records:
 * ``2026-12-25-top-late-registers.rst``: the top's late registers and the lanes' balance, layers by resistance at global route, and the slew repair on the final routes
 * ``2026-12-25-lane-views-and-balance.rst``: the lanes' views with derated input checks by input edge, the lanes balanced by their mean clock, the lane's hold buffers sized down, the chains stitched by clock leaf, the early Liberty views, the clean rebuilds at ``99f05fe`` and ``465d051``, and the ECO step that closed the top's last 0.6 ps
 * ``2026-12-25-shift-margin-and-port-views.rst``: the lane's scan shift paths at a hold margin of their own, the hand-off views' measured ports, and the clean rebuild at ``cf17612`` in which ``make signoff`` passed
+* ``2026-12-26-release-1.1.rst``: the README followed as a new user would, its mends, and the clean rebuild of release 1.1 at ``e9ed6a6`` with its release runs, against ``cf17612``; which run wrote the top's recorded 23,192 timed endpoints

@@ -35,5 +35,5 @@ ste_top,pixel_cycles_headroom,2
 ste_top,power_mw,156.708
 ste_top,setup_slack_ns,0.016016
 ste_top,synth_cells,18306
-ste_top,timed_endpoints,23192
+ste_top,timed_endpoints,23160
 ste_top,wire_length_um,554733
