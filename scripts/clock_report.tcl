@@ -1,17 +1,4 @@
 # Clock network report of the flat top and its lanes
-#
-# Reads both final netlists and their parasitics at one corner, in the
-# functional mode's constraints, and writes:
-#   - the clock cells (buffers, inverters, clock gates) by master and by
-#     level, a level being the number of clock cells between the clk port
-#     and the cell's input;
-#   - the clock arrival, in ps after the clk edge, at each group of clock
-#     sinks: the top's registers on clk, the registers on port paths, the
-#     lane clock pins, the lanes' registers, the line-buffer SRAMs and the
-#     lite_clk registers, as minimum, mean, maximum and count;
-#   - each port register's distance from the port registers' mean, the
-#     worst of them, and the count beyond 5% of the period.
-# The report fails if a group is empty or a sink has no clock arrival.
 
 set corner $::env(CORNER)
 sta::set_thread_count $::env(THREADS)
@@ -21,51 +8,22 @@ set ::clock_tree_built 1
 source constraints/ste_top.sdc
 puts "clock_report: corner $corner, mode $mode"
 
-# Clock cells by level
-# The walk follows every net from the clk port through cells whose master is
-# a buffer, an inverter or a clock gate, across the lanes' boundary.
-proc is_clock_cell {ref} {
-  return [regexp {^(BUF|INV|ICG|HB)} $ref]
-}
+# Clock cells by stage
+set network [walk_clock_network]
+set clock_cells [dict get $network cells]
+set clock_nets [dict get $network nets]
 set levels {}
-set frontier [list [get_nets clk]]
-set level 0
-set seen {}
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    foreach pin [get_pins -quiet -of_objects $net] {
-      if {[get_property $pin direction] ne "input"} continue
-      if {[get_property $pin is_hierarchical]} {
-        # Into a lane: the net inside the instance
-        set inner [get_nets -quiet [get_full_name $pin]]
-        if {[llength $inner]} {
-          lappend next {*}$inner
-        }
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      set name [get_full_name $cell]
-      if {[dict exists $seen $name]} continue
-      set ref [get_property $cell ref_name]
-      if {![is_clock_cell $ref]} continue
-      if {[string match ICG* $ref] && [get_property $pin lib_pin_name] ne "CLK"} continue
-      dict set seen $name 1
-      set base [regsub {_ASAP7_75t_[A-Z]+$} $ref {}]
-      dict incr levels "$level $base"
-      foreach out [get_pins -of_objects $cell -filter "direction == output"] {
-        lappend next [get_nets -of_objects $out]
-      }
-    }
-  }
-  set frontier $next
-  incr level
+set stages 0
+dict for {name entry} $clock_cells {
+  lassign $entry level ref
+  dict incr levels "$level [regsub {_ASAP7_75t_[A-Z]+$} $ref {}]"
+  set stages [expr {max($stages, $level + 1)}]
 }
 set masters [lsort -unique [lmap key [dict keys $levels] { lindex $key 1 }]]
 set by_master {}
 puts "clock_report: clock cells by level"
 puts "clock_report: [format %-6s level] [join [lmap m $masters { format %-8s $m }] {}]"
-for {set l 0} {$l < $level} {incr l} {
+for {set l 0} {$l < $stages} {incr l} {
   set row {}
   foreach master $masters {
     set count [expr {[dict exists $levels "$l $master"] ? [dict get $levels "$l $master"] : 0}]
@@ -75,7 +33,7 @@ for {set l 0} {$l < $level} {incr l} {
   puts "clock_report: [format %-6s $l] $row"
 }
 puts "clock_report: [format %-6s all] [join [lmap m $masters { format %-8s [dict get $by_master $m] }] {}]"
-puts "clock_report: [dict size $seen] clock cells in all, [expr {$level - 1}] levels"
+puts "clock_report: [dict size $clock_cells] clock cells in all, $stages levels"
 
 # Clock arrival at a pin: the latest rise of any clock, less its edge time
 proc clock_arrival {pin} {
@@ -100,10 +58,21 @@ proc clock_arrival {pin} {
   return $latency
 }
 
+# Clock stages ahead of a pin, from the walk
+proc sink_depth {pin} {
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {![dict exists $::clock_nets $net]} {
+    error "the clock walk does not reach [get_full_name $pin] (net $net)"
+  }
+  return [dict get $::clock_nets $net]
+}
+
 # Sink groups
+set top_clock_pins {}
 set groups {top_registers port_registers lane_clock_pins lane_registers line_buffer_srams lite_registers}
 foreach group $groups {
   dict set arrivals $group {}
+  dict set depths $group {}
 }
 set lite_gclk [get_full_name [get_pins -hierarchical *lite*/GCLK]]
 set port_names {}
@@ -121,20 +90,25 @@ foreach pin [all_registers -clock_pins] {
   set name [get_full_name $cell]
   set ref [get_property $cell ref_name]
   set arrival [clock_arrival $pin]
+  set depth [sink_depth $pin]
   if {[string match fakeram7* $ref]} {
-    dict lappend arrivals line_buffer_srams $arrival
+    set group line_buffer_srams
   } elseif {[regexp {^u_lane[0-3]/} $name]} {
-    dict lappend arrivals lane_registers $arrival
+    set group lane_registers
   } else {
     set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
     if {"lite_clk" in $clocks} {
-      dict lappend arrivals lite_registers $arrival
+      set group lite_registers
     } else {
-      dict lappend arrivals top_registers $arrival
+      set group top_registers
+      lappend top_clock_pins $pin
     }
   }
+  dict lappend arrivals $group $arrival
+  dict lappend depths $group $depth
   if {[dict exists $port_names $name] && ![regexp {^u_lane[0-3]/} $name]} {
     dict lappend arrivals port_registers $arrival
+    dict lappend depths port_registers $depth
     dict set port_arrival $name $arrival
   }
 }
@@ -154,6 +128,7 @@ foreach lane $lanes {
     exit 1
   }
   dict lappend arrivals lane_clock_pins $latest
+  dict lappend depths lane_clock_pins [dict get $clock_nets $lane/clk]
 }
 
 puts "clock_report: clock arrival at $corner in ps (minimum, mean, maximum, spread, count)"
@@ -167,6 +142,118 @@ foreach group $groups {
   set max [tcl::mathfunc::max {*}$values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   puts [format "clock_report: %-18s %7.1f %7.1f %7.1f %6.1f %6d" $group $min $mean $max [expr {$max - $min}] [llength $values]]
+}
+
+puts "clock_report: clock stages from the clk port at $corner (minimum, mean, maximum, count)"
+foreach group $groups {
+  set values [dict get $depths $group]
+  if {[llength $values] != [llength [dict get $arrivals $group]]} {
+    puts "clock_report: FAIL group $group has [llength $values] depths for [llength [dict get $arrivals $group]] sinks"
+    exit 1
+  }
+  set mean [expr {double([tcl::mathop::+ {*}$values]) / [llength $values]}]
+  puts [format "clock_report: depth %-18s %4d %6.2f %4d %6d" $group \
+    [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+# Split the top registers' insertion by stage kind
+# Each register's latest clock path is cut into cell delays, by the kind of
+# cell, and wire delays from a driver to the next input. The kinds come from
+# the names that the tree stage gives its cells.
+proc stage_kind {cell} {
+  set name [lindex [split [get_full_name $cell] /] end]
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    return gate
+  }
+  if {[string match *delay* $name]} {
+    return delay
+  }
+  if {[string match *leaf* $name]} {
+    return leaf
+  }
+  if {[regexp {^(lane_trunk|lane_clock|sram_clock)|_repeat[0-9]+$} $name]} {
+    return trunk
+  }
+  return tree
+}
+
+proc pin_arrival {pin} {
+  set name [get_full_name $pin]
+  if {![dict exists $::pin_arrivals $name]} {
+    dict set ::pin_arrivals $name [clock_arrival $pin]
+  }
+  return [dict get $::pin_arrivals $name]
+}
+
+proc latest_clock_path {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set latest ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {\(clock prop\)} [$path tag]]} continue
+    if {$latest eq "" || [$path arrival] > $latest_arrival} {
+      set latest [$path pins]
+      set latest_arrival [$path arrival]
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "no clock path to [get_full_name $pin]"
+  }
+  if {[get_full_name [lindex $latest end]] ne [get_full_name $pin]} {
+    set latest [lreverse $latest]
+  }
+  return $latest
+}
+
+set kinds {trunk tree delay gate leaf wire}
+set pin_arrivals {}
+set kind_sums {}
+set kind_counts {}
+foreach kind $kinds {
+  dict set kind_sums $kind 0.0
+  dict set kind_counts $kind 0
+}
+set origin_sum 0.0
+foreach pin $top_clock_pins {
+  set pins [latest_clock_path $pin]
+  set previous [lindex $pins 0]
+  set origin [pin_arrival $previous]
+  foreach next [lrange $pins 1 end] {
+    set step [expr {[pin_arrival $next] - [pin_arrival $previous]}]
+    if {[get_property $previous direction] eq "input" && [get_property $next direction] eq "output"} {
+      set kind [stage_kind [get_cells -of_objects $next]]
+      dict incr kind_counts $kind
+    } else {
+      set kind wire
+    }
+    dict set kind_sums $kind [expr {[dict get $kind_sums $kind] + $step}]
+    set previous $next
+  }
+  set origin_sum [expr {$origin_sum + $origin}]
+}
+set count [llength $top_clock_pins]
+set insertion [expr {[tcl::mathop::+ {*}[dict values $kind_sums]] / $count}]
+puts [format "clock_report: top register insertion at %s by stage kind, mean of %d registers (ps, stages, share)" $corner $count]
+foreach kind $kinds {
+  set mean [expr {[dict get $kind_sums $kind] / $count}]
+  set stages [expr {double([dict get $kind_counts $kind]) / $count}]
+  puts [format "clock_report: insertion %-6s %7.1f %6.2f %5.1f%%" $kind $mean $stages [expr {100.0 * $mean / $insertion}]]
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}[dict get $arrivals top_registers]] / [llength [dict get $arrivals top_registers]]}]
+set origin [expr {$origin_sum / $count}]
+puts [format "clock_report: insertion all    %7.1f against a mean arrival of %.1f ps, %.1f ps at the clock port" \
+  $insertion $mean_arrival $origin]
+if {abs($insertion + $origin - $mean_arrival) > 0.5} {
+  puts "clock_report: FAIL the stage kinds do not add up to the top registers' mean arrival"
+  exit 1
+}
+set stage_sum [expr {double([tcl::mathop::+ {*}[dict values $kind_counts]]) / $count}]
+set depth_mean [expr {double([tcl::mathop::+ {*}[dict get $depths top_registers]]) / $count}]
+if {abs($stage_sum - $depth_mean) > 0.005} {
+  puts [format "clock_report: FAIL the paths give %.2f stages to the top registers and the walk %.2f" $stage_sum $depth_mean]
+  exit 1
 }
 
 # Port registers against their mean

@@ -51,3 +51,41 @@ proc open_flat_design {prefix corner} {
   read_flat_parasitics $prefix $lanes
   return $lanes
 }
+
+# Walk the clock network from the clk port
+# The walk follows every net through buffers, inverters and the CLK pin of
+# clock gates, and crosses into the lanes without counting a stage there.
+# It returns a dictionary with the clock cells (name to stage and master)
+# and the nets (name to the number of clock cells ahead of the net).
+proc walk_clock_network {} {
+  set cells {}
+  set nets {}
+  set frontier [list [list [get_nets clk] 0]]
+  while {[llength $frontier]} {
+    lassign [lindex $frontier 0] net depth
+    set frontier [lrange $frontier 1 end]
+    set net_name [get_full_name $net]
+    if {[dict exists $nets $net_name]} continue
+    dict set nets $net_name $depth
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} continue
+      if {[get_property $pin is_hierarchical]} {
+        foreach inner [get_nets -quiet [get_full_name $pin]] {
+          lappend frontier [list $inner $depth]
+        }
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[dict exists $cells $name]} continue
+      set ref [get_property $cell ref_name]
+      if {![regexp {^(BUF|INV|ICG|HB)} $ref]} continue
+      if {[string match ICG* $ref] && [get_property $pin lib_pin_name] ne "CLK"} continue
+      dict set cells $name [list $depth $ref]
+      foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend frontier [list [get_nets -of_objects $out] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return [dict create cells $cells nets $nets]
+}
