@@ -1,6 +1,6 @@
 # Idle power and flat timing
 
-.PHONY: idle-power idle-power-self-test flat-timing flat-timing-self-test
+.PHONY: idle-power idle-power-self-test power-groups power-groups-self-test flat-timing flat-timing-self-test
 
 # Final netlists and parasitics of both levels
 # Set PARASITICS=0 to time or measure a netlist without a SPEF, and
@@ -40,6 +40,29 @@ idle-power-self-test:
 	  if ! python3 -c "import sys; sys.exit(0 if $$ratio > 0.15 else 1)"; then \
 	    echo "idle-power-self-test: FAIL forced-open gates give ratio $$ratio, within the limit"; exit 1; fi; \
 	  echo "idle-power-self-test: PASS forced-open gates give ratio $$ratio, so the check fails as it must"
+
+# Power by group and level in both windows
+# The activity is the one that make idle-power recorded, so the bench is not
+# run again. Point POWER_ACTIVITY at another run's folder to measure that.
+POWER_ACTIVITY ?= build/power/run
+
+power-groups:
+	mkdir -p build/power
+	$(IDLE_POWER) --groups --activity $(POWER_ACTIVITY) --out build/power/groups | tee build/power/groups.log
+
+# A missing top SPEF must stop the measurement
+power-groups-self-test:
+	mkdir -p build/power
+	rm -f build/power/missing.spef
+	python3 scripts/idle_power.py --top-netlist $(FINAL_TOP_NETLIST) --lane-netlist $(FINAL_LANE_NETLIST) \
+	  --top-spef build/power/missing.spef --lane-spef $(call lane_spef,TT) --tree-built $(TREE_BUILT) \
+	  --corner TT --threads $(THREADS) --groups --activity $(POWER_ACTIVITY) --out build/power/groups_self_test \
+	  > build/power/groups_self_test.log 2>&1; \
+	status=$$?; \
+	grep 'FAIL' build/power/groups_self_test.log | head -2; \
+	if [ $$status = 0 ] || grep -q '^idle_power: group ' build/power/groups_self_test.log; then \
+	  echo "power-groups-self-test: FAIL a missing SPEF gave power by group"; exit 1; fi; \
+	echo "power-groups-self-test: PASS a missing SPEF stops the measurement with status $$status, as it must"
 
 # Flat timing, one corner a session
 FLAT_TIMING = SIGNOFF_MODE=func TOP_NETLIST=$(FINAL_TOP_NETLIST) LANE_NETLIST=$(FINAL_LANE_NETLIST) \

@@ -226,7 +226,8 @@ def measure(args, name, activity, log_path):
     say(f"measuring the {name} window, log in {log_path}")
     env = dict(os.environ, CORNER=args.corner, ACTIVITY=str(activity), TOP_NETLIST=args.top_netlist,
                LANE_NETLIST=args.lane_netlist, TOP_SPEF=args.top_spef, LANE_SPEF=args.lane_spef,
-               TREE_BUILT=args.tree_built, THREADS=str(args.threads), SIGNOFF_MODE="func")
+               TREE_BUILT=args.tree_built, THREADS=str(args.threads), SIGNOFF_MODE="func",
+               POWER_GROUPS="1" if args.groups else "0")
     with open(log_path, "w") as log:
         session = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", "scripts/idle_power.tcl"],
                                  stdout=log, stderr=subprocess.STDOUT, env=env)
@@ -266,32 +267,45 @@ def measure(args, name, activity, log_path):
     result = re.search(r"^idle_power: RESULT cells_mw (\S+) clock_mw (\S+)", text, re.M)
     if not result:
         stop(f"no power figure in {log_path}")
-    return float(result[1]), float(result[2])
+    if not args.groups:
+        return float(result[1]), float(result[2]), {}
+
+    # Read the groups and check that they add up to the cells' power
+    groups = {}
+    for level, group, count, value in re.findall(r"^idle_power: GROUP (\S+) (\S+) (\d+) (\S+)$", text, re.M):
+        groups[(level, group)] = (int(count), float(value))
+    total = re.search(r"^idle_power: GROUPS sum_mw (\S+) cells_mw (\S+)$", text, re.M)
+    if not groups or not total:
+        stop(f"{name}: no power by group in {log_path}")
+    group_sum, cell_sum = float(total[1]), float(total[2])
+    if abs(group_sum - float(result[1])) > 1e-3 * float(result[1]) or abs(cell_sum - float(result[1])) > 1e-3 * float(result[1]):
+        stop(f"{name}: the groups add up to {group_sum:.4f} mW and the cells to {cell_sum:.4f} mW, "
+             f"against {float(result[1]):.4f} mW for the design")
+    say(f"{name}: groups add up to {group_sum:.4f} mW against {float(result[1]):.4f} mW for the design")
+    raised = re.search(r"^idle_power: (\d+) registers draw more with their data quiet, (\S+) mW in all$", text, re.M)
+    if not raised:
+        stop(f"{name}: no count of the registers set quiet in {log_path}")
+    say(f"{name}: {raised[1]} registers draw more with their data quiet ({raised[2]} mW in all)")
+    return float(result[1]), float(result[2]), groups
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--lane-netlist", required=True)
-    parser.add_argument("--top-spef", default="none")
-    parser.add_argument("--lane-spef", default="none")
-    parser.add_argument("--tree-built", default="1")
-    parser.add_argument("--corner", default="TT")
-    parser.add_argument("--limit", type=float, default=0.15)
-    parser.add_argument("--min-annotated", type=float, default=0.90)
-    parser.add_argument("--out", default="build/power/run")
-    parser.add_argument("--bench", default="build/power/bench")
-    parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--gates-open", action="store_true")
-    parser.add_argument("--idle-log", help="use this log of the idle run for the window")
-    args = parser.parse_args()
+# Print the power by group of both windows
+def report_groups(workload, idle):
+    levels = list(dict.fromkeys(level for level, _ in workload))
+    names = list(dict.fromkeys(group for _, group in workload))
+    say("power by group at TT in mW (cells, workload, idle)")
+    for level in levels:
+        for group in names:
+            count, busy = workload.get((level, group), (0, 0.0))
+            quiet = idle.get((level, group), (0, 0.0))[1]
+            say(f"group {level:8s} {group:20s} {count:7d} {busy:9.4f} {quiet:9.4f}")
+        busy = sum(value for (row, _), (_, value) in workload.items() if row == level)
+        quiet = sum(value for (row, _), (_, value) in idle.items() if row == level)
+        say(f"group {level:8s} {'all':20s} {'':7s} {busy:9.4f} {quiet:9.4f}")
 
-    folder = Path(args.out)
-    folder.mkdir(parents=True, exist_ok=True)
-    netlists = [Path(args.lane_netlist), Path(args.top_netlist)]
-    for netlist in netlists:
-        if not netlist.exists():
-            stop(f"{netlist} is missing")
+
+# Record both windows' activity on the gate-level bench
+def record_activity(args, folder, netlists):
     bench = Path(args.bench)
     bench.mkdir(parents=True, exist_ok=True)
     write_models(netlists, bench, args.corner)
@@ -334,13 +348,69 @@ def main():
     cycles = figure(workload_log, "cycles")
     say(f"workload frame {cycles} cycles")
 
+    return pin_activity(args, idle_activity), pin_activity(args, workload_activity), bench_ok
+
+
+
+# Take both windows' activity from an earlier run's folder
+# The bench verdicts come from that run's logs, so a window whose run failed
+# the bench still fails here.
+def earlier_activity(folder):
+    say(f"activity taken from {folder}")
+    files = {name: folder / name for name in ("idle.log", "idle_pins.saif", "workload.log", "workload_pins.saif")}
+    for path in files.values():
+        if not path.is_file() or path.stat().st_size == 0:
+            stop(f"{path} is missing or empty")
+    idle_log = files["idle.log"].read_text()
+    workload_log = files["workload.log"].read_text()
+    start = figure(idle_log, "idle_start_ns")
+    end = figure(idle_log, "idle_end_ns")
+    if start is None or end is None or end <= start:
+        stop(f"{files['idle.log']} gives no idle window")
+    say(f"idle window {start} to {end} ns, workload frame {figure(workload_log, 'cycles')} cycles")
+    bench_ok = {"idle": "BENCH PASS" in idle_log.splitlines()[-8:],
+                "workload": "BENCH PASS" in workload_log.splitlines()[-8:]}
+    return files["idle_pins.saif"], files["workload_pins.saif"], bench_ok
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--lane-netlist", required=True)
+    parser.add_argument("--top-spef", default="none")
+    parser.add_argument("--lane-spef", default="none")
+    parser.add_argument("--tree-built", default="1")
+    parser.add_argument("--corner", default="TT")
+    parser.add_argument("--limit", type=float, default=0.15)
+    parser.add_argument("--min-annotated", type=float, default=0.90)
+    parser.add_argument("--out", default="build/power/run")
+    parser.add_argument("--bench", default="build/power/bench")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--gates-open", action="store_true")
+    parser.add_argument("--idle-log", help="use this log of the idle run for the window")
+    parser.add_argument("--groups", action="store_true", help="split each window's power by group and level")
+    parser.add_argument("--activity", help="take both windows' activity from this folder of an earlier run")
+    args = parser.parse_args()
+
+    folder = Path(args.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    netlists = [Path(args.lane_netlist), Path(args.top_netlist)]
+    for netlist in netlists:
+        if not netlist.exists():
+            stop(f"{netlist} is missing")
+    if args.activity:
+        idle_activity, workload_activity, bench_ok = earlier_activity(Path(args.activity))
+    else:
+        idle_activity, workload_activity, bench_ok = record_activity(args, folder, netlists)
+
     # Measure both windows
-    idle_activity = pin_activity(args, idle_activity)
-    workload_activity = pin_activity(args, workload_activity)
-    idle_mw, idle_clock_mw = measure(args, "idle", idle_activity, folder / "idle_power.log")
+    idle_mw, idle_clock_mw, idle_groups = measure(args, "idle", idle_activity, folder / "idle_power.log")
     say(f"idle {idle_mw:.4f} mW, clock network {idle_clock_mw:.4f} mW")
-    workload_mw, workload_clock_mw = measure(args, "workload", workload_activity, folder / "workload_power.log")
+    workload_mw, workload_clock_mw, workload_groups = measure(args, "workload", workload_activity,
+                                                              folder / "workload_power.log")
     say(f"workload {workload_mw:.4f} mW, clock network {workload_clock_mw:.4f} mW")
+    if args.groups:
+        report_groups(workload_groups, idle_groups)
 
     # Judge the ratio
     ratio = idle_mw / workload_mw
