@@ -69,7 +69,7 @@ proc sink_depth {pin} {
 
 # Sink groups
 set top_clock_pins {}
-set groups {top_registers port_registers lane_clock_pins lane_registers line_buffer_srams lite_registers}
+set groups {top_registers port_registers lane_clock_pins lane_registers lane_srams line_buffer_srams lite_registers}
 foreach group $groups {
   dict set arrivals $group {}
   dict set depths $group {}
@@ -93,6 +93,8 @@ foreach pin [all_registers -clock_pins] {
   set depth [sink_depth $pin]
   if {[string match fakeram7* $ref]} {
     set group line_buffer_srams
+  } elseif {[string match fakeram* $ref]} {
+    set group lane_srams
   } elseif {[regexp {^u_lane[0-3]/} $name]} {
     set group lane_registers
   } else {
