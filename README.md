@@ -210,7 +210,9 @@ figures.
 | `make x-after-reset` | simulates both netlists (placed, or final with `XRESET_STAGE=8_final`) in Icarus and fails on an unknown control output after reset |
 | `make pictures` | redraws the placed layout pictures in `doc/` |
 | `make pictures-final` | draws both routed levels from their GDS (klayout) and the top's clock tree over its final placement |
-| `make clock-report` | clock arrivals at the top's registers, port registers, lane pins, SRAMs and `lite_clk` registers, flat, per corner |
+| `make clock-report` | clock arrivals and clock stages at the top's registers, port registers, lane pins, SRAMs and `lite_clk` registers, flat, per corner, with the top registers' insertion by stage kind and wire; `make clock-report-self-test` must fail on a netlist without a clock |
+| `make power-groups` | standard-cell power at TT in the workload and idle windows of `make idle-power`, by level and group (clock cells, register clock pins, hold buffers on and off scan shift paths, other logic, leakage by flavour); `make power-groups-self-test` must fail on a missing SPEF |
+| `make flavour-share` | cells and leakage at TT by flavour for each level's final netlist; `make flavour-share-self-test` must fail on a cell of no known flavour |
 | `make flow-vs-signoff` | the flow's final timing against sign-off's on the top's worst paths |
 | `make handoff` | writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC by mode, databases, cell list) from the final databases into `build/handoff` |
 | `make handoff-liberty-check` | compares the hand-off Liberty views with flat timing, port by port, at SS, TT and FF, both with the sign-off derates |
