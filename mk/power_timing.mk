@@ -54,11 +54,11 @@ power-groups:
 power-groups-self-test:
 	mkdir -p build/power
 	rm -f build/power/missing.spef
+	status=0; \
 	python3 scripts/idle_power.py --top-netlist $(FINAL_TOP_NETLIST) --lane-netlist $(FINAL_LANE_NETLIST) \
 	  --top-spef build/power/missing.spef --lane-spef $(call lane_spef,TT) --tree-built $(TREE_BUILT) \
 	  --corner TT --threads $(THREADS) --groups --activity $(POWER_ACTIVITY) --out build/power/groups_self_test \
-	  > build/power/groups_self_test.log 2>&1; \
-	status=$$?; \
+	  > build/power/groups_self_test.log 2>&1 || status=$$?; \
 	grep 'FAIL' build/power/groups_self_test.log | head -2; \
 	if [ $$status = 0 ] || grep -q '^idle_power: group ' build/power/groups_self_test.log; then \
 	  echo "power-groups-self-test: FAIL a missing SPEF gave power by group"; exit 1; fi; \
