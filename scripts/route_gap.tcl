@@ -19,44 +19,62 @@ foreach file $inputs {
   }
 }
 
-# Load the top as the ECO stage does
-set ::env(DESIGN) ste_top
-set ::env(BUILD_DIR) [file dirname $result]
-source flow/setup.tcl
-source flow/corners.tcl
-read_db $::env(ODB)
-set block [ord::get_db_block]
-define_slow_and_fast_scenes
-keep_to_approved_cells
-
 proc read_both {file} {
   foreach scene {ss ff} {
     read_spef -corner $scene $file
   }
 }
 
-# Bring in the parasitics
-# The routed way reads the extraction before and after the constraints, as
-# flow/eco.tcl does. The global way routes the saved database again with the
-# options of flow/grt.tcl, because the saved guides cannot carry an estimate.
-# The mixed way reads a list of SPEF files per trial (see below).
-if {$way in {routed mixed}} {
-  read_both $::env(SPEF)
-}
-set ::clock_tree_built 1
-read_sdc constraints/ste_top.sdc
-set_wire_parasitics
-if {$way eq "routed"} {
-  read_both $::env(SPEF)
-} elseif {$way eq "global"} {
-  set_wire_rc -clock -layer M5
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  puts "route_gap: pin access and global route"
-  pin_access
-  global_route -congestion_iterations 50 -resistance_aware
+# Replay the global route stage
+# The global route that 7_grt.odb was timed on is not in the database, and
+# its guides cannot carry an estimate (GRT-0008). A fresh full route of
+# 7_grt.odb differs from the flow's incremental routes (-16.7 ps against
+# +9.8 ps), so the stage itself runs again from 6_cts.odb, into a folder of
+# its own, and is timed where it ends.
+set ::env(DESIGN) ste_top
+set ::env(BUILD_DIR) [file dirname $result]
+if {$way eq "replay"} {
+  set replay $::env(BUILD_DIR)/replay
+  file mkdir $replay/reports
+  file delete $replay/6_cts.odb
+  file link -symbolic $replay/6_cts.odb [file normalize $::env(ODB)]
+  set ::env(BUILD_DIR) $replay
+  set ::env(GRT_HOLD_MARGIN) $::env(HOLD_MARGIN)
+  set ::env(GRT_SHIFT_HOLD_MARGIN) $::env(HOLD_MARGIN)
+  puts "route_gap: running flow/grt.tcl from $::env(ODB) in $replay"
+  source flow/grt.tcl
   estimate_parasitics -global_routing -spef_file $result.spef
   puts "route_gap: wrote $result.spef"
+} else {
+  # Load the top as the ECO stage does
+  source flow/setup.tcl
+  source flow/corners.tcl
+  read_db $::env(ODB)
+  set block [ord::get_db_block]
+  define_slow_and_fast_scenes
+  keep_to_approved_cells
+
+  # Bring in the parasitics
+  # The routed way reads the extraction before and after the constraints, as
+  # flow/eco.tcl does. The mixed way reads a list of SPEF files per trial.
+  if {$way in {routed mixed}} {
+    read_both $::env(SPEF)
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/ste_top.sdc
+  set_wire_parasitics
+  if {$way eq "routed"} {
+    read_both $::env(SPEF)
+  } elseif {$way eq "global"} {
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+    puts "route_gap: pin access and a full global route"
+    pin_access
+    global_route -congestion_iterations 50 -resistance_aware
+    estimate_parasitics -global_routing -spef_file $result.spef
+    puts "route_gap: wrote $result.spef"
+  }
 }
 if {$way ne "mixed"} {
   report_slack route_gap_$way
@@ -173,6 +191,14 @@ proc wire_layers {net} {
   list $lengths $vias
 }
 
+proc sta_net {name} {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    set net [get_nets -quiet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
 proc path_nets {tag} {
   set file [open $::result.$tag.json]
   set text [read $file]
@@ -212,9 +238,20 @@ proc write_nets {tag} {
 if {$way eq "routed"} {
   write_paths routed
   write_nets routed
-} elseif {$way eq "global"} {
-  write_paths global
-  set nets [write_nets global]
+
+  # List the macros and lanes for the placement of the nets
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set table [open $result.macros w]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    puts $table [join [list [$inst getName] [[$inst getMaster] getName] \
+      {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $units} }]] \t]
+  }
+  close $table
+} elseif {$way in {global replay}} {
+  write_paths $way
+  set nets [lmap net [write_nets $way] { sta_net [$net getName] }]
   report_wire_length -net $nets -global_route -verbose -file $result.global.lengths
   puts "route_gap: wrote $result.global.lengths"
   read_guides $::env(GUIDE)
