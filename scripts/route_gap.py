@@ -27,6 +27,8 @@ def run_session(name, settings, args):
         "LANE_DIR": args.lane_dir,
         "CELLS_DIR": args.cells_dir,
         "THREADS": str(args.threads),
+        "FLOW_HOME": args.flow_home,
+        "VTS": args.vts,
     })
     log = os.path.join(args.out, name + ".log")
     print(f"route_gap: {name} session, log in {log}", flush=True)
@@ -66,13 +68,13 @@ def read_spef(path, wanted):
             if in_map:
                 match = re.match(r"^(\*\d+)\s+(\S+)", line)
                 if match:
-                    names[match.group(1)] = plain(match.group(2))
+                    names[match.group(1)] = match.group(2)
                     continue
                 if line.strip() and not line.startswith("*NAME_MAP"):
                     in_map = False
             if line.startswith("*D_NET"):
                 token = line.split()[1]
-                name = names.get(token, plain(token))
+                name = plain(names.get(token, token))
                 current = name if name in wanted else None
                 if current:
                     nets[current] = {"lines": [line], "ground": 0.0, "coupling": 0.0, "r": 0.0, "rs": 0}
@@ -100,8 +102,7 @@ def read_spef(path, wanted):
             elif word and section == "res":
                 net["r"] += float(word.split()[3])
                 net["rs"] += 1
-    header_text = "".join(header)
-    return header_text, nets
+    return names, nets
 
 
 def cap_scale(path):
@@ -115,33 +116,50 @@ def cap_scale(path):
     return c_unit, r_unit
 
 
-# Write chosen nets of a SPEF with their R and C scaled
-def write_partial(path, header, nets, factors):
-    with open(path, "w") as spef:
-        spef.write(header)
-        for name, (r_factor, c_factor) in factors.items():
-            section = None
-            for line in nets[name]["lines"]:
-                word = line.strip()
-                fields = word.split()
-                if word.startswith("*D_NET"):
-                    total = float(fields[2]) * c_factor
-                    spef.write(f"*D_NET {fields[1]} {total:.6g}\n")
+# Rewrite a net's SPEF lines with its R and C scaled, in the units and
+# names of the global route's SPEF
+def rewrite(lines, names, c_unit, r_unit, r_factor=1.0, c_factor=1.0):
+    def rename(line):
+        return re.sub(r"\*(\d+)", lambda match: names.get("*" + match.group(1), match.group(0)), line)
+
+    written = []
+    section = None
+    for line in lines:
+        fields = rename(line).split()
+        if not fields:
+            continue
+        if fields[0] == "*D_NET":
+            fields[2] = f"{float(fields[2]) * c_unit * c_factor:.6g}"
+        elif fields[0] in ("*CONN", "*CAP", "*RES", "*END"):
+            section = fields[0]
+        elif section == "*CONN" and "*L" in fields:
+            at = fields.index("*L") + 1
+            fields[at] = f"{float(fields[at]) * c_unit:.6g}"
+        elif section == "*CAP":
+            fields[-1] = f"{float(fields[-1]) * c_unit * c_factor:.6g}"
+        elif section == "*RES":
+            fields[-1] = f"{float(fields[-1]) * r_unit * r_factor:.6g}"
+        written.append(" ".join(fields) + "\n")
+    return written
+
+
+# Write the global route's SPEF with some nets replaced
+def write_trial(path, base, replaced):
+    with open(base) as spef, open(path, "w") as trial:
+        skipping = False
+        for line in spef:
+            if line.startswith("*D_NET"):
+                name = plain(line.split()[1])
+                if name in replaced:
+                    trial.writelines(replaced[name])
+                    skipping = True
                     continue
-                if word.startswith("*CAP"):
-                    section = "cap"
-                elif word.startswith("*RES"):
-                    section = "res"
-                elif word.startswith("*"):
-                    section = None
-                elif fields and section == "cap":
-                    fields[-1] = f"{float(fields[-1]) * c_factor:.6g}"
-                    line = " ".join(fields) + "\n"
-                elif fields and section == "res":
-                    fields[-1] = f"{float(fields[-1]) * r_factor:.6g}"
-                    line = " ".join(fields) + "\n"
-                spef.write(line)
-            spef.write("\n")
+            if skipping:
+                if line.startswith("*END"):
+                    skipping = False
+                    trial.write("\n")
+                continue
+            trial.write(line)
 
 
 def read_paths(path):
@@ -233,6 +251,8 @@ def main():
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--hold-margin", type=int, default=15, help="the top's hold margin at global route")
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--vts", default=os.environ.get("VTS", "LVT RVT"))
     parser.add_argument("--reuse", action="store_true", help="keep the output of sessions already run")
     args = parser.parse_args()
     routed_spef = args.routed_spef or os.path.join(args.build, "reports", "7_eco_before.spef")
@@ -270,13 +290,16 @@ def main():
     print(f"route_gap: {len(routed)} paths, {len(routed_nets)} nets", flush=True)
 
     # Check that no cell changed between the databases
-    changed = []
+    changed = set()
+    rerouted = []
     for mine, theirs in zip(routed, global_paths):
-        cells = [(point["pin"], point["cell"]) for point in mine["source_path"] + mine["source_clock_path"]]
-        other = [(point["pin"], point["cell"]) for point in theirs["source_path"] + theirs["source_clock_path"]]
-        if cells != other:
-            changed.append(mine["endpoint"])
-    print(f"route_gap: {len(changed)} paths with a cell or pin changed between 7_grt and 7_route", flush=True)
+        sides = [{point["pin"]: point["cell"] for point in check["source_path"] + check["source_clock_path"]
+                  + check["target_clock_path"]} for check in (mine, theirs)]
+        changed.update(pin for pin in sides[0] if pin in sides[1] and sides[0][pin] != sides[1][pin])
+        if [point["pin"] for point in mine["source_path"]] != [point["pin"] for point in theirs["source_path"]]:
+            rerouted.append(mine["endpoint"])
+    print(f"route_gap: {len(changed)} path pins with another cell in 7_grt than in 7_route; "
+          f"{len(rerouted)} paths take other pins at global route: {' '.join(rerouted)}", flush=True)
 
     # Read both parasitics of the path nets
     data_nets = set()
@@ -289,8 +312,8 @@ def main():
     data_nets -= clock_nets
     wanted = data_nets | clock_nets
     global_spef = os.path.join(out, "replay_ss.spef")
-    g_header, g_nets = read_spef(global_spef, wanted)
-    x_header, x_nets = read_spef(routed_spef, wanted)
+    g_names, g_nets = read_spef(global_spef, wanted)
+    x_names, x_nets = read_spef(routed_spef, wanted)
     g_cap, g_res = cap_scale(global_spef)
     x_cap, x_res = cap_scale(routed_spef)
     lost = sorted(name for name in wanted if name not in g_nets or name not in x_nets)
@@ -340,26 +363,30 @@ def main():
             ("coupling", net["x_wire_r"] + net["vias"] * via_r, net["x_ground"] + net["x_coupling"]),
             ("resistance", net["x_r"], net["x_ground"] + net["x_coupling"]),
         ]
-    trials = [("global", [global_spef])]
-    clock_file = os.path.join(out, "trial_clock.spef")
-    write_partial(clock_file, x_header, x_nets, {name: (1.0, 1.0) for name in clock_nets if name in x_nets})
-    trials.append(("clock", trials[-1][1] + [clock_file]))
+    clock_lines = {name: rewrite(x_nets[name]["lines"], x_names, x_cap, x_res) for name in clock_nets - set(lost)}
+    data_lines = {name: rewrite(x_nets[name]["lines"], x_names, x_cap, x_res) for name in nets}
+    trials = [("global", global_spef)]
+
+    def add_trial(name, replaced):
+        path = os.path.join(out, "trial_" + name.replace(" ", "_") + ".spef")
+        write_trial(path, global_spef, replaced)
+        trials.append((name, path))
+        print(f"route_gap: wrote trial {name}, {len(replaced)} nets replaced", flush=True)
+
+    add_trial("clock", clock_lines)
     for index, step in enumerate(["length", "layer", "vias", "ground cap", "coupling", "resistance"]):
-        factors = {}
+        replaced = dict(clock_lines)
         for name, net in nets.items():
             label, r_target, c_target = net["targets"][index]
-            factors[name] = (ratio(r_target, net["g_r"]), ratio(c_target, net["g_c"]))
-        path = os.path.join(out, f"trial_{index}.spef")
-        write_partial(path, g_header, g_nets, factors)
-        trials.append((step, [global_spef, clock_file, path]))
-    data_file = os.path.join(out, "trial_data.spef")
-    write_partial(data_file, x_header, x_nets, {name: (1.0, 1.0) for name in nets})
-    trials.append(("distribution", [global_spef, clock_file, data_file]))
-    trials.append(("routed", [routed_spef]))
+            replaced[name] = rewrite(g_nets[name]["lines"], {}, g_cap, g_res,
+                                     ratio(r_target, net["g_r"]), ratio(c_target, net["g_c"]))
+        add_trial(step, replaced)
+    add_trial("distribution", {**clock_lines, **data_lines})
+    trials.append(("routed", routed_spef))
     trial_list = os.path.join(out, "trials.txt")
     with open(trial_list, "w") as table:
         for name, files in trials:
-            table.write("\t".join([name.replace(" ", "_")] + files) + "\n")
+            table.write(name.replace(" ", "_") + "\t" + files + "\n")
     print(f"route_gap: {len(trials)} trials written to {trial_list}", flush=True)
 
     trial_table = os.path.join(out, "mixed.trials")

@@ -281,6 +281,9 @@ if {$way eq "routed"} {
       puts $table [join [list $name $start $end [format %.2f [sta::time_sta_ui [$check slack]]]] \t]
     }
     report_slack route_gap_$name
+    if {$name eq "global"} {
+      write_paths $name
+    }
     puts "route_gap: trial $name timed"
   }
   close $table
