@@ -9,6 +9,8 @@ import subprocess
 import sys
 from collections import defaultdict
 
+import numpy
+
 # Layer and via resistance of the global route's estimate (kohm/um, kohm) and
 # its capacitance (fF/um), as flow/setup.tcl loads them from the platform.
 LAYER_R = {"M1": 7.04175e-2, "M2": 4.62311e-2, "M3": 3.63251e-2, "M4": 2.03083e-2,
@@ -416,27 +418,34 @@ def main():
               f"   launch {launch_x - launch_g:+6.1f} capture {capture_x - capture_g:+6.1f}")
 
     # Causes
+    # The first column is the global estimate read back from its SPEF against
+    # the same estimate in memory, so the columns add up to the difference.
     names = [name for name, _ in trials]
     write("")
     write("difference by cause, each step added to the one before (ps of slack)")
-    write(f"  {'endpoint':36s}" + "".join(f"{name[:10]:>11s}" for name in names[1:]))
+    write(f"  {'endpoint':32s}{'SPEF read':>10s}" + "".join(f"{name[:10]:>11s}" for name in names[1:]) + f"{'total':>9s}")
     totals = defaultdict(float)
-    for check in routed:
-        row = slacks[check["endpoint"]]
-        steps_text = ""
+    for mine, theirs in zip(routed, global_paths):
+        row = slacks[mine["endpoint"]]
+        spef_read = row["global"] - theirs["slack"] * 1e12
+        totals["SPEF read"] += spef_read
+        text = f"{spef_read:10.1f}"
         for before, after in zip(names, names[1:]):
             change = row[after] - row[before]
             totals[after] += change
-            steps_text += f"{change:11.1f}"
-        write(f"  {check['endpoint']:36s}" + steps_text)
-    write(f"  {'mean of the paths':36s}" + "".join(f"{totals[name] / len(routed):11.1f}" for name in names[1:]))
-    write(f"  check: global on 7_route.odb against 7_grt.odb, worst path "
-          f"{slacks[routed[0]['endpoint']]['global']:.1f} against {global_paths[0]['slack'] * 1e12:.1f}")
+            text += f"{change:11.1f}"
+        text += f"{(mine['slack'] - theirs['slack']) * 1e12:9.1f}"
+        write(f"  {mine['endpoint']:32s}" + text)
+    write(f"  {'mean of the paths':32s}{totals['SPEF read'] / len(routed):10.1f}"
+          + "".join(f"{totals[name] / len(routed):11.1f}" for name in names[1:]))
+    write(f"  {'worst path':32s}" + f"{slacks[routed[0]['endpoint']]['global'] - global_paths[0]['slack'] * 1e12:10.1f}"
+          + "".join(f"{slacks[routed[0]['endpoint']][after] - slacks[routed[0]['endpoint']][before]:11.1f}"
+                    for before, after in zip(names, names[1:])))
 
     # Nets of the worst paths
     write("")
-    write("data nets: net, length routed and global (um), layers routed and global, detour (routed over "
-          "half-perimeter), vias routed, R routed and global (ohm), C ground routed, coupling routed, "
+    write("data nets: net, length routed, global and guide (um), layers routed and global, detour (routed over "
+          "half-perimeter), vias routed and global, R routed and global (ohm), C ground and coupling routed, "
           "C global (fF), stage delay routed and global (ps), distance to the nearest SRAM and lane (um)")
     global_stages = {}
     for check in global_paths:
@@ -444,25 +453,73 @@ def main():
             global_stages[(check["endpoint"], row["net"])] = row
     srams = [box for name, master, box in macros if master.startswith("fakeram")]
     lanes = [box for name, master, box in macros if master == "ste_lane"]
+    zones = defaultdict(lambda: [0, 0.0, 0.0])
     for check in routed:
         write(f"  path to {check['endpoint']}")
         points = {point["pin"]: point for point in check["source_path"]}
         for row in stages(check):
             name = row["net"]
-            if name not in nets:
+            other = global_stages.get((check["endpoint"], name))
+            if name not in nets or other is None:
                 continue
             net = nets[name]
-            other = global_stages.get((check["endpoint"], name))
             x_delay = row["cell_delay"] + row["wire_delay"]
-            g_delay = other["cell_delay"] + other["wire_delay"] if other else float("nan")
-            point = points[row["load"]]
-            x, y = point["x"] * 1e6, point["y"] * 1e6
-            sram = min(box_distance(x, y, box) for box in srams) if srams else float("nan")
-            lane = min(box_distance(x, y, box) for box in lanes) if lanes else float("nan")
-            write(f"    {name:22s} {net['x_length']:6.1f} {net['g_length']:6.1f} {layer_text(net['x_layers']):>11s} "
-                  f"{layer_text(net['g_layers']):>11s} {ratio(net['x_length'], net['hpwl']):5.2f} {net['vias']:3d} "
-                  f"{net['x_r'] * 1e3:6.0f} {net['g_r'] * 1e3:6.0f} {net['x_ground']:5.1f} {net['x_coupling']:5.1f} "
+            g_delay = other["cell_delay"] + other["wire_delay"]
+            ends = [(points[pin]["x"] * 1e6, points[pin]["y"] * 1e6) for pin in (row["driver"], row["load"])]
+            sram = min(box_distance(x, y, box) for x, y in ends for box in srams)
+            lane = min(box_distance(x, y, box) for x, y in ends for box in lanes)
+            # Place each stage by its pins
+            if re.match(r"^u_lane\d/", row["load"]):
+                zone = "into a lane pin"
+            elif sram <= 10.0:
+                zone = "within 10 um of an SRAM"
+            elif lane <= 15.0:
+                zone = "within 15 um of a lane edge"
+            else:
+                zone = "elsewhere"
+            zones[zone][0] += 1
+            zones[zone][1] += x_delay - g_delay
+            zones[zone][2] += net["x_length"]
+            write(f"    {name:14s} {net['x_length']:6.1f} {net['g_length']:6.1f} {net['guide_length']:6.1f} "
+                  f"{layer_text(net['x_layers']):>11s} {layer_text(net['g_layers']):>11s} "
+                  f"{ratio(net['x_length'], net['hpwl']):5.2f} {net['vias']:3d} {net['g_vias']:3d} "
+                  f"{net['x_r'] * 1e3:5.0f} {net['g_r'] * 1e3:5.0f} {net['x_ground']:5.1f} {net['x_coupling']:5.1f} "
                   f"{net['g_c']:5.1f} {x_delay:6.1f} {g_delay:6.1f} {sram:6.1f} {lane:6.1f}")
+
+    # Where the stage delay grew
+    write("")
+    write("stage delay added by routing, by where the stage sits: stages, ps summed over the 20 paths, um routed")
+    for zone, (count, added, length) in sorted(zones.items(), key=lambda item: item[1][1]):
+        write(f"  {zone:30s} {count:4d} {added:8.1f} {length:8.0f}")
+    launch = sum(clock_times(mine)[0] - clock_times(theirs)[0] for mine, theirs in zip(routed, global_paths))
+    capture = sum(clock_times(mine)[1] - clock_times(theirs)[1] for mine, theirs in zip(routed, global_paths))
+    write(f"  {'clock, launch (later is worse)':30s} {len(routed):4d} {launch:8.1f}")
+    write(f"  {'clock, capture (later is better)':30s} {len(routed):4d} {capture:8.1f}")
+
+    # Per micron by layer, fitted over the data nets
+    write("")
+    write("data nets per um by layer, least squares over the nets: layer, um routed, um global, "
+          "estimate C, routed C ground, coupling (fF/um), estimate R, routed R (ohm/um)")
+    names = sorted(nets)
+    matrix = numpy.array([[nets[name]["x_layers"].get(layer, 0.0) for layer in LAYERS] + [nets[name]["vias"]]
+                          for name in names])
+    fits = {}
+    for key in ("x_ground", "x_coupling", "x_r"):
+        fits[key] = numpy.linalg.lstsq(matrix, numpy.array([nets[name][key] for name in names]), rcond=None)[0]
+    for index, layer in enumerate(LAYERS):
+        routed_length = sum(nets[name]["x_layers"].get(layer, 0.0) for name in names)
+        global_length = sum(nets[name]["g_layers"].get(layer, 0.0) for name in names)
+        write(f"  {layer}  {routed_length:7.0f} {global_length:7.0f}  {LAYER_C[layer]:.3f} "
+              f"{fits['x_ground'][index]:.3f} {fits['x_coupling'][index]:.3f}  "
+              f"{LAYER_R[layer] * 1e3:5.1f} {fits['x_r'][index] * 1e3:5.1f}")
+    write(f"  vias {sum(nets[name]['vias'] for name in names):6d} {sum(nets[name]['g_vias'] for name in names):7d}  "
+          f"estimate {via_r * 1e3:.1f} ohm, routed {fits['x_r'][-1] * 1e3:.1f} ohm a via")
+    totals = {key: sum(net[key] for net in nets.values())
+              for key in ("x_length", "g_length", "guide_length", "x_ground", "x_coupling", "g_c", "x_r", "g_r")}
+    write(f"  totals: {totals['x_length']:.0f} um routed, {totals['g_length']:.0f} global, "
+          f"{totals['guide_length']:.0f} in the guides; C {totals['x_ground'] + totals['x_coupling']:.0f} fF routed "
+          f"({totals['x_coupling']:.0f} coupling) against {totals['g_c']:.0f}; "
+          f"R {totals['x_r']:.1f} kohm routed against {totals['g_r']:.1f}")
     report.close()
     print(f"route_gap: PASS report in {os.path.join(out, 'report.txt')}")
 
