@@ -496,6 +496,46 @@ def main():
     write(f"  {'clock, launch (later is worse)':30s} {len(routed):4d} {launch:8.1f}")
     write(f"  {'clock, capture (later is better)':30s} {len(routed):4d} {capture:8.1f}")
 
+    # Whom the path nets couple to
+    # A coupling node names its net before the colon; a pin node names an
+    # instance, and its cap is left out here.
+    token_names = {token: plain(name) for token, name in x_names.items()}
+    partners = defaultdict(float)
+    for name in nets:
+        section = None
+        for line in x_nets[name]["lines"]:
+            fields = line.split()
+            if fields and fields[0].startswith("*") and not fields[0][1:].isdigit():
+                section = fields[0]
+                continue
+            if section != "*CAP" or len(fields) != 4:
+                continue
+            owners = [token_names.get(node.split(":")[0], plain(node.split(":")[0])) for node in fields[1:3]]
+            other = owners[0] if owners[1] == name else owners[1]
+            partners[other] += float(fields[3]) * x_cap
+    _, partner_nets = read_spef(routed_spef, set(partners))
+    kinds = defaultdict(float)
+    for other, value in partners.items():
+        if other in nets:
+            kinds["another net of these paths"] += value
+            continue
+        driver = ""
+        for line in partner_nets.get(other, {"lines": []})["lines"]:
+            fields = line.split()
+            if len(fields) > 2 and fields[0] == "*I" and fields[2] == "O":
+                driver = token_names.get(fields[1].split(":")[0], fields[1])
+        if re.match(r"^(place|wire|split|rebuffer|max_length|max_cap)\d", driver):
+            kinds["a net driven by a repair buffer"] += value
+        elif driver:
+            kinds["a net driven by another cell"] += value
+        else:
+            kinds["a pin or a net with no cell driver"] += value
+    write("")
+    write(f"coupling of the data nets ({sum(partners.values()):.0f} fF of {sum(net['x_coupling'] for net in nets.values()):.0f}"
+          f" traced to a net), by the neighbour")
+    for kind, value in sorted(kinds.items(), key=lambda item: -item[1]):
+        write(f"  {kind:40s} {value:7.1f} fF")
+
     # Per micron by layer, fitted over the data nets
     write("")
     write("data nets per um by layer, least squares over the nets: layer, um routed, um global, "
