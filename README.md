@@ -212,6 +212,7 @@ figures.
 | `make pictures-final` | draws both routed levels from their GDS (klayout) and the top's clock tree over its final placement |
 | `make clock-report` | clock arrivals at the top's registers, port registers, lane pins, SRAMs and `lite_clk` registers, flat, per corner |
 | `make flow-vs-signoff` | the flow's final timing against sign-off's on the top's worst paths |
+| `make route-gap` | the top's worst setup paths at SS timed on the routed database and on a replay of its global route, with the difference split by cause (`runs/2026-12-26-route-gap.rst`), with a `-self-test` target |
 | `make handoff` | writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC by mode, databases, cell list) from the final databases into `build/handoff` |
 | `make handoff-liberty-check` | compares the hand-off Liberty views with flat timing, port by port, at SS, TT and FF, both with the sign-off derates |
 
