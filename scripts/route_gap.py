@@ -11,8 +11,8 @@ from collections import defaultdict
 
 import numpy
 
-# Layer and via resistance of the global route's estimate (kohm/um, kohm) and
-# its capacitance (fF/um), as flow/setup.tcl loads them from the platform.
+# Layer resistance (kohm/um) and capacitance (fF/um) of the global route's
+# estimate, as flow/setup.tcl loads them from the platform
 LAYER_R = {"M1": 7.04175e-2, "M2": 4.62311e-2, "M3": 3.63251e-2, "M4": 2.03083e-2,
            "M5": 1.93005e-2, "M6": 1.18619e-2, "M7": 1.25311e-2}
 LAYER_C = {"M1": 0.0, "M2": 1.84542e-1, "M3": 1.53955e-1, "M4": 1.89434e-1,
@@ -53,17 +53,11 @@ def plain(name):
 def read_spef(path, wanted):
     names = {}
     nets = {}
-    header = []
     with open(path) as spef:
         in_map = False
-        in_header = True
         current = None
         section = None
         for line in spef:
-            if line.startswith("*D_NET"):
-                in_header = False
-            if in_header:
-                header.append(line)
             if line.startswith("*NAME_MAP"):
                 in_map = True
                 continue
@@ -166,7 +160,7 @@ def write_trial(path, base, replaced):
 
 def read_paths(path):
     with open(path) as table:
-        return [json.loads(text)["checks"][0] for text in [json.dumps(item) for item in json.load(table)]]
+        return [item["checks"][0] for item in json.load(table)]
 
 
 def stages(check):
@@ -350,7 +344,6 @@ def main():
     # Each step scales the global estimate of every data net on the paths, so
     # its topology stays and only the totals move.
     via_r = 0.0172
-    steps = []
 
     def ratio(value, base):
         return value / base if base > 0 else 1.0
@@ -379,7 +372,7 @@ def main():
     for index, step in enumerate(["length", "layer", "vias", "ground cap", "coupling", "resistance"]):
         replaced = dict(clock_lines)
         for name, net in nets.items():
-            label, r_target, c_target = net["targets"][index]
+            _, r_target, c_target = net["targets"][index]
             replaced[name] = rewrite(g_nets[name]["lines"], {}, g_cap, g_res,
                                      ratio(r_target, net["g_r"]), ratio(c_target, net["g_c"]))
         add_trial(step, replaced)

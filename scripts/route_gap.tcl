@@ -56,7 +56,8 @@ if {$way eq "replay"} {
 
   # Bring in the parasitics
   # The routed way reads the extraction before and after the constraints, as
-  # flow/eco.tcl does. The mixed way reads a list of SPEF files per trial.
+  # flow/eco.tcl does. The mixed way reads it before them alone, so that the
+  # port budgets are set as in the ECO stage, and then one SPEF per trial.
   if {$way in {routed mixed}} {
     read_both $::env(SPEF)
   }
@@ -65,15 +66,6 @@ if {$way eq "replay"} {
   set_wire_parasitics
   if {$way eq "routed"} {
     read_both $::env(SPEF)
-  } elseif {$way eq "global"} {
-    set_wire_rc -clock -layer M5
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    set_global_routing_layer_adjustment M2-M7 0.25
-    puts "route_gap: pin access and a full global route"
-    pin_access
-    global_route -congestion_iterations 50 -resistance_aware
-    estimate_parasitics -global_routing -spef_file $result.spef
-    puts "route_gap: wrote $result.spef"
   }
 }
 if {$way ne "mixed"} {
@@ -249,7 +241,7 @@ if {$way eq "routed"} {
       {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $units} }]] \t]
   }
   close $table
-} elseif {$way in {global replay}} {
+} elseif {$way eq "replay"} {
   write_paths $way
   set nets [lmap net [write_nets $way] { sta_net [$net getName] }]
   report_wire_length -net $nets -global_route -verbose -file $result.global.lengths
@@ -259,21 +251,19 @@ if {$way eq "routed"} {
   puts "route_gap: wrote $result.guide.lengths"
 } else {
   # Time the paths on each trial's parasitics
-  # A trial line holds a name and the SPEF files to read in order, each
-  # replacing the parasitics of the nets that it holds.
+  # A trial line holds a name and its SPEF, which replaces every net's
+  # parasitics. Only setup at SS is read, so the FF scene takes the same file.
   set file [open $::env(TRIALS)]
   set trials [lmap line [split [string trim [read $file]] "\n"] { split $line \t }]
   close $file
   set table [open $result.trials w]
   foreach trial $trials {
-    set name [lindex $trial 0]
-    foreach spef [lrange $trial 1 end] {
-      if {![file readable $spef]} {
-        puts "route_gap: FAIL missing input $spef"
-        exit 1
-      }
-      read_both $spef
+    lassign $trial name spef
+    if {![file readable $spef]} {
+      puts "route_gap: FAIL missing input $spef"
+      exit 1
     }
+    read_both $spef
     foreach path $paths {
       lassign $path start end
       set found [find_timing_paths -path_delay max -scenes ss -from [pin_or_port $start] -to [pin_or_port $end]]
