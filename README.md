@@ -201,6 +201,7 @@ nothing else.
 | `make power-groups` | standard-cell power at TT in the workload and idle windows of `make idle-power`, by level and group (clock cells, register clock pins, hold buffers on and off scan shift paths, other logic, leakage by flavour); `make power-groups-self-test` must fail on a missing SPEF |
 | `make flavour-share` | cells and leakage at TT by flavour for each level's final netlist; `make flavour-share-self-test` must fail on a cell of no known flavour |
 | `make flow-vs-signoff` | the flow's final timing against sign-off's on the top's worst paths |
+| `make route-gap` | the top's worst setup paths at SS timed on the routed database and on a replay of its global route, with the difference split by cause (`runs/2026-12-26-route-gap.rst`), with a `-self-test` target |
 | `make handoff` | writes the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC by mode, databases, cell list) from the final databases into `build/handoff`, eight sessions at a time (`HANDOFF_JOBS`) |
 | `make handoff-liberty-check` | compares the hand-off Liberty views with flat timing, port by port, at SS, TT and FF, both with the sign-off derates |
 
