@@ -64,8 +64,10 @@ puts [format "idle_power: RESULT cells_mw %.4f clock_mw %.4f sequential_mw %.4f 
   $cells [expr {$clock * 1e3}] [expr {$sequential * 1e3}] [expr {$combinational * 1e3}] [expr {$macro * 1e3}]]
 
 # Power by group
+# A session without groups ends here. The script runs at the top level of
+# sta, where return is an error, so the session exits.
 if {![info exists ::env(POWER_GROUPS)] || !$::env(POWER_GROUPS)} {
-  return
+  exit 0
 }
 set scene [sta::cmd_scene]
 set clock_cells [dict get [walk_clock_network] cells]
