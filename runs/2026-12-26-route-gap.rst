@@ -3,9 +3,13 @@ Global route against detailed route at the top
 
 In the clean rebuild at ``cf17612`` the top read +9.8 ps of setup at SS at
 the end of global route and -72.5 ps on the routed database before the ECO,
-which then moved 451 cells to LVT. This record measures where the 82 ps go.
+which then moved 450 cells to LVT (and one back to RVT for hold). This record
+measures where the 82 ps go.
 Every figure comes from that rebuild's databases, measured with
 ``make route-gap`` (``scripts/route_gap.tcl`` and ``scripts/route_gap.py``).
+The release 1.1 rebuild at ``e9ed6a6`` repeats that rebuild: its tree-stage
+database, route guides, netlists and routed DEF are equal to ``cf17612``'s
+(``runs/2026-12-26-release-1.1.rst``), so these figures hold for release 1.1.
 
 Method
 ------

@@ -754,3 +754,5 @@ Records:
 * ``2026-12-25-lane-views-and-balance.rst``: the lanes' views with derated input checks by input edge, the lanes balanced by their mean clock, the lane's hold buffers sized down, the chains stitched by clock leaf, the early Liberty views, the clean rebuilds at ``99f05fe`` and ``465d051``, and the ECO step that closed the top's last 0.6 ps
 * ``2026-12-25-shift-margin-and-port-views.rst``: the lane's scan shift paths at a hold margin of their own, the hand-off views' measured ports, and the clean rebuild at ``cf17612`` in which ``make signoff`` passed
 * ``2026-12-26-release-1.1.rst``: the README followed as a new user would, its mends, and the clean rebuild of release 1.1 at ``e9ed6a6`` with its release runs, against ``cf17612``; which run wrote the top's recorded 23,192 timed endpoints
+* ``2026-12-26-power-and-clock.rst``: power by group in the workload and idle windows, clock arrival and stages by sink group, the top's insertion by stage kind, and the flavour share, on the release 1.1 rebuild
+* ``2026-12-26-route-gap.rst``: the top's 82 ps between global route and the routed database, split by cause (layer capacitance on M6 and M7 under coupled buses)
