@@ -89,6 +89,19 @@ handoff-views` with `HANDOFF_TOP`, `HANDOFF_LANE`, `HANDOFF_CELLS`,
 `HANDOFF_TOP_SIGNOFF`, `HANDOFF_LANE_SIGNOFF` and `HANDOFF_DIR` pointing at
 it. `doc/integration.rst` tells an integrator what the block needs.
 
+## Since release 1.1
+
+No flow stage has changed since release 1.1, so its figures still hold for
+`main`. The power and area recovery has begun with measurements on the
+release rebuild's databases: power by group, clock insertion by stage kind
+and the flavour share (`runs/2026-12-26-power-and-clock.rst`, `make
+power-groups`, `make clock-report`, `make flavour-share`), and the top's
+82 ps between global route and the routed database, which comes from the
+global route's capacitance estimate on M6 and M7 under coupled buses
+(`runs/2026-12-26-route-gap.rst`, `make route-gap`). The changed power
+script gives the release's idle ratio (0.1243) and flat timing its figures
+on the same databases.
+
 ## Targets
 
 The RTL is frozen at `0f72706`, with one later change (`05a0955`: the top
