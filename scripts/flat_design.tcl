@@ -89,3 +89,20 @@ proc walk_clock_network {} {
   }
   return [dict create cells $cells nets $nets]
 }
+
+# Flavour tag of a cell master, or nothing for a master without one
+proc cell_flavour {ref} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $ref -> tag]} {
+    return $tag
+  }
+  return ""
+}
+
+# Standard cells of the top and of each lane, as level and cells pairs
+proc cells_by_level {lanes} {
+  set levels [list ste_top [get_cells -filter "ref_name != ste_lane && is_memory == 0" *]]
+  foreach lane $lanes {
+    lappend levels $lane [get_cells -filter "is_memory == 0" $lane/*]
+  }
+  return $levels
+}

@@ -21,7 +21,8 @@ proc count_level {level cells} {
   }
   foreach cell $cells {
     set ref [get_property $cell ref_name]
-    if {![regexp {_ASAP7_75t_(L|R|SL)$} $ref -> tag]} {
+    set tag [cell_flavour $ref]
+    if {$tag eq ""} {
       puts "flavour_share: FAIL [get_full_name $cell] is a $ref, which has no flavour tag"
       exit 1
     }
@@ -58,14 +59,14 @@ proc count_level {level cells} {
 }
 
 # Count the top's own cells and each lane
-count_level ste_top [get_cells -filter "ref_name != ste_lane && is_memory == 0" *]
 set first ""
-foreach lane $lanes {
-  set counts [count_level $lane [get_cells -filter "is_memory == 0" $lane/*]]
+foreach {level cells} [cells_by_level $lanes] {
+  set counts [count_level $level $cells]
+  if {$level eq "ste_top"} continue
   if {$first eq ""} {
     set first $counts
   } elseif {$counts ne $first} {
-    puts "flavour_share: FAIL $lane differs from [lindex $lanes 0] in its cells"
+    puts "flavour_share: FAIL $level differs from [lindex $lanes 0] in its cells"
     exit 1
   }
 }

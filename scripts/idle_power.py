@@ -304,6 +304,11 @@ def report_groups(workload, idle):
         say(f"group {level:8s} {'all':20s} {'':7s} {busy:9.4f} {quiet:9.4f}")
 
 
+# Whether a bench log ends with its pass line
+def bench_passed(text):
+    return "BENCH PASS" in text.splitlines()[-8:]
+
+
 # Record both windows' activity on the gate-level bench
 def record_activity(args, folder, netlists):
     bench = Path(args.bench)
@@ -326,7 +331,7 @@ def record_activity(args, folder, netlists):
     end = figure(idle_log, "idle_end_ns")
     if start is None or end is None or end <= start:
         stop("the idle run gives no idle window (FIGURE idle_start_ns and idle_end_ns)")
-    bench_ok = {"idle": "BENCH PASS" in idle_log.splitlines()[-8:]}
+    bench_ok = {"idle": bench_passed(idle_log)}
     say(f"idle window {start} to {end} ns")
 
     # Record the idle window's activity
@@ -342,7 +347,7 @@ def record_activity(args, folder, netlists):
     # Record the whole workload run
     workload_activity = folder / "workload.saif"
     workload_log = run_bench(binary, folder / "workload.log", ["+test=workload", f"+power_file={workload_activity}"])
-    bench_ok["workload"] = "BENCH PASS" in workload_log.splitlines()[-8:]
+    bench_ok["workload"] = bench_passed(workload_log)
     if not workload_activity.exists():
         stop("the workload run wrote no activity")
     cycles = figure(workload_log, "cycles")
@@ -368,8 +373,7 @@ def earlier_activity(folder):
     if start is None or end is None or end <= start:
         stop(f"{files['idle.log']} gives no idle window")
     say(f"idle window {start} to {end} ns, workload frame {figure(workload_log, 'cycles')} cycles")
-    bench_ok = {"idle": "BENCH PASS" in idle_log.splitlines()[-8:],
-                "workload": "BENCH PASS" in workload_log.splitlines()[-8:]}
+    bench_ok = {"idle": bench_passed(idle_log), "workload": bench_passed(workload_log)}
     return files["idle_pins.saif"], files["workload_pins.saif"], bench_ok
 
 

@@ -151,17 +151,15 @@ proc on_shift_path {cell} {
 
 # Sort the cells of each level into groups
 proc flavour {ref} {
-  if {![regexp {_ASAP7_75t_(L|R|SL)$} $ref -> tag]} {
+  set tag [cell_flavour $ref]
+  if {$tag eq ""} {
     error "cell $ref has no flavour tag"
   }
   return $tag
 }
 
 set groups {clock_cells register_clock_pins hold_shift hold_other other_logic leakage_L leakage_R leakage_SL}
-set level_cells [list ste_top [get_cells -filter "ref_name != ste_lane && is_memory == 0" *]]
-foreach lane $lanes {
-  lappend level_cells $lane [get_cells -filter "is_memory == 0" $lane/*]
-}
+set level_cells [cells_by_level $lanes]
 set registers {}
 set total_sum 0.0
 foreach {level cells} $level_cells {
