@@ -38,6 +38,7 @@ module ste_line_buffer (
   logic        last_beat;
   logic        accept;
   logic        aligned;
+  logic        held;
   logic        take;
   logic        row_allowed;
   logic        next_row_allowed;
@@ -58,13 +59,22 @@ module ste_line_buffer (
 
   // Drop beats from a frame start up to the one with TUSER high. A source may still hold a beat of a frame that a core reset aborted.
   assign accept = s_tvalid & s_tready;
-  assign take = accept & (aligned | s_tuser);
+  assign take = accept & !held & (aligned | s_tuser);
 
   always_ff @(posedge clk) begin
     if (reset || frame_start) begin
       aligned <= 1'b0;
-    end else if (accept && s_tuser) begin
+    end else if (accept && s_tuser && !held) begin
       aligned <= 1'b1;
+    end
+  end
+
+  // Mark the beat on TVALID that did not move at the edge where a core reset comes. It belongs to the aborted frame, so it is dropped when it moves and aligns nothing. TVALID low ends the mark, as from a source reset with the block.
+  always_ff @(posedge clk) begin
+    if (!port_reset_n && !reset) begin
+      held <= s_tvalid & !s_tready;
+    end else if (!s_tvalid || s_tready) begin
+      held <= 1'b0;
     end
   end
 

@@ -35,6 +35,7 @@ module ste_plane_dist (
 
   logic        accept;
   logic        aligned;
+  logic        held;
   logic        take;
   logic        counted;
   logic [8:0]  beat_in_row;
@@ -60,13 +61,22 @@ module ste_plane_dist (
 
   // Drop beats from a frame start up to the one with TUSER high. The fabric may still hold a beat of a frame that a core reset aborted.
   assign accept = s_plane_tvalid & s_plane_tready;
-  assign take = accept & (aligned | s_plane_tuser);
+  assign take = accept & !held & (aligned | s_plane_tuser);
 
   always_ff @(posedge clk) begin
     if (reset || frame_start) begin
       aligned <= 1'b0;
-    end else if (accept && s_plane_tuser) begin
+    end else if (accept && s_plane_tuser && !held) begin
       aligned <= 1'b1;
+    end
+  end
+
+  // Mark the beat on TVALID that did not move at the edge where a core reset comes. It belongs to the aborted frame, so it is dropped when it moves and aligns nothing. TVALID low ends the mark, as from a source reset with the block.
+  always_ff @(posedge clk) begin
+    if (!port_reset_n && !reset) begin
+      held <= s_plane_tvalid & !s_plane_tready;
+    end else if (!s_plane_tvalid || s_plane_tready) begin
+      held <= 1'b0;
     end
   end
 

@@ -64,6 +64,7 @@ module ste_sequencer (
   logic [2:0]  next_pass;
   logic [10:0] fill_min;
   logic [10:0] ref_min;
+  logic [10:0] front;
 
   // Hold the core in reset and count the wake-up
   always_ff @(posedge clk) begin
@@ -161,10 +162,12 @@ module ste_sequencer (
     end
   end
 
-  // Release rows behind the slowest generator, in two register stages
+  // Release rows behind the slowest generator, in two register stages. A generator on row r has released the rows below r - 4, so rows below r + 12 are accepted, and never fewer than the 16 rows that the buffers hold.
   function automatic logic [10:0] lower(input logic [10:0] first, input logic [10:0] second);
     lower = (second < first) ? second : first;
   endfunction
+
+  assign front = lower(fill_min, ref_min);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -174,7 +177,7 @@ module ste_sequencer (
     end else begin
       fill_min <= lower(lower(fill_front[0], fill_front[1]), lower(fill_front[2], fill_front[3]));
       ref_min <= lower(lower(ref_front[0], ref_front[1]), lower(ref_front[2], ref_front[3]));
-      row_limit <= {1'b0, lower(fill_min, ref_min)} + 12'd12;
+      row_limit <= (front < 11'd4) ? 12'd16 : {1'b0, front} + 12'd12;
     end
   end
 
