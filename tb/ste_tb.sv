@@ -31,6 +31,7 @@ module ste_tb;
   // Bench limits
   localparam int MAX_PIXELS = 65536;
   localparam int RESET_CYCLES = 16;
+  localparam int START_TO_RESET = 2;
   localparam int LITE_TIMEOUT = 512;
   localparam int REPORT_LIMIT = 8;
 
@@ -184,6 +185,8 @@ module ste_tb;
   bit feed_enable = 1'b0;
   bit arm_request = 1'b0;
   bit restart_request = 1'b0;
+  bit held_request = 1'b0;
+  bit source_reset_request = 1'b0;
   bit quiet_check = 1'b0;
   int fabric_latency = 0;
 
@@ -193,6 +196,7 @@ module ste_tb;
   bit image_fire [2];
   int image_pause [2];
   bit image_stale [2];
+  int image_stale_end [2];
 
   // Memory fabric
   logic [31:0] plane_map [2][MAX_PIXELS];
@@ -206,6 +210,7 @@ module ste_tb;
   bit plane_junk = 1'b0;
   bit plane_fire = 1'b0;
   int plane_pause = 0;
+  bit plane_hold = 1'b0;
   int junk_taken = 0;
   int random_taken = 0;
   int fabric_taken = 0;
@@ -360,6 +365,15 @@ module ste_tb;
       restart_partners();
       restart_request = 1'b0;
     end
+    if (held_request) begin
+      offer_held_beats();
+      held_request = 1'b0;
+    end
+    if (source_reset_request) begin
+      arm_frame();
+      feed_enable = 1'b0;
+      source_reset_request = 1'b0;
+    end
 
     if (cycle > watchdog_limit)
       fail($sformatf("watchdog expired (sink in pass %0d with %0d winners)", sink_pass, sink_count));
@@ -450,6 +464,8 @@ module ste_tb;
   endtask
 
   // Restart every stream at the first beat of a frame
+  // A source that replaces a beat it holds must first take TVALID low, as a
+  // source reset does, so every stream stays low for one edge here.
   task automatic arm_frame();
     image_beats_per_pass = height * width / 8;
     for (int side = 0; side < 2; side++) begin
@@ -458,7 +474,7 @@ module ste_tb;
       image_last[side] = 1'b0;
       image_user[side] = 1'b0;
       image_fire[side] = 1'b0;
-      image_pause[side] = 0;
+      image_pause[side] = 1;
       image_stale[side] = 1'b0;
     end
 
@@ -466,7 +482,7 @@ module ste_tb;
     plane_valid = 1'b0;
     plane_junk = 1'b0;
     plane_fire = 1'b0;
-    plane_pause = 0;
+    plane_pause = 1;
     plane_stale = 1'b0;
 
     arm_sink();
@@ -475,8 +491,12 @@ module ste_tb;
 
   // Abandon the aborted frame but keep every beat that a source holds on TVALID
   task automatic restart_partners();
-    for (int side = 0; side < 2; side++)
-      image_stale[side] = image_beat[side] != 0;
+    // Send the rest of the aborted frame, or only the held beat if it was the first
+    for (int side = 0; side < 2; side++) begin
+      image_stale[side] = image_valid[side] || image_beat[side] != 0;
+      image_stale_end[side] = image_beat[side] == 0 ? 1 : 6 * image_beats_per_pass;
+    end
+    image_beats_per_pass = height * width / 8;
 
     // Let a beat that has just moved go with the aborted frame
     if (plane_fire) begin
@@ -486,8 +506,26 @@ module ste_tb;
     plane_stale = plane_valid;
     arm_fabric();
     arm_sink();
+    feed_enable = 1'b1;
     $display("[%0d] sources keep their beats: left %0d, right %0d, plane %0d", cycle,
              image_valid[0], image_valid[1], plane_stale);
+  endtask
+
+  // Offer the first beat of a frame that software never starts, with data of its own
+  task automatic offer_held_beats();
+    arm_frame();
+    feed_enable = 1'b0;
+    for (int side = 0; side < 2; side++) begin
+      image_data[side] = {$urandom, $urandom};
+      image_last[side] = 1'b0;
+      image_user[side] = 1'b1;
+      image_valid[side] = 1'b1;
+    end
+    plane_data = {$urandom, $urandom};
+    plane_dest = 3'd0;
+    plane_last = 1'b0;
+    plane_user = 1'b1;
+    plane_valid = 1'b1;
   endtask
 
   // Accepted input beats must belong to the running pass
@@ -525,7 +563,7 @@ module ste_tb;
     end
 
     // Go on to the next frame once the aborted one has been sent
-    if (image_stale[side] && image_beat[side] == 6 * image_beats_per_pass) begin
+    if (image_stale[side] && image_beat[side] == image_stale_end[side]) begin
       image_beat[side] = 0;
       image_stale[side] = 1'b0;
     end
@@ -733,7 +771,7 @@ module ste_tb;
 
     if (plane_pause > 0) begin
       plane_pause = plane_pause - 1;
-    end else if (!plane_valid && feed_enable && (read_ahead ? ahead_beats.size() > 0 : fabric_pass < 6)) begin
+    end else if (!plane_valid && feed_enable && !plane_hold && (read_ahead ? ahead_beats.size() > 0 : fabric_pass < 6)) begin
       if (backpressure && !fabric_first && chance(48)) begin
         plane_data = {$urandom, $urandom};
         plane_dest = 3'(5 + $urandom % 3);
@@ -1135,6 +1173,20 @@ module ste_tb;
     while (restart_request);
   endtask
 
+  task automatic request_held_beats();
+    held_request = 1'b1;
+    do
+      @(negedge clk);
+    while (held_request);
+  endtask
+
+  task automatic request_source_reset();
+    source_reset_request = 1'b1;
+    do
+      @(negedge clk);
+    while (source_reset_request);
+  endtask
+
   // Both resets from power-up, then read the build parameters
   task automatic power_on();
     logic [31:0] caps;
@@ -1312,6 +1364,68 @@ module ste_tb;
     lite_write(ADDR_CTRL, 32'h3);
     finish_frame();
     $display("[%0d] %0d beats of the aborted frame were dropped", cycle, stale_taken);
+
+    // Held first beats, with no frame running and with START just before the reset
+    held_first_beats(1'b0);
+    held_first_beats(1'b1);
+  endtask
+
+  // Core reset while every source holds the first beat of a frame that never began
+  task automatic held_first_beats(input bit start_early);
+    longint reset_cycle;
+
+    load_case("smallest");
+    fabric_latency = 100;
+    set_watchdog(3);
+    program_case();
+    stale_taken = 0;
+    request_held_beats();
+    repeat (10) @(negedge clk);
+
+    // Assert rst_n, in the second case a few cycles after START
+    if (start_early) begin
+      frame_expected = 1'b1;
+      write_accept_cycle = 0;
+      fork
+        lite_write(ADDR_CTRL, 32'h3);
+        begin
+          while (write_accept_cycle == 0)
+            @(negedge clk);
+          while (cycle < write_accept_cycle + START_TO_RESET)
+            @(negedge clk);
+          rst_n = 1'b0;
+          reset_cycle = cycle;
+        end
+      join
+      $display("[%0d] asserted rst_n %0d cycles after START, with every first beat still held", reset_cycle,
+               reset_cycle - write_accept_cycle);
+    end else begin
+      rst_n = 1'b0;
+      reset_cycle = cycle;
+      $display("[%0d] asserted rst_n with every first beat held while no frame runs", reset_cycle);
+    end
+
+    // Keep the held beats and send the new frame behind them
+    while (cycle - reset_cycle < 3)
+      @(negedge clk);
+    frame_expected = 1'b0;
+    if (!image_valid[0] || !image_valid[1] || !plane_valid || image_beat[0] != 0 || image_beat[1] != 0)
+      fail("a first beat moved before the core reset");
+    request_restart();
+    while (cycle - reset_cycle < RESET_CYCLES)
+      @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    if (stale_taken != 0)
+      fail("a held beat moved after the core reset without a start");
+
+    frame_expected = 1'b1;
+    frame_start_cycle = cycle;
+    lite_write(ADDR_CTRL, 32'h3);
+    $display("[%0d] frame started behind the held beats", cycle);
+    finish_frame();
+    if (stale_taken != 3)
+      fail($sformatf("%0d held beats were taken, expected one on each stream", stale_taken));
   endtask
 
   // Register reset alone in the middle of a frame
@@ -1507,6 +1621,32 @@ module ste_tb;
     run_frame("smallest", 100, 3);
   endtask
 
+  // Start a frame with the plane input held back, so no row is released
+  task automatic held_plane_input(input string name, input int cycles);
+    int row_beats;
+    string stream;
+
+    load_case(name);
+    fabric_latency = 200;
+    set_watchdog(2);
+    plane_hold = 1'b1;
+    start_frame();
+    repeat (cycles) @(negedge clk);
+
+    // Expect exactly the 16 rows that the line buffers hold
+    row_beats = width / 8;
+    for (int side = 0; side < 2; side++) begin
+      stream = side == 0 ? "s_left" : "s_right";
+      $display("[%0d] %s took %0d beats (%0d rows and %0d beats) with the plane input held back", cycle, stream,
+               image_beat[side], image_beat[side] / row_beats, image_beat[side] % row_beats);
+      if (image_beat[side] != 16 * row_beats)
+        fail($sformatf("%s took %0d beats with the plane input held back, where the 16 rows of the line buffer are %0d",
+                       stream, image_beat[side], 16 * row_beats));
+    end
+    plane_hold = 1'b0;
+    finish_frame();
+  endtask
+
   // Stalls on every stream
   task automatic test_backpressure();
     power_on();
@@ -1517,6 +1657,9 @@ module ste_tb;
     $display("[%0d] %0d plane beats for TDEST 5 to 7 were dropped", cycle, junk_taken);
     if (junk_taken == 0)
       fail("no beat for TDEST 5 to 7 was offered");
+
+    // Fill the line buffers at 64 pixels a row with the plane input held back
+    held_plane_input("workload", 3000);
   endtask
 
   // Slow plane writes, with the fabric reading each beat as early as its writes allow
@@ -1685,6 +1828,7 @@ module ste_tb;
     logic [31:0] old_seed;
     int polls;
     int done_reads;
+    longint reset_cycle;
 
     power_on();
 
@@ -1783,15 +1927,21 @@ module ste_tb;
     if (image_beat[0] != 0 || fabric_row_beat != 0)
       fail("a start during the core reset was taken");
 
-    // Offer START in the first lite_clk cycle after a minimum-length core reset
+    // Reset the sources one cycle after the core, so they drop the beats held since the last reset
     fabric_latency = 100;
     set_watchdog(3);
     program_case();
-    request_arm();
     rst_n = 1'b0;
-    repeat (RESET_CYCLES) @(negedge clk);
+    reset_cycle = cycle;
+    @(negedge clk);
+    request_source_reset();
+    while (cycle - reset_cycle < RESET_CYCLES)
+      @(negedge clk);
+
+    // Offer START and the first beats in the first cycles after a minimum-length core reset
     frame_expected = 1'b1;
     rst_n = 1'b1;
+    feed_enable = 1'b1;
     frame_start_cycle = cycle;
     lite_write(ADDR_CTRL, 32'h3, 4'hF, 1'b1);
     $display("[%0d] START accepted %0d cycles after the core reset ended", cycle, write_accept_cycle - frame_start_cycle);
