@@ -32,6 +32,7 @@ module ste_tb;
   localparam int MAX_PIXELS = 65536;
   localparam int RESET_CYCLES = 16;
   localparam int START_TO_RESET = 2;
+  localparam int AFTER_HELD_BEATS = 3;
   localparam int LITE_TIMEOUT = 512;
   localparam int REPORT_LIMIT = 8;
 
@@ -219,6 +220,7 @@ module ste_tb;
   logic [72:0] ahead_beats [$];
   int ahead_peak = 0;
   bit plane_stale = 1'b0;
+  int plane_stale_left = 0;
   logic [3:0] offered_pass = '0;
   int stale_taken = 0;
 
@@ -769,8 +771,18 @@ module ste_tb;
     if (read_ahead)
       read_ahead_step();
 
+    // Send more beats of the aborted frame after the held one, as the interface allows
     if (plane_pause > 0) begin
       plane_pause = plane_pause - 1;
+    end else if (!plane_valid && feed_enable && plane_stale_left > 0) begin
+      plane_data = {$urandom, $urandom};
+      plane_dest = 3'($urandom % 4);
+      plane_last = 1'b0;
+      plane_user = 1'b0;
+      plane_junk = 1'b0;
+      plane_stale = 1'b1;
+      plane_valid = 1'b1;
+      plane_stale_left = plane_stale_left - 1;
     end else if (!plane_valid && feed_enable && !plane_hold && (read_ahead ? ahead_beats.size() > 0 : fabric_pass < 6)) begin
       if (backpressure && !fabric_first && chance(48)) begin
         plane_data = {$urandom, $urandom};
@@ -1365,7 +1377,8 @@ module ste_tb;
     finish_frame();
     $display("[%0d] %0d beats of the aborted frame were dropped", cycle, stale_taken);
 
-    // Held first beats, with no frame running and with START just before the reset
+    // Held first beats, with no frame running and with START just before the reset, where the
+    // fabric also sends more beats of the aborted frame
     held_first_beats(1'b0);
     held_first_beats(1'b1);
   endtask
@@ -1412,6 +1425,8 @@ module ste_tb;
     if (!image_valid[0] || !image_valid[1] || !plane_valid || image_beat[0] != 0 || image_beat[1] != 0)
       fail("a first beat moved before the core reset");
     request_restart();
+    if (start_early)
+      plane_stale_left = AFTER_HELD_BEATS;
     while (cycle - reset_cycle < RESET_CYCLES)
       @(negedge clk);
     rst_n = 1'b1;
@@ -1424,8 +1439,10 @@ module ste_tb;
     lite_write(ADDR_CTRL, 32'h3);
     $display("[%0d] frame started behind the held beats", cycle);
     finish_frame();
-    if (stale_taken != 3)
-      fail($sformatf("%0d held beats were taken, expected one on each stream", stale_taken));
+    if (stale_taken != 3 + (start_early ? AFTER_HELD_BEATS : 0))
+      fail($sformatf("%0d beats of the aborted frame were taken, expected %0d", stale_taken,
+                     3 + (start_early ? AFTER_HELD_BEATS : 0)));
+    $display("[%0d] %0d beats of the aborted frame were dropped", cycle, stale_taken);
   endtask
 
   // Register reset alone in the middle of a frame
