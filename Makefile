@@ -27,6 +27,12 @@ PLACE_DENSITY ?= 0.60
 # line-buffer SRAMs and overflowed global routing there.
 TOP_PLACE_DENSITY ?= 0.30
 ABC_ARGS ?= -script flow/abc_delay.script
+# The top's script leaves out ABC's buffering, since repair_design buffers
+# the high fanout nets after placement. That keeps the top's synthesized
+# netlist within 1.5 times the planned 12,000 cells (17,772 with the
+# script, 18,373 with ABC's 601 buffers). The lane keeps its buffered
+# netlist, which is within its own planned size.
+TOP_ABC_ARGS ?= -script flow/abc_top.script
 
 # stage LEVEL,STAGE,INPUTS,COMMAND
 # Runs COMMAND unless the stamp holds the same hash of the inputs' content and
@@ -91,10 +97,11 @@ lane-cts: lane-place
 # route, and flat timing reads a lane's hold a few ps worse than the lane
 # alone, so the lane repairs to 18 ps at global route and its ECO to 10 ps.
 LANE_GRT_HOLD_MARGIN ?= 18
-# Scan shift paths inside the lane are timed by the lane's sign-off alone,
-# in its shift mode, never flat, so they keep 12 ps at global route: the
-# 7.4 ps that sign-off read below the global route's figure and some 5 ps
-# more (flow/grt.tcl). The top's chains keep its functional margin.
+# Scan shift paths inside the lane keep 12 ps at global route: the 7.4 ps
+# that sign-off read below the global route's figure and some 5 ps more
+# (flow/grt.tcl). The lane's sign-off times them in its shift mode, and make
+# flat-shift-hold with both levels flat. The top's chains keep its
+# functional margin.
 LANE_GRT_SHIFT_HOLD_MARGIN ?= 12
 LANE_ECO_SETUP_MARGIN ?= 10
 LANE_ECO_HOLD_MARGIN ?= 10
@@ -142,9 +149,9 @@ lane-views: $(LANE_VIEW_TARGET)
 
 # Top, with the lanes as hardened blocks
 top-synth: cells
-	$(call stage,ste_top,1_synth,$(TOP_RTL) flow/synth.tcl flow/sync_reset_map.v flow/abc_delay.script $(CELLS_DIR)/dont_use.txt,\
+	$(call stage,ste_top,1_synth,$(TOP_RTL) flow/synth.tcl flow/sync_reset_map.v flow/abc_top.script $(CELLS_DIR)/dont_use.txt,\
 	  DESIGN=ste_top BUILD_DIR=build/ste_top RTL_FILES="$(TOP_RTL)" BLACKBOXES="ste_lane" KEEP_MODULES="$(TOP_KEEP)" \
-	  CLOCK_PERIOD=1111 GATE_MIN_FLOPS=$(GATE_MIN_FLOPS) ABC_ARGS="$(ABC_ARGS)" yosys -c flow/synth.tcl)
+	  CLOCK_PERIOD=1111 GATE_MIN_FLOPS=$(GATE_MIN_FLOPS) ABC_ARGS="$(TOP_ABC_ARGS)" yosys -c flow/synth.tcl)
 
 top-floorplan: top-synth lane-views
 	$(call stage,ste_top,2_floorplan,build/ste_top/1_synth.v build/ste_lane/views/ste_lane.lef build/ste_lane/views/ste_lane_ss.lib flow/setup.tcl flow/floorplan.tcl,\
@@ -291,7 +298,7 @@ ci:
 # Every run of the command and every own check goes ahead when an earlier one
 # misses, and the target fails at the end if any did. The lane's sign-off
 # runs while the top is built, and the checks of the final netlists while
-# the top is signed off; the drop and flat timing checks read the top's
+# the top is signed off; the power and flat timing checks read the top's
 # sign-off parasitics, so they come last.
 SIGNOFF_LANE_THREADS ?= 6
 SIGNOFF_TOP_THREADS ?= 10
@@ -317,7 +324,7 @@ signoff:
 	echo "signoff: started $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	$(MAKE) -k -j2 -Oline signoff-run-ste_lane top-final || status=1; \
 	$(MAKE) -k -j2 -Oline signoff-run-ste_top netlist-checks || status=1; \
-	$(MAKE) -k -j2 -Oline idle-power flat-timing || status=1; \
+	$(MAKE) -k -j2 -Oline idle-power flat-timing flat-shift-hold || status=1; \
 	echo "signoff: finished in $$(( ($$(date +%s) - start) / 60 )) minutes, status $$status"; \
 	exit $$status
 

@@ -16,13 +16,20 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Sign-off holds test_mode and scan_en at each mode's values. The flow runs
-# without SIGNOFF_MODE and leaves them free, so hold repair also covers the
+# Sign-off holds scan_en at each mode's value, and test_mode at 0 in the
+# functional mode. In the shift mode test_mode stays free: it is the test
+# enable of every clock gate, and OpenSTA passes no clock edge through an
+# ICG whose SE is held at 1, so a constant 1 would leave every register
+# behind a gate untimed. Free, it lets the clock through every gate, and
+# every scan shift path, the scan ports included, is timed. The flow runs
+# without SIGNOFF_MODE and leaves both free, so hold repair also covers the
 # scan shift paths.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set shift [expr {$mode eq "shift"}]
-  set_case_analysis $shift [get_ports test_mode]
   set_case_analysis $shift [get_ports scan_en]
+  if {!$shift} {
+    set_case_analysis 0 [get_ports test_mode]
+  }
 } else {
   # The test controls and scan ports change only with the 10 ns shift clock
   # or not at all, so the flow gives their paths nine core cycles and keeps

@@ -12,8 +12,8 @@ create_clock -name clk -period $period [get_ports clk]
 
 # Register interface clock
 # lite_clk is clk through the gate that lite_clk_en opens in every other
-# cycle (edges 1 2 5). In shift, test_mode holds the gate open and lite_clk
-# follows clk.
+# cycle (edges 1 2 5). In shift, test_mode, 1 in test, holds the gate open
+# and lite_clk follows clk.
 #
 # The flow times both corners in one session, and there OpenSTA gives a
 # generated clock the slow corner's latency up to its gate at the fast corner
@@ -52,27 +52,34 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Sign-off holds test_mode and scan_en at each mode's values. The flow runs
-# without SIGNOFF_MODE and leaves them free, so hold repair also covers the
+# Sign-off holds scan_en at each mode's value, and test_mode at 0 in the
+# functional mode. In the shift mode test_mode stays free: it is the test
+# enable of every clock gate, and OpenSTA passes no clock edge through an
+# ICG whose SE is held at 1, so a constant 1 would leave every register
+# behind a gate untimed. Free, it lets the clock through every gate, and
+# every scan shift path, the scan ports included, is timed. The flow runs
+# without SIGNOFF_MODE and leaves both free, so hold repair also covers the
 # scan shift paths.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set shift [expr {$mode eq "shift"}]
-  set_case_analysis $shift [get_ports test_mode]
   set_case_analysis $shift [get_ports scan_en]
+  if {!$shift} {
+    set_case_analysis 0 [get_ports test_mode]
+  }
 } else {
   # The test controls change only with the 10 ns shift clock or not at
   # all, so the flow gives their paths about 10 ns and keeps hold on the
-  # same edge; sign-off holds them constant in both modes. Paths into
-  # lite_clk registers count lite_clk cycles, so they get their own
-  # multipliers; counted in clk cycles they would move the hold check eight
-  # lite_clk cycles late.
+  # same edge; sign-off holds scan_en in both modes and test_mode in the
+  # functional mode. Paths into lite_clk registers count lite_clk cycles,
+  # so they get their own multipliers; counted in clk cycles they would
+  # move the hold check eight lite_clk cycles late.
   # The lanes' scan ports (scan_in and scan_out 19 to 4) pass AND gates
-  # with test_mode inside the lanes, so sign-off sees no func path there and
-  # the flow gives them 10 ns too. The top's own chains (scan_in and
-  # scan_out 3 to 0) keep one cycle: in func mode sign-off still times
-  # scan_in to a chain's first SI pin and the last register to scan_out
-  # against their port budgets, whatever scan_en holds. With 10 ns in the
-  # flow, the path from scan_in[1] to the top's chain 1, whose first
+  # with test_mode inside the lanes, so sign-off times them in the shift
+  # mode alone, and the flow gives them 10 ns too. The top's own chains
+  # (scan_in and scan_out 3 to 0) keep one cycle: in func mode sign-off
+  # still times scan_in to a chain's first SI pin and the last register to
+  # scan_out against their port budgets, whatever scan_en holds. With 10 ns
+  # in the flow, the path from scan_in[1] to the top's chain 1, whose first
   # register stood about 430 um from the port, was never repaired and
   # missed setup by 154.3 ps at SS in sign-off.
   set lane_scan_in [get_ports [lmap bit {4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} { string cat scan_in\[ $bit \] }]]

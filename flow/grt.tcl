@@ -50,10 +50,10 @@ set hold_margin $::env(GRT_HOLD_MARGIN)
 
 # Scan shift paths keep a margin of their own
 # The hold margin allows for flat timing, which reads a lane's functional
-# hold a few ps worse than the lane alone. Flat timing and the top's
-# sign-off time the functional mode, where scan_en holds 0, so a scan shift
-# path from one register's QN to the next one's SI inside a lane is timed by
-# the lane's own sign-off alone, in its shift mode. In the clean rebuild at
+# hold a few ps worse than the lane alone. A scan shift path from one
+# register's QN to the next one's SI inside a lane is timed in the shift mode
+# by the lane's sign-off and, with both levels flat, by make flat-shift-hold,
+# where the release 1.1 rebuild read +10.1 ps at FF. In the clean rebuild at
 # 99f05fe, 3,633 of the lane's 4,781 hold buffers (248 of 344 um2) stood on
 # such paths, and the lane's final utilization read 56.05% against the
 # floorplan check's 56%. Those paths keep the margin between these

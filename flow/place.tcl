@@ -31,6 +31,25 @@ if {$design eq "ste_top"} {
   buffer_ports -inputs -outputs -buffer_cell [string cat BUFx4_ASAP7_75t_ [lindex $vt_tags 0]]
 }
 
+# Buffer the lane's test_mode
+# test_mode is the test enable of every clock gate, and it switches in the
+# shift mode, so it gets a buffer of its own like any switching port. The
+# lane's other inputs meet registers or chains.
+if {$design eq "ste_lane"} {
+  set port_net [[$block findBTerm test_mode] getNet]
+  set master [[ord::get_db] findMaster [string cat BUFx4_ASAP7_75t_ [lindex $vt_tags 0]]]
+  set buffer [odb::dbInst_create $block $master test_mode_buffer]
+  set buffered [odb::dbNet_create $block test_mode_buffered]
+  set loads [$port_net getITerms]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  puts "place: test_mode buffered, [llength $loads] loads behind the buffer"
+}
+
 # Plan the top's placement
 if {$design eq "ste_top"} {
   source [file dirname [info script]]/place_plan_top.tcl

@@ -1,6 +1,6 @@
 # Idle power and flat timing
 
-.PHONY: idle-power idle-power-self-test power-groups power-groups-self-test flat-timing flat-timing-self-test
+.PHONY: idle-power idle-power-self-test power-groups power-groups-self-test flat-timing flat-timing-self-test flat-shift-hold flat-shift-hold-self-test
 
 # Final netlists and parasitics of both levels
 # Set PARASITICS=0 to time or measure a netlist without a SPEF, and
@@ -85,8 +85,8 @@ flat-timing:
 # Hold of the scan shift paths in place, at FF and SS
 # The lanes' own scan shift paths keep a smaller hold margin than their
 # functional paths (flow/grt.tcl). This run times them, and the top's, with
-# both levels' netlists and sign-off parasitics. It is not part of make
-# signoff.
+# both levels' netlists and sign-off parasitics, and judges every scan
+# input. It is part of make signoff.
 FLAT_SHIFT_HOLD = TOP_NETLIST=$(FINAL_TOP_NETLIST) LANE_NETLIST=$(FINAL_LANE_NETLIST) \
 	TREE_BUILT=$(TREE_BUILT) sta -no_init -no_splash -exit scripts/flat_shift_hold.tcl
 

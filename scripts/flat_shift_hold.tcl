@@ -4,14 +4,11 @@
 #   TREE_BUILT=1 THREADS=4 [HOLD_UNCERTAINTY_PS=60] sta -exit scripts/flat_shift_hold.tcl
 #
 # The lanes' scan shift paths keep a smaller hold margin at global route
-# than their functional paths (flow/grt.tcl), and only the lane's own
-# sign-off times them; the top's sign-off sees the lanes through their
-# views. This run times the hold of every path into a scan input (SI) from a
-# register on clk, with both levels' netlists and sign-off parasitics, in
-# the shift mode. Paths launched on lite_clk are counted apart and not
-# judged: in this session the generated clock starts at its gate with no
-# source latency (a lite_clk register read its clock 95 ps after the gate,
-# some 400 ps early), so their hold reads several hundred ps short.
+# than their functional paths (flow/grt.tcl), and a lane's hold reads a few
+# ps worse flat than alone. This run times the hold of every path into a
+# scan input (SI), from clk and from lite_clk, with both levels' netlists
+# and sign-off parasitics, in the shift mode of the constraints, and judges
+# every one.
 
 set corner $::env(CORNER)
 sta::set_thread_count $::env(THREADS)
@@ -24,11 +21,6 @@ if {$mode ne "shift"} {
   puts "flat_shift_hold: FAIL the constraints were read in mode $mode"
   exit 1
 }
-# OpenSTA passes no clock edge through a clock gate whose test enable is
-# held at 1, so with test_mode at 1 the lanes' registers, all behind such
-# gates, were left untimed. test_mode is left free here, which times the
-# clock through every gate; scan_en stays at 1.
-unset_case_analysis [get_ports test_mode]
 
 # The self-test widens the hold uncertainty until the check must fail
 if {[info exists ::env(HOLD_UNCERTAINTY_PS)] && $::env(HOLD_UNCERTAINTY_PS) ne ""} {
@@ -36,6 +28,7 @@ if {[info exists ::env(HOLD_UNCERTAINTY_PS)] && $::env(HOLD_UNCERTAINTY_PS) ne "
   puts "flat_shift_hold: hold uncertainty set to $::env(HOLD_UNCERTAINTY_PS) ps"
 }
 
+# Count the scan inputs of each level
 set scan_inputs [get_pins -hierarchical */SI]
 set inside 0
 foreach pin $scan_inputs {
@@ -49,36 +42,60 @@ if {$inside == 0 || $inside == [llength $scan_inputs]} {
   exit 1
 }
 
-# Worst hold into the scan inputs, by level, launched on clk
+# Worst hold into each scan input, by level and launching clock
 set rows {}
-foreach path_end [find_timing_paths -from [get_clocks clk] -to $scan_inputs -path_delay min \
+set timed {}
+foreach path_end [find_timing_paths -to $scan_inputs -path_delay min \
                     -group_path_count 100000 -endpoint_path_count 1] {
   set name [get_full_name [$path_end pin]]
   set level [expr {[string match u_lane*/* $name] ? "lanes" : "top"}]
+  set clock [get_property [get_property $path_end startpoint_clock] full_name]
   set slack [sta::time_sta_ui [$path_end slack]]
-  dict lappend rows $level $slack
+  dict lappend rows "$level $clock" $slack
+  dict set timed $name 1
 }
+
+# Judge every scan input
 set failed 0
 foreach level {lanes top} {
-  if {![dict exists $rows $level]} {
+  if {![llength [dict keys $rows "$level *"]]} {
     puts "flat_shift_hold: FAIL no path into a scan input of the $level"
     exit 1
   }
-  set slacks [lsort -real [dict get $rows $level]]
+}
+foreach key [lsort [dict keys $rows]] {
+  set slacks [lsort -real [dict get $rows $key]]
   set under [llength [lsearch -all -inline -exact -real [lmap slack $slacks { expr {$slack < 5.0} }] 1]]
   set negative [llength [lsearch -all -inline -exact -real [lmap slack $slacks { expr {$slack < 0.0} }] 1]]
-  puts [format "flat_shift_hold: %s, %d scan inputs timed from clk, worst hold %.1f ps, %d under 5 ps, %d negative" \
-    $level [llength $slacks] [lindex $slacks 0] $under $negative]
+  puts [format "flat_shift_hold: %s, %d scan inputs timed, worst hold %.1f ps, %d under 5 ps, %d negative" \
+    $key [llength $slacks] [lindex $slacks 0] $under $negative]
   if {$negative} {
     set failed 1
   }
 }
-report_checks -from [get_clocks clk] -to $scan_inputs -path_delay min -format full_clock_expanded -digits 1
 
-# Paths launched on lite_clk, counted apart
-set lite [find_timing_paths -from [get_clocks lite_clk] -to $scan_inputs -path_delay min \
-            -group_path_count 100000 -endpoint_path_count 1]
-puts "flat_shift_hold: [llength $lite] scan inputs timed from lite_clk, not judged"
+# Every scan input must be timed, unless a tie cell drives it
+# A gate that stops the clock leaves the scan inputs behind it untimed.
+set tied 0
+set untimed {}
+foreach pin $scan_inputs {
+  set name [get_full_name $pin]
+  if {[dict exists $timed $name]} {
+    continue
+  }
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+    incr tied
+  } else {
+    lappend untimed $name
+  }
+}
+puts "flat_shift_hold: [dict size $timed] of [llength $scan_inputs] scan inputs timed, $tied tied to a constant"
+if {[llength $untimed]} {
+  puts "flat_shift_hold: FAIL [llength $untimed] scan inputs have no hold path, for example [lrange $untimed 0 4]"
+  set failed 1
+}
+report_checks -to $scan_inputs -path_delay min -format full_clock_expanded -digits 1
 
 puts "flat_shift_hold: [expr {$failed ? "FAIL" : "PASS"}] $corner"
 exit $failed

@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 48000
+# Planned instances, the estimate of the requirements
+cells = 24000
 
 [limits]
 ir_drop_pct = 0.3

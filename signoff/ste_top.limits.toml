@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 24000
+# Planned instances, the estimate of the requirements
+cells = 12000
 
 [limits]
 ir_drop_pct = 1.7
