@@ -434,6 +434,13 @@ The fabric must abandon the aborted frame before software writes the next
 start, because it may be waiting for winners that the block will never send.
 It can keep a beat that it holds on TVALID, and the block drops it.
 
+On each input the block marks the beat that is on TVALID, and does not move,
+at the edge where a core reset comes. It drops that beat when it moves, even
+with TUSER high, and the beat aligns nothing. TVALID low ends the mark, so a
+source that is reset with the block and then offers a frame's first beat
+loses nothing. A beat first offered later, during the reset or after it, is
+taken or dropped by the rule above.
+
 Image sizes and fabric latency
 ------------------------------
 
