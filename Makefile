@@ -188,10 +188,24 @@ top-route: top-grt
 	$(call stage,ste_top,7_route,build/ste_top/7_grt.odb build/ste_top/7_grt.guide flow/setup.tcl flow/route.tcl,\
 	  DESIGN=ste_top BUILD_DIR=build/ste_top THREADS=8 $(OPENROAD) flow/route.tcl)
 
+# The top's ECO ends with buffers on the slow nets of paths that still fail
+# setup after the flavour swaps, and delay cells ahead of registers that
+# input ports reach with little hold (flow/eco_buffer.tcl). At fa23387 four
+# plane output registers missed setup by up to 29.4 ps at sign-off, behind
+# an OAI21x1 and two NAND2x2 that drove 20 to 28 fF at 172 to 251 ps of
+# slew, and flat timing read two image inputs' hold at -1.2 ps where
+# sign-off read +8.9 ps.
+TOP_ECO_BUFFER_MARGIN ?= 0
+TOP_ECO_SLOW_SLEW ?= 150
+TOP_ECO_PORT_HOLD_MARGIN ?= 15
+TOP_ECO_PORT_SETUP_FLOOR ?= 150
 top-eco: top-route
-	$(call stage,ste_top,7_eco,build/ste_top/7_route.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/eco.tcl constraints/ste_top.sdc,\
-	  DESIGN=ste_top BUILD_DIR=build/ste_top THREADS=8 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  $(OPENROAD) flow/eco.tcl)
+	$(call stage,ste_top,7_eco,build/ste_top/7_route.odb build/ste_lane/views/ste_lane_ss.lib build/ste_lane/views/ste_lane_ff.lib flow/setup.tcl flow/corners.tcl flow/eco.tcl flow/eco_buffer.tcl constraints/ste_top.sdc,\
+	  { DESIGN=ste_top BUILD_DIR=build/ste_top THREADS=8 ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  $(OPENROAD) flow/eco.tcl && \
+	  DESIGN=ste_top BUILD_DIR=build/ste_top THREADS=8 ECO_BUFFER_MARGIN_PS=$(TOP_ECO_BUFFER_MARGIN) ECO_SLOW_SLEW_PS=$(TOP_ECO_SLOW_SLEW) \
+	  ECO_PORT_HOLD_MARGIN_PS=$(TOP_ECO_PORT_HOLD_MARGIN) ECO_PORT_SETUP_FLOOR_PS=$(TOP_ECO_PORT_SETUP_FLOOR) \
+	  $(OPENROAD) flow/eco_buffer.tcl; })
 
 top-final: top-eco lane-final
 	$(call stage,ste_top,8_final,build/ste_top/7_eco.odb build/ste_lane/8_final.gds flow/setup.tcl flow/finish.tcl,\
