@@ -56,15 +56,20 @@ puts "eco_buffer: [dict size $drivers] slow nets on failing setup paths"
 # 303 ps of setup at SS. A register input on a path from a port with under
 # ECO_PORT_HOLD_MARGIN_PS of hold at FF, and over ECO_PORT_SETUP_FLOOR_PS of
 # setup at SS, gets a delay cell of its own ahead of it.
-set late_pins {}
+# The paths go stale once a slack is read, so the endpoints are listed first.
+set port_ends {}
 foreach end [find_timing_paths -path_delay min -scenes ff -slack_max $::env(ECO_PORT_HOLD_MARGIN_PS) \
                -group_path_count 1000 -endpoint_path_count 1] {
   set path [$end path]
   if {$path eq "NULL"} continue
   if {![llength [get_ports -quiet [get_full_name [lindex [$path pins] end]]]]} continue
-  set setup [get_property [$end pin] slack_max]
+  lappend port_ends [get_full_name [$end pin]]
+}
+set late_pins {}
+foreach name $port_ends {
+  set setup [get_property [get_pins $name] slack_max]
   if {![string is double -strict $setup] || $setup < $::env(ECO_PORT_SETUP_FLOOR_PS)} continue
-  lappend late_pins [get_full_name [$end pin]]
+  lappend late_pins $name
 }
 puts "eco_buffer: [llength $late_pins] register inputs behind ports with little hold"
 
