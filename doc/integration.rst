@@ -9,13 +9,13 @@ the chip's clock controller, and you feed its power grid from bumps on M9.
 The ports and registers are described in the interface description, and the
 stream orders in the specification.
 
-The figures on this page come from the clean rebuild of release 1.1 at
-``e9ed6a6``, in which ``make signoff`` rebuilt both levels from an empty
-build folder and signed both off, with every one of the project's own
-checks passing, and from ``make handoff`` and ``make
-handoff-liberty-check`` on its databases (record "Release 1.1: new-user
-trial and the clean rebuild at e9ed6a6" in ``runs/``). The last section
-lists what is open.
+The figures on this page come from ``make signoff`` at ``e89446d``, the
+release 1.2 run (record "Held beat at a core reset, rows at a pass start,
+shift mode through the clock gates, and the size check" in ``runs/``), in
+which the lane is signed off and the top is not. The Views section gives
+the release 1.1 rebuild at ``e9ed6a6``, whose views ``make handoff`` and
+``make handoff-liberty-check`` measured. The last section lists what is
+open.
 
 Corners
 -------
@@ -125,8 +125,8 @@ Clocks
 
 Drive ``clk`` at 900 MHz (1,111 ps) from the chip's core clock. The block's
 clock tree starts at the pin. The mean arrival of ``clk`` at the top's
-port registers is 740.1 ps at SS, 557.6 ps at TT and 454.2 ps at
-FF, and that of ``lite_clk`` 729.7, 540.8 and 434.1 ps. The
+port registers is 734.3 ps at SS, 551.7 ps at TT and 448.3 ps at
+FF, and that of ``lite_clk`` 725.9, 537.0 and 430.0 ps. The
 port budgets below count from these arrivals, so your clock must reach the
 registers that talk to the block's ports that much earlier than the block's
 pin.
@@ -279,17 +279,17 @@ Power
      - all standard cells
      - of which clock network
    * - workload
-     - 25.5573 mW
-     - 10.3473 mW
+     - 25.6178 mW
+     - 10.3853 mW
    * - idle, clocks running between frames
-     - 3.1765 mW
-     - 2.5376 mW
+     - 3.3156 mW
+     - 2.6646 mW
 
 The workload is a 64 x 32 frame with 24 disparities, 152,074 cycles. The
-idle run draws 12.43% of the workload's standard-cell power
+idle run draws 12.94% of the workload's standard-cell power
 (``make idle-power``). Sign-off's power analysis of the top in the same
-workload at TT gives 156.7 mW in all. Of that, 118.8 mW is
-the four lanes (29.71 mW each, SRAMs included), and the rest of the
+workload at TT gives 156.8 mW in all. Of that, 118.8 mW is
+the four lanes (29.69 mW each, SRAMs included), and the rest of the
 macros' power is the four line-buffer SRAMs. The SRAMs' power
 comes from their typical-only views, so every power figure that includes
 them is an estimate.
@@ -302,7 +302,11 @@ Scan is full and muxed. There are 20 chains: the top's own four on
 ``scan_in[4k+7:4k+4]`` and ``scan_out[4k+7:4k+4]``. In shift mode hold
 ``test_mode`` and ``scan_en`` high, which opens every clock gate, and run
 ``clk`` at 100 MHz. In func mode hold both low. The lanes' chains reach the
-test ports only while ``test_mode`` is high.
+test ports only while ``test_mode`` is high. The shift constraints that the
+hand-off writes hold ``scan_en`` at 1 and leave ``test_mode`` free, because
+a timer passes no clock edge through a clock gate whose test enable is held
+at 1. Keep it free in your own shift mode too, so that every scan path and
+the scan ports are timed.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +315,7 @@ test ports only while ``test_mode`` is high.
      - flops
      - output
    * - top chains 0, 1, 2
-     - 1,067 each
+     - 1,068 each
      - inverted
    * - top chain 3
      - 1,066
@@ -391,10 +395,17 @@ block flat with the netlists and SPEF where your margins are thin.
 What is open and what was not checked
 -------------------------------------
 
-Both levels are signed off by the sign-off command. These items of the
-project's own checks are open:
+The lane is signed off by the sign-off command, and the top is not. These
+items are open (``signoff/pending``):
 
-* The Liberty views differ from flat timing as described under Views.
+* The top misses setup by 14.7 ps at SS on two plane output registers,
+  ``m_plane_tdata[51]`` and ``[41]``, in sign-off and in flat timing.
+* Two of the top's pins are over their slew limit:
+  ``u_lane2/nbr_in_data[12]`` (257.6 ps at SS against the lane view's
+  100 ps) and ``m_plane_tdata[30]/D`` (340.2 ps against 320 ps).
+* The top's figures differ from the sign-off record of release 1.1.
+* The Liberty views differ from flat timing as described under Views, and
+  were not written or measured for this build.
 
 These were not checked, or only in part:
 

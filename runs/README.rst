@@ -730,6 +730,39 @@ run is in this folder.
      - 0
      - 41,559
      - 4,038.0
+   * - release 1.2, first run at ``fa23387``, top
+     - ``fa23387``
+     - top
+     - detailed route (no violation), flavour ECO, GDS, whole sign-off in ``make signoff``: SIGNOFF FAIL on ``slack``; ``flat_timing`` failed FF hold; status 1 after 119 minutes
+     - -73.4 (tree stage); -121.9 (first global route); -0.6 (end of global route); -45.2 (routed); -29.4 (after the ECO and at sign-off, 4 endpoints)
+     - -32.5 (after the ECO)
+     - +7.0 FF (sign-off); -1.2 FF flat
+     - 0
+     - 0
+     - 42,112
+     - 4,372.8
+   * - release 1.2 run at ``e89446d``, top
+     - ``e89446d``
+     - top
+     - the same routed top, then the buffer ECO (3 buffers, 46 delay cells, every signal net routed again, no violation), GDS, whole sign-off in ``make signoff``: SIGNOFF FAIL on ``slack``, ``electrical`` and ``record``; ``flat_timing`` failed SS setup
+     - -14.7 (sign-off, 2 endpoints)
+     - -19.2 (flat timing)
+     - +6.8 FF (sign-off); +5.5 FF flat
+     - 0
+     - 0
+     - 42,161
+     - 
+   * - release 1.2 runs, lane
+     - ``fa23387``, ``e89446d``
+     - lane
+     - rebuilt from placement with ``test_mode`` buffered; whole sign-off: SIGNOFF PASS, 29 passed, in both runs
+     - +30.2 (sign-off)
+     - 0
+     - +10.2 FF (sign-off)
+     - 0
+     - 0
+     - 
+     - 3,985.3
 
 Records:
 
@@ -756,3 +789,4 @@ Records:
 * ``2026-12-26-release-1.1.rst``: the README followed as a new user would, its mends, and the clean rebuild of release 1.1 at ``e9ed6a6`` with its release runs, against ``cf17612``; which run wrote the top's recorded 23,192 timed endpoints
 * ``2026-12-26-power-and-clock.rst``: power by group in the workload and idle windows, clock arrival and stages by sink group, the top's insertion by stage kind, and the flavour share, on the release 1.1 rebuild
 * ``2026-12-26-route-gap.rst``: the top's 82 ps between global route and the routed database, split by cause (layer capacitance on M6 and M7 under coupled buses)
+* ``2026-12-26-held-beat-rows-shift-and-size.rst``: the held beat at a core reset, the rows at a pass start, shift mode through the clock gates, the size check, the top's buffer ECO, and the two sign-off runs of release 1.2

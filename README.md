@@ -10,64 +10,80 @@ AXI4-Lite registers.
 
 ![Placed top: four lanes on the south edge, line buffers above lanes 1 and 2](doc/ste_top_placed.png)
 
-The placed top of the release 1.1 rebuild (`make pictures`): the four lanes
+The placed top of the release 1.2 run (`make pictures`): the four lanes
 (R0, south edge), the four line-buffer SRAMs in two facing pairs under the
 north edge, and the top's cells (logic blue, flops red) in the band between
 them and the lanes.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 (tag `v1.1`) is signed off. The figures in this section and
-under Targets come from one clean rebuild of `e9ed6a6`, unless a row says
-otherwise: `make signoff` in a fresh clone with an empty build folder, laid
-out as CI lays out its checkout, so that sign-off judged `lock` at both
-levels. It started at
-02:06 UTC on 2026-12-26 on a machine with 15 cores and 48 GiB and ended
-after 130 minutes with status 0. The record is
-`runs/2026-12-26-release-1.1.rst`. The tagged commit differs from the rebuilt
-one only in README.md, doc/ and runs/.
+Release 1.2 (tag `v1.2`) mends three faults of release 1.1 and is judged
+against the locked limits that now plan the requirements' cell counts.
+**The top is not signed off.** The lane is signed off. The figures in this
+section and under Targets come from `make signoff` at `e89446d`, started at
+20:11 UTC on 2026-12-26 on a machine with 15 cores and 48 GiB, in a build
+folder whose lane stages had been built earlier that day from the same
+inputs (no clean rebuild in a fresh clone). It ended after 64 minutes with
+status 1. The record is `runs/2026-12-26-held-beat-rows-shift-and-size.rst`.
+The tagged commit differs from `e89446d` only in README.md, doc/, runs/ and
+`signoff/pending`.
 
-| part of the rebuild | minutes |
-|---|---|
-| the approved cell list and both syntheses | 1 |
-| lane, floorplan to GDS | 29 |
-| lane views at SS, TT and FF (beside the lane's sign-off) | 9 |
-| lane `signoff run` (beside the lane views and the top's first stages) | 14 |
-| top, floorplan to GDS | 49 |
-| top `signoff run`, with the own checks of the final netlists beside it | 24 |
-| `make idle-power` and `make flat-timing`, side by side | 20 |
+What changed:
 
-Signed off:
+- A beat that a source holds on TVALID, and that did not move, at the edge
+  where a core reset comes is dropped when it moves, even with TUSER high,
+  and aligns nothing. A held first beat of an abandoned frame was taken as
+  the next frame's first beat before.
+- The line buffers take rows 0 to 15 at a pass start, where they took 12.
+- Sign-off's shift mode at both levels, and the hand-off's shift
+  constraints, hold `scan_en` and leave `test_mode` free, so that a timer
+  passes the clock through every gate. The lane buffers `test_mode`, and
+  `make flat-shift-hold` judges every scan input inside `make signoff`.
+- The top synthesizes without ABC's buffers, and its ECO adds buffers on
+  slow nets of failing setup paths and delay cells behind input ports with
+  little hold (`flow/eco_buffer.tcl`).
 
-- `ste_lane`: SIGNOFF PASS (29 passed), and SIGNOFF PASS with `--release`
-  on the same databases. Setup +19.2 ps at SS, hold +10.1 ps at FF in both
-  modes, drop 0.19% on VDD and 0.18% on VSS, 29.71 mW.
-- `ste_top`: SIGNOFF PASS (30 passed), and SIGNOFF PASS with `--release` on
-  the same databases. Setup +16.0 ps at SS, hold +7.4 ps at FF in both
-  modes, port skew 47.1 ps at SS against 55.6 ps, clock slew 45.9 ps, drop
-  1.42% on VDD and 1.59% on VSS, 156.7 mW.
-- Every check of the project's own that `make signoff` runs passes on the
-  same final netlists: `flat_timing` (SS setup +11.8 ps, SS hold +24.4 ps,
-  FF hold +7.4 ps), `idle_power_ratio` (0.1243 at TT, idle 3.1765 mW
-  against 25.5573 mW for the workload), `scan_shift` (20 chains at the top,
-  4 in the lane), `x_after_reset`, `cells` (no banned cell and no SLVT cell
-  at either level) and `floorplan` (lane 55.0%, top 8.3%).
-- On the same databases, `make flat-shift-hold` passes (FF hold +10.1 ps in
-  the lanes and +16.8 ps at the top), and `make handoff` writes all 23
-  views.
+Results:
+
+- `ste_lane`: SIGNOFF PASS (29 passed). Setup +30.2 ps at SS, hold +10.2 ps
+  at FF in both modes, drop 0.19% on VDD and VSS, 29.69 mW.
+- `ste_top`: SIGNOFF FAIL (27 passed; failed `slack`, `electrical`,
+  `record`). Setup -14.7 ps at SS on 2 plane output registers, hold +6.8 ps
+  at FF, 2 pins over their slew limit, port skew 49.1 ps at SS against
+  55.6 ps, clock slew 32.7 ps, drop 1.42% on VDD and 1.59% on VSS,
+  156.8 mW. `size` passes: 17,572 cells against 18,000.
+- The project's own checks on the same final netlists: `flat_timing` fails
+  setup at SS on the same two paths (-14.7 ps) and passes hold (FF +5.5 ps,
+  SS +18.6 ps); `flat_shift_hold` passes with all 22,786 scan inputs timed
+  (FF +10.2 ps in the lanes, +15.9 ps from `clk` and +23.5 ps from
+  `lite_clk` at the top); `idle_power_ratio` passes (0.1294 at TT, idle 3.3156 mW against 25.6178 mW for the workload);
+  `scan_shift` (20 chains at the top, 4 in the lane), `x_after_reset`,
+  `cells` and `floorplan` (lane 55.3%, top 8.4%) pass.
+- `make signoff-release`, `make handoff` and `make handoff-liberty-check`
+  were not run on these databases.
 
 Open, with its best figure and what limits it (`signoff/pending`):
 
 | item | figure | what limits it |
 |---|---|---|
-| Liberty views (`handoff_liberty`) | 4 port checks over 5 ps at each of SS, TT and FF, all at setup on `scan_out[4]`, `[8]`, `[12]` and `[16]`, the view pessimistic by up to 11.5 ps at SS; every other port within 0.1 ps (`make handoff-liberty-check` on the release rebuild's views, both sides with the sign-off derates) | each of these ports leaves a lane's chain through a small buffer onto a wire that crosses the lane's pin, and a Liberty view lumps that wire at the pin. Three attempts are recorded (early views, derated lane checks, measured ports) |
+| top setup (`ste_top:slack:setup/func/SS`) | -14.7 ps at SS, 2 of 11,466 endpoints, `u_plane_merge.count[1]` and `count[7]` to `m_plane_tdata[51]` and `[41]` | the plane merge's select logic drives a wire of some 29 fF to each output register by its port; the flavour ECO left -29.4 ps, and buffers on three nets over 150 ps of slew left -14.7 ps, the worst path now through an OA21x2 at 141 ps |
+| top slew (`ste_top:electrical:slew/*`) | `u_lane2/nbr_in_data[12]` 257.6 ps at SS against the lane view's 100 ps; `m_plane_tdata[30]/D` 340.2 ps against 320 ps | the first is behind a delay cell that the ECO put ahead of a lane pin; the second behind a BUFx10 with no faster twin |
+| top figures against the record (`ste_top:record:*`) | setup and synthesized cells moved from release 1.1 | renewed with `signoff run --record` once the top signs off |
+| flat timing (`flat_timing`) | setup -14.7 ps at SS on the same two paths | as the top's setup |
+| Liberty views (`handoff_liberty`) | not measured on these databases; 4 port checks over 5 ps at each corner on release 1.1 | a Liberty view lumps at the pin the wire beyond a lane's scan output buffer |
 
-Two aims beyond the limits are missed, each within its limit. The port skew
-margin at SS is 8.5 ps against an aim of 10 ps (the plane row register
-`u_left_buffer.row[4]`), and the drop on VSS is 1.59% against an aim of
-1.5%.
+## Release 1.1, superseded by release 1.2
 
-### Hand-off views
+Release 1.1 (tag `v1.1`) was signed off at both levels from a clean rebuild
+of `e9ed6a6` (record `runs/2026-12-26-release-1.1.rst`): lane setup
++19.2 ps and hold +10.1 ps, top setup +16.0 ps and hold +7.4 ps, with every
+own check passing. Its shift mode held `test_mode` at 1, and the `signoff`
+command timed every scan input behind the gates all the same, but a plain
+OpenSTA session with its delivered shift constraints timed no path into the
+lanes' scan inputs. The measurements on its databases are in
+`runs/2026-12-26-power-and-clock.rst` and `runs/2026-12-26-route-gap.rst`.
+
+## Hand-off views
 
 After `make signoff`, `make handoff` writes the views into `build/handoff`
 in about 5 minutes and rebuilds nothing that is current:
@@ -89,19 +105,6 @@ handoff-views` with `HANDOFF_TOP`, `HANDOFF_LANE`, `HANDOFF_CELLS`,
 `HANDOFF_TOP_SIGNOFF`, `HANDOFF_LANE_SIGNOFF` and `HANDOFF_DIR` pointing at
 it. `doc/integration.rst` tells an integrator what the block needs.
 
-## Since release 1.1
-
-No flow stage has changed since release 1.1, so its figures still hold for
-`main`. The power and area recovery has begun with measurements on the
-release rebuild's databases: power by group, clock insertion by stage kind
-and the flavour share (`runs/2026-12-26-power-and-clock.rst`, `make
-power-groups`, `make clock-report`, `make flavour-share`), and the top's
-82 ps between global route and the routed database, which comes from the
-global route's capacitance estimate on M6 and M7 under coupled buses
-(`runs/2026-12-26-route-gap.rst`, `make route-gap`). The changed power
-script gives the release's idle ratio (0.1243) and flat timing its figures
-on the same databases.
-
 ## Targets
 
 The RTL is frozen at `0f72706`, with one later change (`05a0955`: the top
@@ -110,44 +113,40 @@ Both outlines are derived from it and held by the locked limits as goals
 (lane die 12,067.1 um2 against 12,068; top die 113,936.3 um2 against
 113,937).
 
-Every figure below comes from the release 1.1 rebuild of `e9ed6a6` (`make
-signoff`, status 0, and the runs on its databases that the row names), unless
-a row says otherwise. The flow changes after release 1.0 that moved the
-figures are recorded in `runs/2026-12-25-clean-rebuild.rst`,
-`runs/2026-12-25-top-late-registers.rst`,
-`runs/2026-12-25-lane-views-and-balance.rst` and
-`runs/2026-12-25-shift-margin-and-port-views.rst`, and `signoff/pending`
+Every figure below comes from the release 1.2 run, `make signoff` at
+`e89446d` (status 1), unless a row says otherwise. The record is
+`runs/2026-12-26-held-beat-rows-shift-and-size.rst`, and `signoff/pending`
 lists every open item with its figure.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | sign-off of both levels, release rebuild | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off of both levels, release rebuild | met |
-| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | sign-off of both levels, release rebuild | met, survivors in `runs/2026-12-22-mutants.rst` |
-| samples a cycle | 3 to 5 | 3 | bench workload, lane sign-off, release rebuild | met |
-| cycles a candidate | at most 10 | 9 | bench workload, lane sign-off, release rebuild | met |
-| cycles a pixel, row starts included | at most 50 | 48 | bench workload, lane sign-off, release rebuild | met |
-| lane utilization | 53%, fixed at RTL freeze | 52.97% derived for the outline; 55.0% on the final lane, tree and hold buffers included | outline: `runs/2026-12-24-lane-pass-and-top-ports.rst`; `scripts/check_floorplan.tcl` in `make signoff`, release rebuild | met; the floorplan check (window 46 to 56%) passes |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, also with `--release`: setup +19.2 ps at SS, hold +10.1 ps at FF, drop 0.19% on VDD and 0.18% on VSS | lane sign-off in `make signoff` and `make signoff-release`, release rebuild | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed), also with `--release` | top sign-off in `make signoff` and `make signoff-release`, release rebuild | met |
-| top setup and hold, both modes | no negative slack | setup +16.0 ps at SS; hold +7.4 ps at FF, +21.5 ps at TT, +29.0 ps at SS | top sign-off, release rebuild | met |
-| top clocks | port registers within 55.6 ps of their mean, clock slew at most 60 ps | port skew 47.1 ps at SS, 32.2 ps at TT, 23.6 ps at FF (0 of 273 over); clock slew 45.9 ps at TT | top sign-off, release rebuild | met (the 10 ps aim at SS is missed: 8.5 ps of margin, at the plane row register `u_left_buffer.row[4]`) |
-| top static IR drop | at most 1.7% | 1.42% on VDD, 1.59% on VSS (at the lanes) | top sign-off, release rebuild | met (the 1.5% aim on VSS is missed) |
-| top routing, DRC, LVS, equivalence, gate simulation, crossings, levels | pass | all pass; detailed routing ended with no violation | top sign-off, release rebuild | met |
-| top slew and capacitance | within the limits | none over (closest: lane input `u_lane1/cfg_weights[6]` 93.2 ps at SS against 100) | top sign-off, release rebuild | met |
-| scan shift | every chain shifts | lane 4 of 4; top 20 of 20 | `make scan-shift` in `make signoff`, release rebuild | met |
-| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final` in `make signoff`, release rebuild | met |
-| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 71,126 cells, top 223,780, as `scripts/check_cells.py` counts them) | `scripts/check_cells.py` in `make signoff`, release rebuild | met |
-| idle power | at most 15% of the workload | 12.43% (idle 3.1765 mW, workload 25.5573 mW at TT; clock network 2.5376 mW and 10.3473 mW) | `make idle-power` in `make signoff`, release rebuild, sign-off SPEF | met, under the 13% aim |
-| flat timing | no negative slack with both levels flat | SS setup +11.8 ps, SS hold +24.4 ps, FF hold +7.4 ps; shift mode, scan inputs from clk: FF hold +10.1 ps in the lanes and +16.8 ps at the top | `make flat-timing` in `make signoff`, release rebuild, sign-off SPEF; `make flat-shift-hold` on the same databases | met |
-| Liberty views | within 5 ps of flat timing at every port (the project's own check) | 4 port checks over 5 ps at each corner, up to 11.5 ps at SS on `scan_out[4]`, `[8]`, `[12]` and `[16]`; every other port within 0.1 ps | `make handoff-liberty-check` on the release rebuild's views | open (`handoff_liberty`) |
-| CI | about 20 minutes | 736 s, passed | `.ci/run` in a fresh clone with an empty HOME at `e9ed6a6`, the rebuilt commit; the release commit differs from it only in files that CI does not read | met |
+| function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | sign-off of both levels, release 1.2 run | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off of both levels, release 1.2 run | met |
+| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | sign-off of both levels, release 1.2 run | met, survivors in `runs/2026-12-22-mutants.rst` |
+| samples a cycle | 3 to 5 | 3 | bench workload, lane sign-off, release 1.2 run | met |
+| cycles a candidate | at most 10 | 9 | bench workload, lane sign-off, release 1.2 run | met |
+| cycles a pixel, row starts included | at most 50 | 48 | bench workload, lane sign-off, release 1.2 run | met |
+| size | about 24,000 cells a lane, 12,000 at the top, 108,000 placed | synthesized: lane 29,428 (28,511 with buffers and ties aside, the `size` check, at most 36,000), top 17,764 (17,572, at most 18,000), 135,476 in all (131,616); final, placed cells without fill, decap and taps: lane 34,553, top 32,368, 170,580 in all | `size` check and placed cells of sign-off, release 1.2 run | met by the `size` check at both levels; the placed total is 1.6 times the estimate |
+| lane utilization | 53%, fixed at RTL freeze | 52.97% derived for the outline; 55.3% on the final lane, tree and hold buffers included | outline: `runs/2026-12-24-lane-pass-and-top-ports.rst`; `scripts/check_floorplan.tcl` in `make signoff`, release 1.2 run | met; the floorplan check (window 46 to 56%) passes |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed): setup +30.2 ps at SS, hold +10.2 ps at FF in both modes, drop 0.19% on VDD and VSS | lane sign-off in `make signoff`, release 1.2 run | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL (27 passed; failed `slack`, `electrical`, `record`) | top sign-off in `make signoff`, release 1.2 run | missed |
+| top setup and hold, both modes | no negative slack | setup -14.7 ps at SS on 2 endpoints; hold +6.8 ps at FF, +24.1 ps at TT, +31.9 ps at SS | top sign-off, release 1.2 run | setup missed (`ste_top:slack:setup/func/SS`), hold met |
+| top clocks | port registers within 55.6 ps of their mean, clock slew at most 60 ps | port skew 49.1 ps at SS, 35.0 ps at TT, 26.5 ps at FF (0 of 275 over); clock slew 32.7 ps at TT | top sign-off, release 1.2 run | met (the 10 ps aim at SS is missed: 6.5 ps of margin, at `m_plane_tdata[0]`) |
+| top static IR drop | at most 1.7% | 1.42% on VDD, 1.59% on VSS (at the lanes) | top sign-off, release 1.2 run | met (the 1.5% aim on VSS is missed) |
+| top routing, DRC, LVS, equivalence, gate simulation, crossings, levels, size | pass | all pass; detailed routing ended with no violation | top sign-off, release 1.2 run | met |
+| top slew and capacitance | within the limits | 2 pins over their slew limit: `u_lane2/nbr_in_data[12]` 257.6 ps at SS against 100, `m_plane_tdata[30]/D` 340.2 ps against 320; capacitance within its limits | top sign-off, release 1.2 run | slew missed (`ste_top:electrical:slew/*`) |
+| scan shift | every chain shifts | lane 4 of 4; top 20 of 20 | `make scan-shift` in `make signoff`, release 1.2 run | met |
+| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final` in `make signoff`, release 1.2 run | met |
+| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 71,611 cells, top 224,472, as `scripts/check_cells.py` counts them) | `scripts/check_cells.py` in `make signoff`, release 1.2 run | met |
+| idle power | at most 15% of the workload | 12.94% (idle 3.3156 mW, workload 25.6178 mW at TT; clock network 2.6646 mW and 10.3853 mW) | `make idle-power` in `make signoff`, release 1.2 run, sign-off SPEF | met, under the 13% aim |
+| flat timing | no negative slack with both levels flat | SS setup -14.7 ps on the 2 paths of the top's sign-off; SS hold +18.6 ps, FF hold +5.5 ps; shift mode, all 22,786 scan inputs: FF hold +10.2 ps in the lanes, +15.9 ps from `clk` and +23.5 ps from `lite_clk` at the top | `make flat-timing` and `make flat-shift-hold` in `make signoff`, release 1.2 run, sign-off SPEF | setup missed (`flat_timing`), hold met |
+| Liberty views | within 5 ps of flat timing at every port (the project's own check) | not measured on these databases; on release 1.1, 4 port checks over 5 ps at each corner, up to 11.5 ps at SS on `scan_out[4]`, `[8]`, `[12]` and `[16]` | `make handoff-liberty-check` on the release 1.1 rebuild's views | open (`handoff_liberty`) |
+| CI | about 20 minutes | passed in about 18 minutes, run at low priority beside the layout runs | `.ci/run` in a fresh clone with an empty HOME at `fa23387`; later commits change only the top's ECO stage, which CI does not run, and documents | met |
 
-The lane and the top are both larger than the first estimates. Most of the
-excess is flip-flops that the specification fixes (input buffers, pixel
-contexts, reference window and caches, plane output merge), and at the top
-also tap cells in a mostly empty core. Nothing was cut or added to move the
-figures.
+The placed total is larger than the first estimate. Most of the excess is
+flip-flops that the specification fixes (input buffers, pixel contexts,
+reference window and caches, plane output merge), and clock and hold
+buffers. Nothing was cut or added to move the figures.
 
 ## Using the repository
 
@@ -175,9 +174,9 @@ The times are those of the release 1.1 rebuild, on 15 cores.
 6. Run `make handoff` (about 5 minutes) and `make handoff-liberty-check`
    (about 10 minutes), which ends in failure while `handoff_liberty` is
    open.
-7. Run `make flat-shift-hold` and `make clock-report` (a few minutes each).
-   Like the own checks in `make signoff`, they read the final netlists and
-   sign-off's parasitics, so they need step 4 first.
+7. Run `make clock-report` (a few minutes). Like the own checks in `make
+   signoff`, it reads the final netlists and sign-off's parasitics, so it
+   needs step 4 first.
 
 Never run two `make` commands that build flow stages in one build folder at
 once. Both write the same files, and a lane view written by two sessions at
@@ -202,8 +201,7 @@ nothing else.
 | `make top-cts` ... `make top-final` | the same stages for the top, with the lanes as hardened blocks |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` whole at each level and the project's own checks |
 | `make signoff-release` | runs `signoff run --release` at both levels on the databases that `make signoff` left, each in its own folder |
-| `make scan-shift`, `make idle-power`, `make flat-timing` | the project's own checks on the final netlists, each with a `-self-test` target that must fail |
-| `make flat-shift-hold` | hold of every scan shift path with both levels flat, in the shift mode, at FF and SS (not part of `make signoff`), with a `-self-test` target |
+| `make scan-shift`, `make idle-power`, `make flat-timing`, `make flat-shift-hold` | the project's own checks on the final netlists, each with a `-self-test` target that must fail; `make flat-shift-hold` times hold into every scan input from `clk` and `lite_clk` with both levels flat in the shift mode, and fails on any scan input left untimed |
 | `make floorplan-check-ste_lane` | holds a placed level to its floorplan and scan targets, then shows the check failing on broken copies |
 | `make cells-check-ste_lane` | counts banned cells and the SLVT share of a placed level, then shows the check failing on two bad netlists |
 | `make bump-sources` | writes the top's bump feed points from its power grid and fails unless they equal the ones in `signoff/ste_top.toml` |
@@ -232,10 +230,10 @@ ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 - `doc/plan.rst`: the specification, with floorplan and clocking
 - `doc/interface.rst`: ports and registers
-- `doc/integration.rst`: what an integrator needs, with the release 1.1 figures
-- `doc/design_review.rst`: review findings, with each one's state on the release 1.1 rebuild
+- `doc/integration.rst`: what an integrator needs, with the release 1.2 run's figures
+- `doc/design_review.rst`: review findings, with each one's state on the release 1.2 run or the release 1.1 rebuild, as each row says
 - `runs/`: the run table and a record of each run that decided something
-- `doc/ste_top_clock.png`, `doc/ste_lane_routed.png`, `doc/ste_top_routed.png`: the top's clock tree over its final placement, and both levels routed (klayout, from the GDS), drawn by `make pictures-final` from the release rebuild
+- `doc/ste_top_clock.png`, `doc/ste_lane_routed.png`, `doc/ste_top_routed.png`: the top's clock tree over its final placement, and both levels routed (klayout, from the GDS), drawn by `make pictures-final` from the release 1.2 run
 
 ## Release 1.0, superseded by release 1.1 (release 1.0 was not signed off)
 
