@@ -108,7 +108,7 @@ and the constant outputs below.
      - constant 0
      - every register access completes with OKAY
    * - ``m_plane_tdata[63:55]``, ``m_plane_tdest[2]``
-     - constant 0
+     - 0 on every beat
      - a winner fills bits 54:0, and TDEST names one of four lanes
    * - ``s_left_tlast``, ``s_right_tlast``, ``s_plane_tlast``
      - not read
@@ -167,7 +167,9 @@ After a core reset alone, the stream inputs stay not ready until software
 writes the next start. The fabric must abandon the aborted frame before that
 start, because it may be waiting for winners that the block will never send.
 A source can keep a beat that it held on TVALID during the reset, and the
-image sources can even go on with the rest of the aborted frame. The block
+image sources can even go on with the rest of the aborted frame once its first
+beat has moved, or if the beat it holds is that first beat; otherwise it drops
+the rest of that frame. The block
 drops every beat of a stream until the one with TUSER high, at a cost of at
 most one cycle a beat.
 
@@ -177,8 +179,9 @@ Streams
 Set TUSER on the first beat of every frame on ``s_left``, ``s_right`` and
 ``s_plane``. The fabric must return the winners of pass rows 3, 7, 11 and so
 on, which leave on ``m_plane_*``, as up rows on ``s_plane_*`` with TDEST 4,
-within ``(W - 10) * 48`` cycles of their output, to keep lane 0 from
-stalling. It must never reorder the plane input, and it may read a plane only
+within ``(W - 10) * 48`` cycles of their output, counted from the plane
+output's handshake of the later winner of an up beat to that beat's handshake
+on the plane input, to keep lane 0 from stalling. It must never reorder the plane input, and it may read a plane only
 after its latest write has completed, including where the pass order
 reverses and for lane 0's up row, because the block cannot tell a stale plane
 from a new one. The block stalls but loses no data when a stream is slow.

@@ -189,7 +189,8 @@ the order in the specification, and the fabric reads each plane only after
 its latest write has completed. The block counts beats from the programmed
 size and does not check TLAST. TREADY is low while the core is in reset, while
 no frame runs, and after a pass's last beat of a stream until the next pass
-starts.
+starts. TREADY and TVALID are low from the first ``clk`` edge that samples
+``rst_n`` low. A beat that moves on that edge belongs to the aborted frame.
 
 On each input stream TUSER is high on the first beat of a frame (the first
 beat of pass 0) and low on every other beat. From a start, the block takes and
@@ -228,8 +229,10 @@ same cycle, in either order.
      - ``STATUS``
      - 0 ``BUSY``, 1 ``DONE``, 2 ``SIZE_ERROR``, 3 ``CORE_RESET``, 6:4 ``PASS``
      - RO, RC, RC, RO, RO
-     - 0
-     - ``DONE`` and ``SIZE_ERROR`` clear when read
+     - 0; ``BUSY``, ``CORE_RESET`` and ``PASS`` show the core, also after a
+       register reset alone
+     - ``DONE`` and ``SIZE_ERROR`` clear when read and on the register reset;
+       a start leaves them set
    * - 0x08
      - ``SIZE``
      - 10:0 ``WIDTH``, 25:16 ``HEIGHT``
@@ -263,8 +266,14 @@ same cycle, in either order.
 
 ``BUSY`` is high from an accepted start to the end of the sixth pass, and low
 while the core is in reset. ``PASS`` is the current pass, and holds the last
-one once the frame ends. ``CORE_RESET`` is high while the core is held in
-reset.
+one once the frame ends, until the next start. A core reset sets it to 0.
+``CORE_RESET`` is high while the core is held in reset.
+
+``CORE_RESET`` shows ``rst_n`` as sampled two ``clk`` edges before the read's
+address handshake. ``PASS`` changes when a pass starts, before its first
+winner. ``DONE`` is set at the first ``lite_clk`` edge after ``BUSY`` falls.
+``irq`` follows ``IRQ_EN``, ``DONE`` and ``SIZE_ERROR`` one ``lite_clk`` edge
+later.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -277,11 +286,11 @@ Where requests meet
    * - a register write during a frame
      - written at once; the frame runs on its shadow copy, and the value takes effect at the next start
    * - ``START`` while ``BUSY``
-     - ignored, with no flag
+     - ignored, with no flag, whatever the size
    * - ``START`` with an unsupported size
      - no frame; ``SIZE_ERROR`` is set
    * - ``START`` while the core is in reset
-     - dropped
+     - dropped, with no flag, whatever the size
    * - a read of ``STATUS`` in the cycle that sets ``DONE`` or ``SIZE_ERROR``
      - the read returns the old value and the flag stays set for the next read
    * - a write of ``CTRL`` and a read of ``STATUS`` in the same cycle
@@ -299,7 +308,9 @@ Lane ports
 Every lane port except ``clk``, ``test_mode``, ``scan_en``, ``scan_in`` and
 ``scan_out`` is registered inside the lane, with no combinational path across
 the boundary. Each receiving buffer holds four entries, so a sender starts
-with four credits after reset and a ``*_credit`` pulse returns one.
+with four credits after reset and a ``*_credit`` pulse returns one. The lane
+registers ``rst_n``, so it ignores its inputs at the first ``clk`` edge at
+which ``rst_n`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +334,8 @@ with four credits after reset and a ``*_credit`` pulse returns one.
      - in
      - 1
      - north
-     - starts a pass with the settings below
+     - starts a pass with the settings below, which the lane takes in that
+       cycle
    * - ``cfg_lane``
      - in
      - 2

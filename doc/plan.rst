@@ -427,8 +427,9 @@ first beat of a frame with TUSER, and from a start the block drops the beats
 of a stream until the one with TUSER high, which it takes as the frame's first
 beat. Normally that is the first beat offered and nothing is dropped. After a
 core reset the image sources can keep their beat and even go on with the rest
-of the aborted frame, which costs at most one cycle a beat before the new
-frame begins.
+of the aborted frame once its first beat has moved, or if the beat it holds is
+that first beat; otherwise it drops the rest of that frame. Dropping costs at
+most one cycle a beat before the new frame begins.
 
 The fabric must abandon the aborted frame before software writes the next
 start, because it may be waiting for winners that the block will never send.
@@ -445,7 +446,9 @@ fabric, the path that larger frames depend on.
 Lane 3 finishes pixel ``c`` of its row about ``W - 10`` periods before lane 0
 needs it, so the fabric's return is in time when its latency from the plane
 output to the plane input, the memory write included, is at most
-``(W - 10) * P`` cycles, 792 cycles at the smallest width and S = 5. A longer
+``(W - 10) * P`` cycles, 792 cycles at the smallest width and S = 5. The
+latency is counted from the plane output's handshake of the later winner of an
+up beat to that beat's handshake on the plane input. A longer
 latency stalls lane 0 and never loses data.
 
 Clocks, resets and gating
