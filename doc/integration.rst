@@ -165,13 +165,12 @@ Both resets are synchronous and active low. Hold ``rst_n`` for at least 16
 
 After a core reset alone, the stream inputs stay not ready until software
 writes the next start. The fabric must abandon the aborted frame before that
-start, because it may be waiting for winners that the block will never send.
-A source can keep a beat that it held on TVALID during the reset, and the
-image sources can even go on with the rest of the aborted frame once its first
-beat has moved, or if the beat it holds is that first beat; otherwise it drops
-the rest of that frame. The block
-drops every beat of a stream until the one with TUSER high, at a cost of at
-most one cycle a beat.
+start, because it may be waiting for winners that the block will never send. A
+source can keep a beat that it held on TVALID during the reset, and the image
+sources can even go on with the rest of the aborted frame once its first beat
+has moved; otherwise it drops the rest of that frame, with the first beat if
+it held that beat over the reset. The block drops every beat of a stream until
+the one with TUSER high, at a cost of at most one cycle a beat.
 
 Streams
 -------

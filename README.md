@@ -123,8 +123,8 @@ lists every open item with its figure.
 | function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | sign-off of both levels, release 1.2 run | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off of both levels, release 1.2 run | met |
 | mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | sign-off of both levels, release 1.2 run | met, survivors in `runs/2026-12-22-mutants.rst` |
-| samples a cycle | 3 to 5 | 3 | bench workload, lane sign-off, release 1.2 run | met |
-| cycles a candidate | at most 10 | 9 | bench workload, lane sign-off, release 1.2 run | met |
+| samples a cycle | 3 to 5 | 3, which follows from SAMPLES = 3 (the bench reads it from CAPS) | lane sign-off, release 1.2 run | met |
+| cycles a candidate | at most 10 | 9, which follows from SAMPLES = 3 (the bench computes ceil(25/3)); the measured 48 cycles a pixel agrees with it | lane sign-off, release 1.2 run | met |
 | cycles a pixel, row starts included | at most 50 | 48 | bench workload, lane sign-off, release 1.2 run | met |
 | size | about 24,000 cells a lane, 12,000 at the top, 108,000 placed | synthesized: lane 29,428 (28,511 with buffers and ties aside, the `size` check, at most 36,000), top 17,764 (17,572, at most 18,000), 135,476 in all (131,616); final, placed cells without fill, decap and taps: lane 34,553, top 32,368, 170,580 in all | `size` check and placed cells of sign-off, release 1.2 run | met by the `size` check at both levels; the placed total is 1.6 times the estimate |
 | lane utilization | 53%, fixed at RTL freeze | 52.97% derived for the outline; 55.3% on the final lane, tree and hold buffers included | outline: `runs/2026-12-24-lane-pass-and-top-ports.rst`; `scripts/check_floorplan.tcl` in `make signoff`, release 1.2 run | met; the floorplan check (window 46 to 56%) passes |
@@ -142,6 +142,10 @@ lists every open item with its figure.
 | flat timing | no negative slack with both levels flat | SS setup -14.7 ps on the 2 paths of the top's sign-off; SS hold +18.6 ps, FF hold +5.5 ps; shift mode, all 22,786 scan inputs: FF hold +10.2 ps in the lanes, +15.9 ps from `clk` and +23.5 ps from `lite_clk` at the top | `make flat-timing` and `make flat-shift-hold` in `make signoff`, release 1.2 run, sign-off SPEF | setup missed (`flat_timing`), hold met |
 | Liberty views | within 5 ps of flat timing at every port (the project's own check) | not measured on these databases; on release 1.1, 4 port checks over 5 ps at each corner, up to 11.5 ps at SS on `scan_out[4]`, `[8]`, `[12]` and `[16]` | `make handoff-liberty-check` on the release 1.1 rebuild's views | open (`handoff_liberty`) |
 | CI | about 20 minutes | passed in about 18 minutes, run at low priority beside the layout runs | `.ci/run` in a fresh clone with an empty HOME at `fa23387`; later commits change only the top's ECO stage, which CI does not run, and documents | met |
+
+The setup and hold slacks and the static drop in this table, and the drop
+and power figures in the release section, are estimates, because the SRAMs
+have typical-only timing views and power models.
 
 The placed total is larger than the first estimate. Most of the excess is
 flip-flops that the specification fixes (input buffers, pixel contexts,
