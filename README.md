@@ -17,6 +17,10 @@ them and the lanes.
 
 ## Release 1.2
 
+Release 1.3 (tag `v1.3`) changes only documents (the interface description,
+the integration notes, the specification and this README), so the figures
+of release 1.2 below hold for it and for `main`.
+
 Release 1.2 (tag `v1.2`) mends three faults of release 1.1 and is judged
 against the locked limits that now plan the requirements' cell counts.
 **The top is not signed off.** The lane is signed off. The figures in this
