@@ -1,5 +1,5 @@
 Held beat at a core reset, rows at a pass start, shift mode through the clock gates, and the size check
-=====================================================================================================
+=======================================================================================================
 
 Three faults of release 1.1 needed changes to the RTL and the constraints,
 and the locked limits now plan the cell counts of the requirements (24,000
