@@ -145,7 +145,7 @@ lists every open item with its figure.
 | idle power | at most 15% of the workload | 12.94% (idle 3.3156 mW, workload 25.6178 mW at TT; clock network 2.6646 mW and 10.3853 mW) | `make idle-power` in `make signoff`, release 1.2 run, sign-off SPEF | met, under the 13% aim |
 | flat timing | no negative slack with both levels flat | SS setup -14.7 ps on the 2 paths of the top's sign-off; SS hold +18.6 ps, FF hold +5.5 ps; shift mode, all 22,786 scan inputs: FF hold +10.2 ps in the lanes, +15.9 ps from `clk` and +23.5 ps from `lite_clk` at the top | `make flat-timing` and `make flat-shift-hold` in `make signoff`, release 1.2 run, sign-off SPEF | setup missed (`flat_timing`), hold met |
 | Liberty views | within 5 ps of flat timing at every port (the project's own check) | not measured on these databases; on release 1.1, 4 port checks over 5 ps at each corner, up to 11.5 ps at SS on `scan_out[4]`, `[8]`, `[12]` and `[16]` | `make handoff-liberty-check` on the release 1.1 rebuild's views | open (`handoff_liberty`) |
-| CI | about 20 minutes | passed in about 18 minutes, run at low priority beside the layout runs | `.ci/run` in a fresh clone with an empty HOME at `fa23387`; later commits change only the top's ECO stage, which CI does not run, and documents | met |
+| CI | about 20 minutes | passed in about 13 minutes | `.ci/run` in a fresh clone with an empty HOME at `1b90746`; later commits change only runs/ | met |
 
 The setup and hold slacks and the static drop in this table, and the drop
 and power figures in the release section, are estimates, because the SRAMs
