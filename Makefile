@@ -27,11 +27,11 @@ PLACE_DENSITY ?= 0.60
 # line-buffer SRAMs and overflowed global routing there.
 TOP_PLACE_DENSITY ?= 0.30
 ABC_ARGS ?= -script flow/abc_delay.script
-# The top's script leaves out ABC's buffering, since repair_design buffers
-# the high fanout nets after placement. That keeps the top's synthesized
-# netlist within 1.5 times the planned 12,000 cells (17,772 with the
-# script, 18,373 with ABC's 601 buffers). The lane keeps its buffered
-# netlist, which is within its own planned size.
+# The top's script leaves out ABC's buffering, and repair_design buffers
+# the high fanout nets after placement. The size check counts cells with
+# buffers and ties aside, 17,572 at the top with either script, so the
+# script changes the synthesized total alone (17,764 against 18,365 as
+# sign-off counts it). It is the script that release 1.2 was laid out with.
 TOP_ABC_ARGS ?= -script flow/abc_top.script
 
 # stage LEVEL,STAGE,INPUTS,COMMAND

@@ -3,8 +3,10 @@
 # Runs after eco.tcl in the same stage, on its database and its extracted
 # parasitics. Where a failing setup path at SS still crosses a slow net
 # after the flavour swaps, the net's driver gets a buffer beside it, which
-# takes over the net's loads. Only the buffers move in legalization, and
-# only the changed nets are routed again, along new guides.
+# takes over the net's loads, and a register input that an input port
+# reaches with little hold gets a delay cell ahead of it. Only the new cells
+# move in legalization, and every signal net is then routed again along a
+# fresh incremental global route.
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
@@ -131,10 +133,10 @@ foreach name $late_pins {
   incr count
 }
 
-# Legalize the buffers alone, with room beside each
-# Placed against a neighbour, a buffer took the access point of the
-# neighbour's pin, and the router stopped with DRT-1231 on a net that the
-# ECO did not touch.
+# Legalize the new cells alone, with room beside each
+# The padding was added against DRT-1231 at a pin that the ECO did not
+# touch. It did not cure it, since that pin stood beside no new cell; the
+# fresh route below did.
 set_placement_padding -instances [get_cells eco_buffer_*] -left 4 -right 4
 set moved {}
 foreach inst [$block getInsts] {

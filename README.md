@@ -19,7 +19,9 @@ them and the lanes.
 
 Release 1.3 (tag `v1.3`) changes only documents (the interface description,
 the integration notes, the specification and this README), so the figures
-of release 1.2 below hold for it and for `main`.
+of release 1.2 below hold for it and for `main`. A later commit corrects
+comments in `flow/eco_buffer.tcl`, so the next `make` in a build of
+`e89446d` runs the top's ECO stage again, with no change to what it does.
 
 Release 1.2 (tag `v1.2`) mends three faults of release 1.1 and is judged
 against the locked limits that now plan the requirements' cell counts.
