@@ -166,10 +166,10 @@ Both resets are synchronous and active low. Hold ``rst_n`` for at least 16
 After a core reset alone, the stream inputs stay not ready until software
 writes the next start. The fabric must abandon the aborted frame before that
 start, because it may be waiting for winners that the block will never send. A
-source can keep a beat that it held on TVALID during the reset, and the image
-sources can even go on with the rest of the aborted frame once its first beat
-has moved; otherwise it drops the rest of that frame, with the first beat if
-it held that beat over the reset. The block drops every beat of a stream until
+source can keep a beat that it held on TVALID during the reset. A source whose
+first beat of the aborted frame has moved, or was on TVALID at the edge where
+the reset came, can even go on with the rest of that frame, which the block
+drops. Any other source drops the rest of that frame. The block drops every beat of a stream until
 the one with TUSER high, at a cost of at most one cycle a beat.
 
 Streams

@@ -426,9 +426,10 @@ does not let it withdraw that beat. Each input stream therefore marks the
 first beat of a frame with TUSER, and from a start the block drops the beats
 of a stream until the one with TUSER high, which it takes as the frame's first
 beat. Normally that is the first beat offered and nothing is dropped. After a
-core reset the image sources can keep their beat and even go on with the rest
-of the aborted frame once its first beat has moved; otherwise it drops the
-rest of that frame, with the first beat if it held that beat over the reset.
+core reset the image sources can keep their beat. A source whose first beat
+of the aborted frame has moved, or was on TVALID at the edge where the reset
+came, can even go on with the rest of that frame, which the block drops. Any
+other source drops the rest of that frame.
 Dropping costs at most one cycle a beat before the new frame begins.
 
 The fabric must abandon the aborted frame before software writes the next
