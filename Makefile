@@ -188,15 +188,16 @@ top-route: top-grt
 	$(call stage,ste_top,7_route,build/ste_top/7_grt.odb build/ste_top/7_grt.guide flow/setup.tcl flow/route.tcl,\
 	  DESIGN=ste_top BUILD_DIR=build/ste_top THREADS=8 $(OPENROAD) flow/route.tcl)
 
-# The top's ECO ends with buffers on the slow nets of paths that still fail
-# setup after the flavour swaps, and delay cells ahead of registers that
-# input ports reach with little hold (flow/eco_buffer.tcl). At fa23387 four
+# The top's ECO ends with buffers on the slow nets of paths that still come
+# within the margin of failing setup after the flavour swaps, repeaters on
+# nets with a pin over its slew limit, and delay cells ahead of registers
+# that input ports reach with little hold (flow/eco_buffer.tcl). At fa23387 four
 # plane output registers missed setup by up to 29.4 ps at sign-off, behind
 # an OAI21x1 and two NAND2x2 that drove 20 to 28 fF at 172 to 251 ps of
 # slew, and flat timing read two image inputs' hold at -1.2 ps where
 # sign-off read +8.9 ps.
-TOP_ECO_BUFFER_MARGIN ?= 0
-TOP_ECO_SLOW_SLEW ?= 150
+TOP_ECO_BUFFER_MARGIN ?= 20
+TOP_ECO_SLOW_SLEW ?= 100
 TOP_ECO_PORT_HOLD_MARGIN ?= 15
 TOP_ECO_PORT_SETUP_FLOOR ?= 150
 top-eco: top-route

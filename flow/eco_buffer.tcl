@@ -1,12 +1,14 @@
 # Buffer ECO on the routed top
 #
 # Runs after eco.tcl in the same stage, on its database and its extracted
-# parasitics. Where a failing setup path at SS still crosses a slow net
-# after the flavour swaps, the net's driver gets a buffer beside it, which
-# takes over the net's loads, and a register input that an input port
-# reaches with little hold gets a delay cell ahead of it. Only the new cells
-# move in legalization, and every signal net is then routed again along a
-# fresh incremental global route.
+# parasitics. Where a setup path at SS under the margin still crosses a slow
+# net after the flavour swaps, the net's driver gets a buffer beside it,
+# which takes over the net's loads; a pin over its slew limit gets a buffer
+# halfway along its net; and a register input that an input port reaches
+# with little hold gets a delay cell ahead of it. Only the new cells move in
+# legalization, and every signal net is then routed again along a fresh
+# incremental global route. The routed result is extracted and timed at the
+# end of the stage.
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
@@ -30,10 +32,14 @@ set_wire_parasitics
 read_both $reports/7_eco_after.spef
 report_slack eco_buffer_before
 
-# Find the slow nets on failing setup paths
+# Find the slow nets on setup paths under the margin
 # A net qualifies when its driver's output slew at SS is over
 # ECO_SLOW_SLEW_PS on a path under ECO_BUFFER_MARGIN_PS, and the driver is a
-# logic cell. The clock network is left alone.
+# logic cell. The clock network is left alone. The margin allows for the
+# fresh detailed route below, which moves the wires of every net: at
+# e89446d the ECO buffered the three nets over 150 ps on the paths that
+# failed, and after the route m_plane_tdata[51] failed by 14.7 ps on
+# another path, behind an OA21x2 at 141 ps of slew that it had not buffered.
 set slow_slew $::env(ECO_SLOW_SLEW_PS)
 set drivers {}
 foreach end [find_timing_paths -path_delay max -scenes ss -slack_max $::env(ECO_BUFFER_MARGIN_PS) \
@@ -44,12 +50,13 @@ foreach end [find_timing_paths -path_delay max -scenes ss -slack_max $::env(ECO_
     if {[get_property $pin direction] ne "output"} continue
     set ref [get_property [get_cells -of_objects $pin] ref_name]
     if {[regexp {^(SDF|DFF|ICG|fakeram|ste_lane)} $ref]} break
-    if {[get_property $pin slew_max] > $slow_slew} {
-      dict set drivers [get_full_name $pin] $ref
+    set slew [get_property $pin slew_max]
+    if {$slew > $slow_slew} {
+      dict set drivers [get_full_name $pin] [list $ref $slew]
     }
   }
 }
-puts "eco_buffer: [dict size $drivers] slow nets on failing setup paths"
+puts "eco_buffer: [dict size $drivers] slow nets on setup paths under $::env(ECO_BUFFER_MARGIN_PS) ps"
 
 # Find the input ports with little hold
 # Flat timing, with the lanes as netlists, reads the hold of an input port
@@ -67,15 +74,39 @@ foreach end [find_timing_paths -path_delay min -scenes ff -slack_max $::env(ECO_
   if {![llength [get_ports -quiet [get_full_name [lindex [$path pins] end]]]]} continue
   lappend port_ends [get_full_name [$end pin]]
 }
+# A lane's input is left out: at e89446d the delay cell ahead of
+# u_lane2/nbr_in_data[12] drove its wire at 257.6 ps, against the lane
+# view's limit of 100 ps.
 set late_pins {}
 foreach name $port_ends {
+  set ref [get_property [get_cells -of_objects [get_pins $name]] ref_name]
+  if {[string match ste_lane* $ref]} {
+    puts "eco_buffer: $name is a lane input, left without a delay cell"
+    continue
+  }
   set setup [get_property [get_pins $name] slack_max]
   if {![string is double -strict $setup] || $setup < $::env(ECO_PORT_SETUP_FLOOR_PS)} continue
   lappend late_pins $name
 }
 puts "eco_buffer: [llength $late_pins] register inputs behind ports with little hold"
 
-if {![dict size $drivers] && ![llength $late_pins]} {
+# Find the pins over their slew limit
+# The flavour ECO gives a faster twin to the driver of each, where it has
+# one. At e89446d m_plane_tdata[30]/D was left at 340.2 ps against 320
+# behind a BUFx10, on a long wire.
+set slew_pins {}
+report_check_types -max_slew -violators > $reports/7_eco_buffer_slew.txt
+set channel [open $reports/7_eco_buffer_slew.txt]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+    lappend slew_pins $pin
+  }
+}
+close $channel
+set slew_pins [lsort -unique $slew_pins]
+puts "eco_buffer: [llength $slew_pins] pins over their slew limit"
+
+if {![dict size $drivers] && ![llength $late_pins] && ![llength $slew_pins]} {
   puts "eco_buffer: no net to buffer"
   write_db $out/7_eco.odb
   exit
@@ -84,17 +115,23 @@ if {![dict size $drivers] && ![llength $late_pins]} {
 # Insert the buffers
 # Each buffer stands at its driver, takes every load of the net and drives
 # them on a net of its own. The old net keeps the driver and the buffer.
+# A driver at over 150 ps of slew gets a BUFx12f, any other a BUFx6f: a
+# BUFx4 that took the 29 fF net of m_plane_tdata[51] at e89446d drove it at
+# 105 ps.
 global_route -start_incremental {*}$route_options
-set master [[ord::get_db] findMaster [string cat BUFx4_ASAP7_75t_ [lindex $vt_tags 0]]]
+set fast_tag [lindex $vt_tags 0]
 set changed {}
 set count 0
-dict for {name ref} $drivers {
+dict for {name info} $drivers {
+  lassign $info ref slew
   set pin [sta::sta_to_db_pin [get_pins $name]]
   set net [$pin getNet]
   if {[llength [$net getBTerms]]} {
     puts "eco_buffer: $name drives a port, left alone"
     continue
   }
+  set size [expr {$slew > 150.0 ? "BUFx12f" : "BUFx6f"}]
+  set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$fast_tag]
   set inst [$pin getInst]
   set buffer [odb::dbInst_create $block $master eco_buffer_$count]
   set load_net [odb::dbNet_create $block eco_net_$count]
@@ -111,7 +148,74 @@ dict for {name ref} $drivers {
   $buffer setLocation [lindex $location 0] [lindex $location 1]
   $buffer setPlacementStatus PLACED
   lappend changed $net $load_net
-  puts "eco_buffer: $name ($ref) buffered by eco_buffer_$count, $loads loads moved"
+  puts [format "eco_buffer: %s (%s, %.1f ps) buffered by eco_buffer_%d (%s), %d loads moved" $name $ref $slew $count $size $loads]
+  incr count
+}
+
+# Put a repeater halfway along each net with a pin over its slew limit
+# The repeater stands midway between the driver and the farthest pin over
+# the limit, and takes every load at least as far from the driver as it
+# is. A net that the steps above have changed is left to them.
+# A pin's place is the middle of its shapes, so that a lane's pin counts
+# where it lies on the lane's edge.
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$fast_tag]
+set over {}
+foreach name $slew_pins {
+  lappend over [sta::sta_to_db_pin [get_pins $name]]
+}
+foreach name $slew_pins {
+  set load_pin [sta::sta_to_db_pin [get_pins $name]]
+  set net [$load_pin getNet]
+  if {$net in $changed} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} {
+    puts "eco_buffer: $name is over its slew limit on a net that a port drives or loads, left alone"
+    continue
+  }
+  lassign [pin_xy $driver] dx dy
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [pin_xy $iterm] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$iterm in $over && $distance > $far} {
+      set far $distance
+      set fx $x
+      set fy $y
+    }
+  }
+  if {!$far} continue
+  set mx [expr {($dx + $fx) / 2}]
+  set my [expr {($dy + $fy) / 2}]
+  set buffer [odb::dbInst_create $block $repeater eco_buffer_$count]
+  set load_net [odb::dbNet_create $block eco_net_$count]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [pin_xy $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) < $far / 2} continue
+    $iterm disconnect
+    $iterm connect $load_net
+    incr loads
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $load_net
+  $buffer setLocation $mx $my
+  $buffer setPlacementStatus PLACED
+  lappend changed $net $load_net
+  puts [format "eco_buffer: %s over its slew limit, repeater eco_buffer_%d at (%.1f, %.1f) um takes %d loads" $name $count [expr {$mx / 1000.0}] [expr {$my / 1000.0}] $loads]
   incr count
 }
 set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
@@ -173,3 +277,17 @@ if {$violations} {
   error "eco_buffer: the routed ECO has $violations violations, and the flavour ECO's database stays"
 }
 write_db $out/7_eco.odb
+
+# Time the routed result on a fresh extraction, made in a session of its own
+# by eco.tcl, since the extractor reorders the wires of the database that it
+# reads.
+set ::env(EXTRACT_DB) $out/7_eco.odb
+set ::env(EXTRACT_SPEF) $reports/7_eco_buffer.spef
+exec openroad -no_init -no_splash -exit [file dirname [info script]]/eco.tcl >@ stdout 2>@ stderr
+unset ::env(EXTRACT_DB) ::env(EXTRACT_SPEF)
+read_both $reports/7_eco_buffer.spef
+report_slack eco_buffer_after
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $reports/7_eco_buffer_paths_setup.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/7_eco_buffer_electrical.txt
+puts "eco_buffer: [regexp -all -line {VIOLATED} [exec cat $reports/7_eco_buffer_electrical.txt]] slew and capacitance violators after the route"
