@@ -24,16 +24,16 @@ ste_top,bench_idle_end_ns,28781
 ste_top,bench_idle_start_ns,24333
 ste_top,bench_samples_per_cycle,3
 ste_top,candidate_cycles_headroom,1
-ste_top,cell_area_um2,4038
+ste_top,cell_area_um2,4095.06
 ste_top,core_area_um2,111672
 ste_top,die_area_um2,113936
 ste_top,excepted_endpoints,0
 ste_top,exceptions,2
-ste_top,hold_slack_ns,0.007404
+ste_top,hold_slack_ns,0.007298
 ste_top,period_ns,1.111
 ste_top,pixel_cycles_headroom,2
-ste_top,power_mw,156.708
-ste_top,setup_slack_ns,0.016016
-ste_top,synth_cells,18306
-ste_top,timed_endpoints,23160
-ste_top,wire_length_um,554733
+ste_top,power_mw,156.77
+ste_top,setup_slack_ns,0.0095
+ste_top,synth_cells,17764
+ste_top,timed_endpoints,23336
+ste_top,wire_length_um,554090
