@@ -14,10 +14,9 @@ chains by clock leaf were reviewed on the same terms (rows 30 to 37).
 
 The last two columns give each finding's state: the test or run that covers
 it, with its figure and one sentence of history, and whether the finding is
-met, open or was only read. Rows 18, 21, 28, 30 and 38 give the release 1.2
-run (``make signoff`` at ``e89446d``, record
-``runs/2026-12-26-held-beat-rows-shift-and-size.rst``), in which the top is
-not signed off. The other rows give the release rebuild, the clean rebuild
+met, open or was only read. Rows 18, 21, 28, 30 and 38 give the release 1.4
+run (record ``runs/2026-12-26-top-eco-margin.rst``), in which both levels
+are signed off. The other rows give the release rebuild, the clean rebuild
 of release 1.1 (``e9ed6a6``, record ``runs/2026-12-26-release-1.1.rst``),
 unless the row names another build.
 
@@ -137,7 +136,7 @@ unless the row names another build.
      - A core reset alone while the rectifier held a beat of a mid-frame row on TVALID, which AXI4-Stream does not let it withdraw. The next frame took that beat as its first pixels, the plane input had the same fault, and a fabric still waiting for the aborted frame's winners would hang the next frame.
      - serious
      - TUSER on each input stream marks only the first beat of a frame, and from a start the block drops beats until that one. The beat on TVALID that did not move at the core reset's edge is dropped even with TUSER high and aligns nothing. The fabric abandons the aborted frame before the next start and may keep its held beat.
-     - Bench run ``core_reset`` passes at both levels in the release 1.2 run. It keeps every source's beat across one reset, lets the image sources finish the aborted frame and restarts the fabric with TUSER, and then resets the core while every source holds the first beat of a frame that never runs, once with the start after the reset and once two cycles before it, after which each source keeps that beat and sends a new frame. ``regmap`` resets the sources one cycle after the core. On the RTL of ``928aae8`` the held first beats were taken, pass 0 differed from its first winner and the run hung with 238 of 256 winners.
+     - Bench run ``core_reset`` passes at both levels in the release 1.4 run. It keeps every source's beat across one reset, lets the image sources finish the aborted frame and restarts the fabric with TUSER, and then resets the core while every source holds the first beat of a frame that never runs, once with the start after the reset and once two cycles before it, after which each source keeps that beat and sends a new frame. ``regmap`` resets the sources one cycle after the core. On the RTL of ``928aae8`` the held first beats were taken, pass 0 differed from its first winner and the run hung with 238 of 256 winners.
      - Met
    * - 19
      - The line buffers' lead over the top's registers is set at SS only. At ``e2e3aa1`` the SRAMs' mean clock was 33.0 ps ahead at SS but 20.5 ps behind at FF, so with the SRAM's 50 ps hold an input from the earliest port register to the latest SRAM needs about 90 ps of hold delay at FF, on 1,064 pins in the band under the SRAMs.
@@ -155,7 +154,7 @@ unless the row names another build.
      - The ``lite_clk`` registers are balanced to within 10 ps of the ``clk`` registers at SS, which does not make them the later clock in the chains' one crossing. At ``e2e3aa1`` they were 16.5 ps early at FF, and the earliest ``lite_clk`` register to the latest ``clk`` register is 65.2 ps of skew, against about 47 ps of clock-to-output.
      - minor
      - None in the plan. Shift mode is timed at every corner by sign-off.
-     - Release 1.2 run: sign-off's shift mode, with ``test_mode`` free, times all 4,270 of the top's scan inputs and the clock gates' test enables, and its hold at FF is +6.8 ps; ``make flat-shift-hold`` times the 193 scan inputs launched on ``lite_clk`` with both levels flat at +23.5 ps at FF, and ``make scan-shift`` passes every chain. ``make clock-report`` on the release 1.1 rebuild put the ``lite_clk`` registers 8.0 ps ahead of the ``clk`` registers at SS and 20.3 ps at FF. On run A hold missed by 1.8 ps at an image input and one chain did not shift.
+     - Release 1.4 run: sign-off's shift mode, with ``test_mode`` free, times all 4,270 of the top's scan inputs and the clock gates' test enables, and its hold at FF is +7.3 ps; ``make flat-shift-hold`` times the 193 scan inputs launched on ``lite_clk`` with both levels flat at +23.5 ps at FF, and ``make scan-shift`` passes every chain. ``make clock-report`` on the release 1.1 rebuild put the ``lite_clk`` registers 8.0 ps ahead of the ``clk`` registers at SS and 20.3 ps at FF. On run A hold missed by 1.8 ps at an image input and one chain did not shift.
      - Met
    * - 22
      - A BUFx2 drives about 12.8 fF within 60 ps of slew at TT, and a line buffer's clock pin is 25 fF.
@@ -197,7 +196,7 @@ unless the row names another build.
      - Branches and port padding can move neighbours in a scan chain tens of picoseconds apart, which is a shift hold risk.
      - serious
      - None in the plan. Shift mode is timed at every corner by sign-off.
-     - Release 1.2 run: sign-off's shift mode holds ``scan_en`` and leaves ``test_mode`` free at both levels; hold in shift mode at the top +6.8 ps at FF, +24.1 ps at TT and +31.9 ps at SS, in the lane +10.2 ps at FF; ``make flat-shift-hold`` passes with all 22,786 scan inputs timed, and ``make scan-shift`` passes every chain (20 at the top, 4 in the lane). At ``68c3682`` shift hold at FF was +5.1 ps.
+     - Release 1.4 run: sign-off's shift mode holds ``scan_en`` and leaves ``test_mode`` free at both levels; hold in shift mode at the top +7.3 ps at FF, +23.6 ps at TT and +34.3 ps at SS, in the lane +10.2 ps at FF; ``make flat-shift-hold`` passes with all 22,786 scan inputs timed, and ``make scan-shift`` passes every chain (20 at the top, 4 in the lane). At ``68c3682`` shift hold at FF was +5.1 ps.
      - Met
    * - 29
      - The plan gives the tree stage's hold repair 25 ps, and ``flow/cts.tcl`` repairs to 10 ps.
@@ -209,7 +208,7 @@ unless the row names another build.
      - The lane views give each output one clocked arc, from its latest path and without derates, so the top's own timing reads hold on paths out of the lanes better than flat timing does. The flow's extra hold uncertainty sits on ``u_lane*/clk`` and covers only paths into the lanes.
      - serious
      - None in the plan. Flat timing times the paths out of the lanes with both levels' trees and derates.
-     - ``make flat-timing`` in the release 1.2 run: FF hold +5.5 ps and SS hold +18.6 ps over every endpoint; ``make flat-shift-hold``: shift hold +10.2 ps in the lanes and +15.9 ps at the top at FF. The first run of this release, at ``fa23387``, read FF hold -1.2 ps at two image inputs, mended by the top's ECO. The hand-off measures the lanes' output arcs again, but the flow's own lane views, which the top is built and signed off with, still keep the model's arcs. At ``99f05fe`` flat FF hold was +1.8 ps.
+     - ``make flat-timing`` in the release 1.4 run: SS setup +9.5 ps, FF hold +5.6 ps and SS hold +17.0 ps over every endpoint; ``make flat-shift-hold``: shift hold +10.2 ps in the lanes and +15.6 ps at the top at FF. The first run of release 1.2, at ``fa23387``, read FF hold -1.2 ps at two image inputs, mended by the top's ECO. The hand-off measures the lanes' output arcs again, but the flow's own lane views, which the top is built and signed off with, still keep the model's arcs. At ``99f05fe`` flat FF hold was +1.8 ps.
      - Met for hold in this build (the flow's lane views are unchanged)
    * - 31
      - The top's hand-off Liberty has scalar checks without derates, and a cell-delay derate that an integrator applies to the block reaches its delay arcs but not its setup and hold checks, which hold some 800 ps of the top's clock insertion.
@@ -257,7 +256,7 @@ unless the row names another build.
      - The lane's scan shift paths keep 12 ps of hold margin at global route, against 18 ps for its functional paths, on the ground that only the lane's sign-off times them; in place, a lane's shift path sees the top's clock edge at the lane pin, as its functional paths do, which the smaller margin does not allow for.
      - serious
      - None in the plan.
-     - ``make flat-shift-hold`` in ``make signoff`` (both levels flat, sign-off SPEF, the shift mode of the constraints, ``test_mode`` free) in the release 1.2 run: all 22,786 scan inputs timed and judged; lanes +10.2 ps at FF and +18.6 ps at SS over 18,516 scan inputs, top ``clk`` +15.9 and +38.9 ps, top ``lite_clk`` +23.5 and +58.4 ps; lane sign-off shift hold +10.2 ps at FF.
+     - ``make flat-shift-hold`` in ``make signoff`` (both levels flat, sign-off SPEF, the shift mode of the constraints, ``test_mode`` free) in the release 1.4 run: all 22,786 scan inputs timed and judged; lanes +10.2 ps at FF and +18.6 ps at SS over 18,516 scan inputs, top ``clk`` +15.6 and +38.2 ps, top ``lite_clk`` +23.5 and +58.4 ps; lane sign-off shift hold +10.2 ps at FF.
      - Met
    * - 39
      - A Liberty view lumps at a block pin the wire that continues outside it, so a pin driven by a small buffer onto a long net reads slower in the view than flat.

@@ -9,13 +9,9 @@ the chip's clock controller, and you feed its power grid from bumps on M9.
 The ports and registers are described in the interface description, and the
 stream orders in the specification.
 
-The figures on this page come from ``make signoff`` at ``e89446d``, the
-release 1.2 run (record "Held beat at a core reset, rows at a pass start,
-shift mode through the clock gates, and the size check" in ``runs/``), in
-which the lane is signed off and the top is not. The Views section gives
-the release 1.1 rebuild at ``e9ed6a6``, whose views ``make handoff`` and
-``make handoff-liberty-check`` measured. The last section lists what is
-open.
+The figures on this page come from the release 1.4 run (record "The top's
+buffer ECO with a margin, and the top signed off" in ``runs/``), in which
+both levels are signed off. The last section lists what is open.
 
 Corners
 -------
@@ -125,8 +121,8 @@ Clocks
 
 Drive ``clk`` at 900 MHz (1,111 ps) from the chip's core clock. The block's
 clock tree starts at the pin. The mean arrival of ``clk`` at the top's
-port registers is 734.3 ps at SS, 551.7 ps at TT and 448.3 ps at
-FF, and that of ``lite_clk`` 725.9, 537.0 and 430.0 ps. The
+port registers is 735.3 ps at SS, 552.4 ps at TT and 448.9 ps at
+FF, and that of ``lite_clk`` 726.4, 537.4 and 430.5 ps. The
 port budgets below count from these arrivals, so your clock must reach the
 registers that talk to the block's ports that much earlier than the block's
 pin.
@@ -281,11 +277,11 @@ Power
      - all standard cells
      - of which clock network
    * - workload
-     - 25.6178 mW
-     - 10.3853 mW
+     - 25.6177 mW
+     - 10.3849 mW
    * - idle, clocks running between frames
-     - 3.3156 mW
-     - 2.6646 mW
+     - 3.3154 mW
+     - 2.6642 mW
 
 The workload is a 64 x 32 frame with 24 disparities, 152,074 cycles. The
 idle run draws 12.94% of the workload's standard-cell power
@@ -386,28 +382,22 @@ figures into both views:
 ``make handoff-liberty-check`` times the views in a wrapper and both levels
 flat with their sign-off SPEF, each with an ideal clock edge, a 4 fF load
 and the sign-off derates, and compares every port's worst setup and hold
-slack. On the views of the release 1.1 rebuild, 4 port checks at
-each of SS, TT and FF differ by more than 5 ps, all at setup on
-``scan_out[4]``, ``[8]``, ``[12]`` and ``[16]``, where the view is
-pessimistic by up to 11.5 ps: each leaves a lane's chain through a small
-buffer onto a wire that crosses the lane's pin, and a Liberty view lumps
-that wire at the pin. Every other port agrees within 0.1 ps. Time the
+slack. On the views of the release 1.4 run, 8 port checks at each of SS,
+TT and FF differ by more than 5 ps, all at setup on the first and the last
+scan output of each lane (``scan_out[4]``, ``[7]``, ``[8]``, ``[11]``,
+``[12]``, ``[15]``, ``[16]`` and ``[19]``), where the view is pessimistic
+by up to 11.7 ps at SS. Each first output leaves a lane's chain through a
+small buffer onto a wire that crosses the lane's pin, and a Liberty view
+lumps that wire at the pin. The last outputs were not analysed. Every other
+port agrees within 0.1 ps. Time the
 block flat with the netlists and SPEF where your margins are thin.
 
 What is open and what was not checked
 -------------------------------------
 
-The lane is signed off by the sign-off command, and the top is not. These
-items are open (``signoff/pending``):
-
-* The top misses setup by 14.7 ps at SS on two plane output registers,
-  ``m_plane_tdata[51]`` and ``[41]``, in sign-off and in flat timing.
-* Two of the top's pins are over their slew limit:
-  ``u_lane2/nbr_in_data[12]`` (257.6 ps at SS against the lane view's
-  100 ps) and ``m_plane_tdata[30]/D`` (340.2 ps against 320 ps).
-* The top's figures differ from the sign-off record of release 1.1.
-* The Liberty views differ from flat timing as described under Views, and
-  were not written or measured for this build.
+Both levels are signed off by the sign-off command. One item is open
+(``signoff/pending``): the Liberty views differ from flat timing at eight
+scan outputs, as described under Views.
 
 These were not checked, or only in part:
 

@@ -763,6 +763,39 @@ run is in this folder.
      - 0
      - 
      - 3,985.3
+   * - top setup margin of 40 ps on the rerouted global routes (not adopted)
+     - ``8d6a9de`` with the margin set in ``flow/grt_top.tcl``
+     - top
+     - global route, then stopped in detailed route once the ECO row below met timing at its stage
+     - +15.3 (incremental repair); +2.1 (end of global route, ``m_plane_tdata[51]``)
+     - 0
+     - +11.6 FF
+     - 0
+     -
+     -
+     -
+   * - release 1.4 run at ``28840c6``, top
+     - ``28840c6``
+     - top
+     - the routed top of ``e89446d``, the flavour ECO, the buffer ECO with a 20 ps margin (15 buffers, 1 repeater, 45 delay cells, every signal net routed again, no violation), GDS, whole sign-off in ``make signoff``: SIGNOFF FAIL only on two stale pending rows and the record; with those rows out, ``signoff run --record`` on the same databases: SIGNOFF PASS
+     - +9.5 (end of the ECO stage, sign-off and flat timing)
+     - 0
+     - +7.3 FF (sign-off); +5.6 FF flat
+     - 0
+     - 0
+     - 42,173
+     -
+   * - release 1.4 clean rebuild, both levels
+     - ``28840c6`` (with ``6a3e0a5`` pulled before the top's sign-off)
+     - lane, top
+     - ``make signoff`` from an empty build folder in a fresh clone, 190 minutes, status 0: SIGNOFF PASS at both levels and every own check; netlists, DEF and every sign-off figure equal to the run above
+     - +30.2 lane, +9.5 top (sign-off)
+     - 0
+     - +10.2 FF lane, +7.3 FF top (sign-off); +5.6 FF flat
+     - 0
+     - 0
+     - 42,173 (top)
+     -
 
 Records:
 
@@ -790,3 +823,4 @@ Records:
 * ``2026-12-26-power-and-clock.rst``: power by group in the workload and idle windows, clock arrival and stages by sink group, the top's insertion by stage kind, and the flavour share, on the release 1.1 rebuild
 * ``2026-12-26-route-gap.rst``: the top's 82 ps between global route and the routed database, split by cause (layer capacitance on M6 and M7 under coupled buses)
 * ``2026-12-26-held-beat-rows-shift-and-size.rst``: the held beat at a core reset, the rows at a pass start, shift mode through the clock gates, the size check, the top's buffer ECO, and the two sign-off runs of release 1.2
+* ``2026-12-26-top-eco-margin.rst``: the top's buffer ECO with a setup margin and slew repeaters, a setup margin at global route that was not adopted, and the sign-off of both levels in release 1.4

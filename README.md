@@ -10,73 +10,79 @@ AXI4-Lite registers.
 
 ![Placed top: four lanes on the south edge, line buffers above lanes 1 and 2](doc/ste_top_placed.png)
 
-The placed top of the release 1.2 run (`make pictures`): the four lanes
+The placed top of the release 1.4 run, whose placement is that of release 1.2 (`make pictures`): the four lanes
 (R0, south edge), the four line-buffer SRAMs in two facing pairs under the
 north edge, and the top's cells (logic blue, flops red) in the band between
 them and the lanes.
 
-## Release 1.2
+## Release 1.4
 
-Release 1.3 (tag `v1.3`) changes only documents (the interface description,
-the integration notes, the specification and this README), so the figures
-of release 1.2 below hold for it and for `main`. A later commit corrects
-comments in `flow/eco_buffer.tcl`, so the next `make` in a build of
-`e89446d` runs the top's ECO stage again, with no change to what it does.
+Release 1.4 (tag `v1.4`) signs off the design of release 1.2 at both
+levels. Its flow differs from release 1.2 only in the top's buffer ECO
+(`flow/eco_buffer.tcl`, `28840c6`): every setup path at SS within 20 ps of
+failing gets a buffer on each net whose driver is over 100 ps of slew
+(BUFx12f over 150 ps, else BUFx6f), a net with a pin over its slew limit
+gets a repeater halfway along it, and no delay cell goes ahead of a lane
+input. The RTL, the constraints and every stage up to the top's detailed
+route are those of release 1.2. The specification and the integration
+notes now say which source may go on with the rest of a frame that a core
+reset aborted.
 
-Release 1.2 (tag `v1.2`) mends three faults of release 1.1 and is judged
-against the locked limits that now plan the requirements' cell counts.
-**The top is not signed off.** The lane is signed off. The figures in this
-section and under Targets come from `make signoff` at `e89446d`, started at
-20:11 UTC on 2026-12-26 on a machine with 15 cores and 48 GiB, in a build
-folder whose lane stages had been built earlier that day from the same
-inputs (no clean rebuild in a fresh clone). It ended after 64 minutes with
-status 1. The record is `runs/2026-12-26-held-beat-rows-shift-and-size.rst`.
-The tagged commit differs from `e89446d` only in README.md, doc/, runs/ and
-`signoff/pending`.
-
-What changed:
-
-- A beat that a source holds on TVALID, and that did not move, at the edge
-  where a core reset comes is dropped when it moves, even with TUSER high,
-  and aligns nothing. A held first beat of an abandoned frame was taken as
-  the next frame's first beat before.
-- The line buffers take rows 0 to 15 at a pass start, where they took 12.
-- Sign-off's shift mode at both levels, and the hand-off's shift
-  constraints, hold `scan_en` and leave `test_mode` free, so that a timer
-  passes the clock through every gate. The lane buffers `test_mode`, and
-  `make flat-shift-hold` judges every scan input inside `make signoff`.
-- The top synthesizes without ABC's buffers, and its ECO adds buffers on
-  slow nets of failing setup paths and delay cells behind input ports with
-  little hold (`flow/eco_buffer.tcl`).
+**Both levels are signed off.** The run of record is `make signoff` from
+an empty build folder in a fresh clone of `28840c6`, started at 22:55 UTC
+on 2026-12-26 on a machine with 15 cores and 48 GiB. It ended after 190
+minutes with status 0: SIGNOFF PASS at both levels (lane 29 passed, top 30
+passed with `record` compared) and every own check passing. Commit
+`6a3e0a5`, which changes only `signoff/pending`, `runs/signoff.csv` and two
+pictures, was pulled into that clone before its top sign-off began. Its
+`runs/signoff.csv` came from a first `make signoff` of `28840c6` in the
+build folder of release 1.2 (every stage up to the top's route unchanged),
+which gave the same figures. There the top failed only on two pending rows
+with nothing left under them and on its synthesized cells against the
+record of release 1.1, and `signoff run signoff/ste_top.toml --record` on
+its databases gave SIGNOFF PASS and wrote the file. Both builds gave the
+same netlists and DEF and every sign-off figure alike. `make
+signoff-release` on the first build's databases gave SIGNOFF PASS at both
+levels (lane 29 passed, top 30 passed). The record is
+`runs/2026-12-26-top-eco-margin.rst`. The tagged commit differs from
+`28840c6` only in README.md, doc/, runs/ and `signoff/pending`.
 
 Results:
 
 - `ste_lane`: SIGNOFF PASS (29 passed). Setup +30.2 ps at SS, hold +10.2 ps
   at FF in both modes, drop 0.19% on VDD and VSS, 29.69 mW.
-- `ste_top`: SIGNOFF FAIL (27 passed; failed `slack`, `electrical`,
-  `record`). Setup -14.7 ps at SS on 2 plane output registers, hold +6.8 ps
-  at FF, 2 pins over their slew limit, port skew 49.1 ps at SS against
-  55.6 ps, clock slew 32.7 ps, drop 1.42% on VDD and 1.59% on VSS,
-  156.8 mW. `size` passes: 17,572 cells against 18,000.
-- The project's own checks on the same final netlists: `flat_timing` fails
-  setup at SS on the same two paths (-14.7 ps) and passes hold (FF +5.5 ps,
-  SS +18.6 ps); `flat_shift_hold` passes with all 22,786 scan inputs timed
-  (FF +10.2 ps in the lanes, +15.9 ps from `clk` and +23.5 ps from
-  `lite_clk` at the top); `idle_power_ratio` passes (0.1294 at TT, idle 3.3156 mW against 25.6178 mW for the workload);
-  `scan_shift` (20 chains at the top, 4 in the lane), `x_after_reset`,
-  `cells` and `floorplan` (lane 55.3%, top 8.4%) pass.
-- `make signoff-release`, `make handoff` and `make handoff-liberty-check`
-  were not run on these databases.
+- `ste_top`: SIGNOFF PASS (30 passed). Setup +9.5 ps at SS, hold +7.3 ps
+  at FF in both modes, no pin over its slew or capacitance limit, port skew
+  47.7 ps at SS against 55.6 ps, clock slew 32.7 ps, drop 1.42% on VDD and
+  1.59% on VSS, 156.8 mW, `size` 17,572 cells against 18,000.
+- The project's own checks on the same final netlists all pass:
+  `flat_timing` (SS setup +9.5 ps, SS hold +17.0 ps, FF hold +5.6 ps),
+  `flat_shift_hold` (all 22,786 scan inputs timed; FF +10.2 ps in the
+  lanes, +15.6 ps from `clk` and +23.5 ps from `lite_clk` at the top),
+  `idle_power_ratio` (0.1294 at TT, idle 3.3154 mW against 25.6177 mW for
+  the workload), `scan_shift` (20 chains at the top, 4 in the lane),
+  `x_after_reset`, `cells` and `floorplan` (lane 55.3%, top 8.4%).
+- `make handoff` on the first build's databases wrote 23 views, and `make
+  handoff-liberty-check` ends in failure with 8 port checks over 5 ps at
+  each corner, as listed below.
 
 Open, with its best figure and what limits it (`signoff/pending`):
 
 | item | figure | what limits it |
 |---|---|---|
-| top setup (`ste_top:slack:setup/func/SS`) | -14.7 ps at SS, 2 of 11,466 endpoints, `u_plane_merge.count[1]` and `count[7]` to `m_plane_tdata[51]` and `[41]` | the plane merge's select logic drives a wire of some 29 fF to each output register by its port; the flavour ECO left -29.4 ps, and buffers on three nets over 150 ps of slew left -14.7 ps, the worst path now through an OA21x2 at 141 ps |
-| top slew (`ste_top:electrical:slew/*`) | `u_lane2/nbr_in_data[12]` 257.6 ps at SS against the lane view's 100 ps; `m_plane_tdata[30]/D` 340.2 ps against 320 ps | the first is behind a delay cell that the ECO put ahead of a lane pin; the second behind a BUFx10 with no faster twin |
-| top figures against the record (`ste_top:record:*`) | setup and synthesized cells moved from release 1.1 | renewed with `signoff run --record` once the top signs off |
-| flat timing (`flat_timing`) | setup -14.7 ps at SS on the same two paths | as the top's setup |
-| Liberty views (`handoff_liberty`) | not measured on these databases; 4 port checks over 5 ps at each corner on release 1.1 | a Liberty view lumps at the pin the wire beyond a lane's scan output buffer |
+| Liberty views (`handoff_liberty`) | 8 port checks over 5 ps at each of SS, TT and FF, setup at `scan_out[4]`, `[7]`, `[8]`, `[11]`, `[12]`, `[15]`, `[16]` and `[19]`, up to 11.7 ps pessimistic at SS; every other port within 0.1 ps | a Liberty view lumps at the pin the wire beyond a lane's first scan output buffer; the last outputs were not analysed; three attempts are in `runs/2026-12-25-shift-margin-and-port-views.rst` |
+
+## Release 1.2, superseded by release 1.4
+
+Release 1.2 (tag `v1.2`, figures from `make signoff` at `e89446d`, record
+`runs/2026-12-26-held-beat-rows-shift-and-size.rst`) mended three faults of
+release 1.1: a beat held on TVALID over a core reset is dropped and aligns
+nothing, the line buffers take rows 0 to 15 at a pass start, and sign-off's
+shift mode and the hand-off's shift constraints leave `test_mode` free. Its
+lane was signed off. Its top was not: setup -14.7 ps at SS on two plane
+output registers and two pins over their slew limit, both left by its
+buffer ECO, which release 1.4 mends. Release 1.3 (tag `v1.3`) changed only
+documents.
 
 ## Release 1.1, superseded by release 1.2
 
@@ -106,7 +112,7 @@ in about 5 minutes and rebuilds nothing that is current:
 `MANIFEST.txt` gives the commit and a checksum of each view. `make
 handoff-liberty-check` then compares the Liberty views with flat timing port
 by port. It ends in failure while `handoff_liberty` is open, and its log
-lists the four ports. To write the views of a build kept elsewhere, run `make
+lists the ports that differ. To write the views of a build kept elsewhere, run `make
 handoff-views` with `HANDOFF_TOP`, `HANDOFF_LANE`, `HANDOFF_CELLS`,
 `HANDOFF_TOP_SIGNOFF`, `HANDOFF_LANE_SIGNOFF` and `HANDOFF_DIR` pointing at
 it. `doc/integration.rst` tells an integrator what the block needs.
@@ -119,34 +125,35 @@ Both outlines are derived from it and held by the locked limits as goals
 (lane die 12,067.1 um2 against 12,068; top die 113,936.3 um2 against
 113,937).
 
-Every figure below comes from the release 1.2 run, `make signoff` at
-`e89446d` (status 1), unless a row says otherwise. The record is
-`runs/2026-12-26-held-beat-rows-shift-and-size.rst`, and `signoff/pending`
-lists every open item with its figure.
+Every figure below comes from the release 1.4 run, `make signoff` from an
+empty build folder in a fresh clone of `28840c6` (status 0), unless a row
+says otherwise. The record is
+`runs/2026-12-26-top-eco-margin.rst`, and `signoff/pending` lists every
+open item with its figure.
 
 | target | required | measured | run | state |
 |---|---|---|---|---|
-| function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | sign-off of both levels, release 1.2 run | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off of both levels, release 1.2 run | met |
-| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | sign-off of both levels, release 1.2 run | met, survivors in `runs/2026-12-22-mutants.rst` |
-| samples a cycle | 3 to 5 | 3, which follows from SAMPLES = 3 (the bench reads it from CAPS) | lane sign-off, release 1.2 run | met |
-| cycles a candidate | at most 10 | 9, which follows from SAMPLES = 3 (the bench computes ceil(25/3)); the measured 48 cycles a pixel agrees with it | lane sign-off, release 1.2 run | met |
-| cycles a pixel, row starts included | at most 50 | 48 | bench workload, lane sign-off, release 1.2 run | met |
-| size | about 24,000 cells a lane, 12,000 at the top, 108,000 placed | synthesized: lane 29,428 (28,511 with buffers and ties aside, the `size` check, at most 36,000), top 17,764 (17,572, at most 18,000), 135,476 in all (131,616); final, placed cells without fill, decap and taps: lane 34,553, top 32,368, 170,580 in all | `size` check and placed cells of sign-off, release 1.2 run | met by the `size` check at both levels; the placed total is 1.6 times the estimate |
-| lane utilization | 53%, fixed at RTL freeze | 52.97% derived for the outline; 55.3% on the final lane, tree and hold buffers included | outline: `runs/2026-12-24-lane-pass-and-top-ports.rst`; `scripts/check_floorplan.tcl` in `make signoff`, release 1.2 run | met; the floorplan check (window 46 to 56%) passes |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed): setup +30.2 ps at SS, hold +10.2 ps at FF in both modes, drop 0.19% on VDD and VSS | lane sign-off in `make signoff`, release 1.2 run | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL (27 passed; failed `slack`, `electrical`, `record`) | top sign-off in `make signoff`, release 1.2 run | missed |
-| top setup and hold, both modes | no negative slack | setup -14.7 ps at SS on 2 endpoints; hold +6.8 ps at FF, +24.1 ps at TT, +31.9 ps at SS | top sign-off, release 1.2 run | setup missed (`ste_top:slack:setup/func/SS`), hold met |
-| top clocks | port registers within 55.6 ps of their mean, clock slew at most 60 ps | port skew 49.1 ps at SS, 35.0 ps at TT, 26.5 ps at FF (0 of 275 over); clock slew 32.7 ps at TT | top sign-off, release 1.2 run | met (the 10 ps aim at SS is missed: 6.5 ps of margin, at `m_plane_tdata[0]`) |
-| top static IR drop | at most 1.7% | 1.42% on VDD, 1.59% on VSS (at the lanes) | top sign-off, release 1.2 run | met (the 1.5% aim on VSS is missed) |
-| top routing, DRC, LVS, equivalence, gate simulation, crossings, levels, size | pass | all pass; detailed routing ended with no violation | top sign-off, release 1.2 run | met |
-| top slew and capacitance | within the limits | 2 pins over their slew limit: `u_lane2/nbr_in_data[12]` 257.6 ps at SS against 100, `m_plane_tdata[30]/D` 340.2 ps against 320; capacitance within its limits | top sign-off, release 1.2 run | slew missed (`ste_top:electrical:slew/*`) |
-| scan shift | every chain shifts | lane 4 of 4; top 20 of 20 | `make scan-shift` in `make signoff`, release 1.2 run | met |
-| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final` in `make signoff`, release 1.2 run | met |
-| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 71,611 cells, top 224,472, as `scripts/check_cells.py` counts them) | `scripts/check_cells.py` in `make signoff`, release 1.2 run | met |
-| idle power | at most 15% of the workload | 12.94% (idle 3.3156 mW, workload 25.6178 mW at TT; clock network 2.6646 mW and 10.3853 mW) | `make idle-power` in `make signoff`, release 1.2 run, sign-off SPEF | met, under the 13% aim |
-| flat timing | no negative slack with both levels flat | SS setup -14.7 ps on the 2 paths of the top's sign-off; SS hold +18.6 ps, FF hold +5.5 ps; shift mode, all 22,786 scan inputs: FF hold +10.2 ps in the lanes, +15.9 ps from `clk` and +23.5 ps from `lite_clk` at the top | `make flat-timing` and `make flat-shift-hold` in `make signoff`, release 1.2 run, sign-off SPEF | setup missed (`flat_timing`), hold met |
-| Liberty views | within 5 ps of flat timing at every port (the project's own check) | not measured on these databases; on release 1.1, 4 port checks over 5 ps at each corner, up to 11.5 ps at SS on `scan_out[4]`, `[8]`, `[12]` and `[16]` | `make handoff-liberty-check` on the release 1.1 rebuild's views | open (`handoff_liberty`) |
+| function | every winner bit-exact against the model | every bench run passes at both levels; gate simulation passes 24 of 24 runs at each level | sign-off of both levels, release 1.4 run | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off of both levels, release 1.4 run | met |
+| mutants | 26 of 30 and 14 of 20 caught | lane 27 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | sign-off of both levels, release 1.4 run | met, survivors in `runs/2026-12-22-mutants.rst` |
+| samples a cycle | 3 to 5 | 3, which follows from SAMPLES = 3 (the bench reads it from CAPS) | lane sign-off, release 1.4 run | met |
+| cycles a candidate | at most 10 | 9, which follows from SAMPLES = 3 (the bench computes ceil(25/3)); the measured 48 cycles a pixel agrees with it | lane sign-off, release 1.4 run | met |
+| cycles a pixel, row starts included | at most 50 | 48 | bench workload, lane sign-off, release 1.4 run | met |
+| size | about 24,000 cells a lane, 12,000 at the top, 108,000 placed | synthesized: lane 29,428 (28,511 with buffers and ties aside, the `size` check, at most 36,000), top 17,764 (17,572, at most 18,000), 135,476 in all (131,616); final, placed cells without fill, decap and taps: lane 34,553, top 32,380, 170,592 in all | `size` check and placed cells of sign-off, release 1.4 run | met by the `size` check at both levels; the placed total is 1.6 times the estimate |
+| lane utilization | 53%, fixed at RTL freeze | 52.97% derived for the outline; 55.3% on the final lane, tree and hold buffers included | outline: `runs/2026-12-24-lane-pass-and-top-ports.rst`; `scripts/check_floorplan.tcl` in `make signoff`, release 1.4 run | met; the floorplan check (window 46 to 56%) passes |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS (29 passed): setup +30.2 ps at SS, hold +10.2 ps at FF in both modes, drop 0.19% on VDD and VSS | lane sign-off in `make signoff`, release 1.4 run | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed) | top sign-off in `make signoff`, release 1.4 run | met |
+| top setup and hold, both modes | no negative slack | setup +9.5 ps at SS, +144.4 ps at TT, +215.5 ps at FF; hold +7.3 ps at FF, +23.6 ps at TT, +34.3 ps at SS | top sign-off, release 1.4 run | met |
+| top clocks | port registers within 55.6 ps of their mean, clock slew at most 60 ps | port skew 47.7 ps at SS, 34.0 ps at TT, 25.9 ps at FF (0 of 275 over); clock slew 32.7 ps at TT | top sign-off, release 1.4 run | met (the 10 ps aim at SS is missed: 7.8 ps of margin, at `m_plane_tdata[0]`) |
+| top static IR drop | at most 1.7% | 1.42% on VDD, 1.59% on VSS (at the lanes) | top sign-off, release 1.4 run | met (the 1.5% aim on VSS is missed) |
+| top routing, DRC, LVS, equivalence, gate simulation, crossings, levels, size | pass | all pass; detailed routing ended with no violation | top sign-off, release 1.4 run | met |
+| top slew and capacitance | within the limits | no pin over its limit; worst slew `u_lane1/prow_data[60]` 93.5 ps at SS against the lane view's 100 ps, worst capacitance 13.1 fF against 23.0 fF | top sign-off, release 1.4 run | met |
+| scan shift | every chain shifts | lane 4 of 4; top 20 of 20 | `make scan-shift` in `make signoff`, release 1.4 run | met |
+| x after reset | no control output unknown | none on both final netlists; all unknown without reset | `make x-after-reset XRESET_STAGE=8_final` in `make signoff`, release 1.4 run | met |
+| SLVT share and banned cells | at most 32%, none | 0% and none in both final netlists (lane 71,611 cells, top 224,486, as `scripts/check_cells.py` counts them) | `scripts/check_cells.py` in `make signoff`, release 1.4 run | met |
+| idle power | at most 15% of the workload | 12.94% (idle 3.3154 mW, workload 25.6177 mW at TT; clock network 10.3849 mW in the workload) | `make idle-power` in `make signoff`, release 1.4 run, sign-off SPEF | met, under the 13% aim |
+| flat timing | no negative slack with both levels flat | SS setup +9.5 ps; SS hold +17.0 ps, FF hold +5.6 ps; shift mode, all 22,786 scan inputs: FF hold +10.2 ps in the lanes, +15.6 ps from `clk` and +23.5 ps from `lite_clk` at the top | `make flat-timing` and `make flat-shift-hold` in `make signoff`, release 1.4 run, sign-off SPEF | met |
+| Liberty views | within 5 ps of flat timing at every port (the project's own check) | 8 port checks over 5 ps at each of SS, TT and FF, all setup at the first and last scan output of each lane, up to 11.7 ps at SS on `scan_out[15]`; every other port within 0.1 ps | `make handoff-liberty-check` after the release 1.4 run | open (`handoff_liberty`) |
 | CI | about 20 minutes | passed in about 13 minutes | `.ci/run` in a fresh clone with an empty HOME at `1b90746`; later commits change only runs/ | met |
 
 The setup and hold slacks and the static drop in this table, and the drop
@@ -162,7 +169,7 @@ buffers. Nothing was cut or added to move the figures.
 
 ### From a fresh clone to the hand-off views
 
-The times are those of the release 1.1 rebuild, on 15 cores.
+The times are those of the release 1.4 rebuild, on 15 cores.
 
 1. Install the tools listed at the end of this section. `.ci/run` checks that
    `signoff`, Verilator, Yosys and OpenROAD are there and installs make, rsync
@@ -173,7 +180,7 @@ The times are those of the release 1.1 rebuild, on 15 cores.
 3. Run `make ci` (about 8 minutes), the test command that CI runs: the bench
    at both levels with coverage and mutants, the lane placed and held to its
    floorplan and cell targets, and the early sign-off of both levels.
-4. Run `make signoff` (about 2 to 3 hours). It rebuilds both levels to GDS,
+4. Run `make signoff` (about 3 hours, 190 minutes for release 1.4). It rebuilds both levels to GDS,
    runs `signoff run` whole at each level and the project's own checks,
    and ends with status 0 only if every one passes. Each level's verdict is
    the last line of its run, and `build/signoff/ste_lane/report.json` and
@@ -240,10 +247,10 @@ ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 - `doc/plan.rst`: the specification, with floorplan and clocking
 - `doc/interface.rst`: ports and registers
-- `doc/integration.rst`: what an integrator needs, with the release 1.2 run's figures
-- `doc/design_review.rst`: review findings, with each one's state on the release 1.2 run or the release 1.1 rebuild, as each row says
+- `doc/integration.rst`: what an integrator needs, with the release 1.4 run's figures
+- `doc/design_review.rst`: review findings, with each one's state on the release 1.4 run or the release 1.1 rebuild, as each row says
 - `runs/`: the run table and a record of each run that decided something
-- `doc/ste_top_clock.png`, `doc/ste_lane_routed.png`, `doc/ste_top_routed.png`: the top's clock tree over its final placement, and both levels routed (klayout, from the GDS), drawn by `make pictures-final` from the release 1.2 run
+- `doc/ste_top_clock.png`, `doc/ste_lane_routed.png`, `doc/ste_top_routed.png`: the top's clock tree over its final placement, and both levels routed (klayout, from the GDS), drawn by `make pictures-final` from the release 1.4 run
 
 ## Release 1.0, superseded by release 1.1 (release 1.0 was not signed off)
 
