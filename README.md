@@ -154,7 +154,7 @@ open item with its figure.
 | idle power | at most 15% of the workload | 12.94% (idle 3.3154 mW, workload 25.6177 mW at TT; clock network 10.3849 mW in the workload) | `make idle-power` in `make signoff`, release 1.4 run, sign-off SPEF | met, under the 13% aim |
 | flat timing | no negative slack with both levels flat | SS setup +9.5 ps; SS hold +17.0 ps, FF hold +5.6 ps; shift mode, all 22,786 scan inputs: FF hold +10.2 ps in the lanes, +15.6 ps from `clk` and +23.5 ps from `lite_clk` at the top | `make flat-timing` and `make flat-shift-hold` in `make signoff`, release 1.4 run, sign-off SPEF | met |
 | Liberty views | within 5 ps of flat timing at every port (the project's own check) | 8 port checks over 5 ps at each of SS, TT and FF, all setup at the first and last scan output of each lane, up to 11.7 ps at SS on `scan_out[15]`; every other port within 0.1 ps | `make handoff-liberty-check` after the release 1.4 run | open (`handoff_liberty`) |
-| CI | about 20 minutes | passed in about 13 minutes | `.ci/run` in a fresh clone with an empty HOME at `1b90746`; later commits change only runs/ | met |
+| CI | about 20 minutes | passed in about 19 minutes | `.ci/run` in a fresh clone with an empty HOME at `ba6d0c1`, with no other run on the machine; later commits change only README.md | met |
 
 The setup and hold slacks and the static drop in this table, and the drop
 and power figures in the release section, are estimates, because the SRAMs
