@@ -80,8 +80,8 @@ release 1.1: a beat held on TVALID over a core reset is dropped and aligns
 nothing, the line buffers take rows 0 to 15 at a pass start, and sign-off's
 shift mode and the hand-off's shift constraints leave `test_mode` free. Its
 lane was signed off. Its top was not: setup -14.7 ps at SS on two plane
-output registers and two pins over their slew limit, both left by its
-buffer ECO, which release 1.4 mends. Release 1.3 (tag `v1.3`) changed only
+output registers and two pins over their slew limit, both left after its
+buffer ECO, which release 1.4 changes. Release 1.3 (tag `v1.3`) changed only
 documents.
 
 ## Release 1.1, superseded by release 1.2
