@@ -14,7 +14,7 @@ chains by clock leaf were reviewed on the same terms (rows 30 to 37).
 
 The last two columns give each finding's state: the test or run that covers
 it, with its figure and one sentence of history, and whether the finding is
-met, open or was only read. Rows 18, 21, 28, 30 and 38 give the release 1.4
+met, open or was only read. Rows 18, 21, 28, 30, 38 and 39 give the release 1.4
 run (record ``runs/2026-12-26-top-eco-margin.rst``), in which both levels
 are signed off. The other rows give the release rebuild, the clean rebuild
 of release 1.1 (``e9ed6a6``, record ``runs/2026-12-26-release-1.1.rst``),
@@ -262,5 +262,5 @@ unless the row names another build.
      - A Liberty view lumps at a block pin the wire that continues outside it, so a pin driven by a small buffer onto a long net reads slower in the view than flat.
      - minor
      - None in the plan.
-     - ``make handoff-liberty-check`` on the release rebuild: setup at ``scan_out[4]``, ``[8]``, ``[12]`` and ``[16]`` differs by up to 11.5 ps at SS, the view pessimistic, at every corner; every other port agrees within 0.1 ps. Three attempts are recorded in ``runs/2026-12-25-shift-margin-and-port-views.rst``.
+     - ``make handoff-liberty-check`` after the release 1.4 run: setup at the first and the last scan output of each lane (``scan_out[4]``, ``[7]``, ``[8]``, ``[11]``, ``[12]``, ``[15]``, ``[16]`` and ``[19]``) differs by up to 11.7 ps at SS, the view pessimistic, at every corner; every other port agrees within 0.1 ps. On the release 1.1 rebuild only the four first outputs differed (up to 11.5 ps), and the last outputs' difference was not analysed. Three attempts are recorded in ``runs/2026-12-25-shift-margin-and-port-views.rst``.
      - Open (``signoff/pending``: ``handoff_liberty``)

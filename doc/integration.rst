@@ -386,9 +386,10 @@ slack. On the views of the release 1.4 run, 8 port checks at each of SS,
 TT and FF differ by more than 5 ps, all at setup on the first and the last
 scan output of each lane (``scan_out[4]``, ``[7]``, ``[8]``, ``[11]``,
 ``[12]``, ``[15]``, ``[16]`` and ``[19]``), where the view is pessimistic
-by up to 11.7 ps at SS. Each first output leaves a lane's chain through a
-small buffer onto a wire that crosses the lane's pin, and a Liberty view
-lumps that wire at the pin. The last outputs were not analysed. Every other
+by up to 11.7 ps at SS. On the release 1.1 views, where only the first
+outputs differed, each was found to leave a lane's chain through a small
+buffer onto a wire that crosses the lane's pin, which a Liberty view lumps
+at the pin. The last outputs were not analysed. Every other
 port agrees within 0.1 ps. Time the
 block flat with the netlists and SPEF where your margins are thin.
 

@@ -70,7 +70,7 @@ Open, with its best figure and what limits it (`signoff/pending`):
 
 | item | figure | what limits it |
 |---|---|---|
-| Liberty views (`handoff_liberty`) | 8 port checks over 5 ps at each of SS, TT and FF, setup at `scan_out[4]`, `[7]`, `[8]`, `[11]`, `[12]`, `[15]`, `[16]` and `[19]`, up to 11.7 ps pessimistic at SS; every other port within 0.1 ps | a Liberty view lumps at the pin the wire beyond a lane's first scan output buffer; the last outputs were not analysed; three attempts are in `runs/2026-12-25-shift-margin-and-port-views.rst` |
+| Liberty views (`handoff_liberty`) | 8 port checks over 5 ps at each of SS, TT and FF, setup at `scan_out[4]`, `[7]`, `[8]`, `[11]`, `[12]`, `[15]`, `[16]` and `[19]`, up to 11.7 ps pessimistic at SS; every other port within 0.1 ps | on release 1.1 a Liberty view was found to lump at the pin the wire beyond a lane's first scan output buffer; the last outputs were not analysed; three attempts are in `runs/2026-12-25-shift-margin-and-port-views.rst` |
 
 ## Release 1.2, superseded by release 1.4
 
